@@ -145,8 +145,19 @@ module rdu_bank_queue
     end
   end
 
+  // the checks start after the first reset cycle: until then every register
+  // holds an arbitrary value in a gate-level run; synthesis drops the checks
+  // and with them this flag
+  logic checks_on;
+  initial checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       assert (!(commit && !room))
         else $error("bank queue written past its depth");
       assert (!(pop && count == '0))

@@ -208,8 +208,19 @@ module rdu_slice
     end
   end
 
+  // the checks start after the first reset cycle: until then every register
+  // holds an arbitrary value in a gate-level run; synthesis drops the checks
+  // and with them this flag
+  logic checks_on;
+  initial checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       for (int p = 0; p < BANKS / 2; p++) begin
         assert (drain_valid[2*p+1] == drain_pair[p])
           else $error("drain words of one beat left the banks apart");

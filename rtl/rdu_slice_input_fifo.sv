@@ -51,9 +51,20 @@ module rdu_slice_input_fifo #(
     end
   end
 
+  // the checks start after the first reset cycle: until then every register
+  // holds an arbitrary value in a gate-level run; synthesis drops the checks
+  // and with them this flag
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // a beat sent without a credit overwrites a held beat
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_on && !reset) begin
       assert (!(push && !pull && count == COUNT_BITS'(DEPTH)))
         else $error("slice input fifo overflow");
       assert (!(pull && empty))
