@@ -207,7 +207,11 @@ The slice abstract is used by the top's own flow and is handed over with the
 slice GDS. Its outline is 70.416 x 146.88 um. Every signal pin, the clock tap
 included, is on M4 on one vertical edge (west in R0), in one order for all
 four copies, with the clock tap at the middle of that edge. The supply pins are
-the slice's M6 straps. M1 to M5 are obstructed over the whole slice. On M6
+the slice's M6 straps. M1 to M4 are obstructed over the whole slice, M4
+less a lane to each pin. M5 is obstructed over the whole slice except the
+0.24 um pin column along the pin edge, which the slice keeps free of M5 by a
+routing obstruction of its own, so that the top can reach each pin from
+above as well as from the side. On M6
 the slice obstructs only two thirds of each 8.64 um band and leaves the upper
 2.88 um (45 of 135 tracks) free for the top's wires. Nothing above M6 is
 obstructed.

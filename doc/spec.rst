@@ -477,7 +477,9 @@ whole word. The SRAM obstructs M1 to M4 over its whole area.
      - 3 mW per SRAM (estimate)
 
 The SRAM clock pins are connected to the slice's tree about 60 ps ahead of the
-bank pipeline flops. The address and data launched by those flops then change
+bank pipeline flops, through two buffers: one at its feed in the bank's tree,
+and one beside the SRAM's clock pins, since the bank's clock gate may stand
+45 um away from them. The address and data launched by those flops then change
 60 ps after the SRAM's clock edge, later than its 50 ps hold, so the SRAM
 inputs need no hold buffers. Read data arrives 180 ps after the flops' clock,
 which leaves about 790 ps of the 1 ns cycle (less 30 ps of uncertainty) for
@@ -620,7 +622,9 @@ The width is a multiple of 0.432 um, the least common multiple of the
 east copies (R0) keep the top's x grid on every layer. The mirrored west
 copies keep the sites and the horizontal layers on the grid, while their M1,
 M3 and M5 tracks fall half a pitch off the top's. That is harmless, because
-M1 to M5 are obstructed over the slice and its pins are on M4.
+M1 to M5 are obstructed over the slice and its pins are on M4; the one
+opening, M5 over the 0.24 um pin column, is kept free by the slice itself and
+routed by the top on the top's own tracks.
 
 Slice interior
 ~~~~~~~~~~~~~~
@@ -747,8 +751,10 @@ named with the prefix ``u_sync``.
 Power
 -----
 
-Each slice has M1 and M2 rails and M5 straps over its whole area, the SRAM
-column included (the SRAMs' supply pins are M4 stripes). Its M6 straps, within
+Each slice has M1 and M2 rails and M5 straps over its whole area, every
+5.4 um over the logic and every 1.08 um over the SRAM column, clear of the
+SRAMs' signal pins (the SRAMs' supply pins are M4 stripes, and with one strap
+pair over each SRAM the drop at the SRAMs exceeded 0.5 %). Its M6 straps, within
 the slice's two thirds of M6, are the slice's supply pins. The top has rails
 and M5 and M6 straps in the spine and margins, and an M8 and M9 mesh over the
 whole die that reaches the slices' M6 pins through M7 vias. The top is fed by

@@ -101,3 +101,38 @@ edge pin of the same view, with the same size and spacing to the view's M4
 obstructions, has one. ``detailed_route -no_pin_access`` stops on guides that
 miss pins (DRT-0218). The cause is not found; the top has no detailed route,
 no GDS and no sign-off of its layout in this pass.
+
+Cause of the missing access point (this pass)
+---------------------------------------------
+
+A test design of two slice instances alone (the slice view, the kit's
+technology and cell views, the platform's tracks, one net on each of three
+pins, ``pin_access``) gives the same error in ten seconds, so neither the top's
+nets, its power grid nor its placement take part. In that test:
+
+- with the view's pins in their written order, the error names ``clk``;
+  with the ``clk`` pin moved to the end of the view, it names
+  ``drn_data[0]``, and with ``rst_n`` moved first, it names ``rst_n``: the
+  error follows the first signal pin of the view, whatever its place;
+- exchanging the shapes of ``clk`` and ``drn_data[0]`` in the database leaves
+  the error on ``clk``;
+- without the view's obstructions, or with only those on M4, every pin has an
+  access point; with those on M4 and M5 the error returns. The view covered
+  M5 over the whole block, so no pin could be reached from above, and the
+  router then finds a side access for every edge pin but the first.
+
+So the router's pin access fails on the first edge pin when the layer above
+the pins is closed. Opening M5 over the 0.24 um pin column (the view's M5
+obstruction starting at x = 0.24 um) gives every pin an access point in the
+test design and on the top's global-route database.
+
+The opening must be true of the slice: the routed slice of ``eco_slice_1``
+has M5 wires inside the column (47 segments and vias at x = 0.156 um). The
+slice floorplan now puts a routing obstruction on M5 over the column, the
+abstract opens M5 there only if that obstruction is present, and the top can
+reach each edge pin from above as well as from the side.
+
+A detailed route of the top's global-route database of ``top_route_3`` with
+such a view (the old routed slice, so not a result that stands) passed pin
+access and started its iterations; it served only to see the router run past
+pin access on the top.

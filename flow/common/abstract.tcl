@@ -85,6 +85,24 @@ if {$view eq "lef"} {
   set obstructions {}
   set outline [list 0 0 $width $height]
 
+  # the layer above the edge pins is open over the pin column, where the
+  # block's floorplan keeps a routing obstruction of its own, so that the top
+  # can reach the pins from above; without that opening the router found no
+  # access point for the first signal pin of the view (DRT-0073)
+  set above_level [expr {[[$tech findLayer $pin_layer] getRoutingLevel] + 1}]
+  set above_pins [[$tech findRoutingLayer $above_level] getName]
+  set column_kept 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $above_pins && [$box xMin] <= 0 && [$box xMax] >= $edge_end
+        && [$box yMin] <= 0 && [$box yMax] >= $height} {
+      set column_kept 1
+    }
+  }
+  if {!$column_kept} {
+    error "abstract: no routing obstruction keeps $above_pins free over the pin column (0 to [um $edge_end] um)"
+  }
+
   # every routing layer below the top one, the edge layer aside
   set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
   set closed_layers {}
@@ -92,7 +110,11 @@ if {$view eq "lef"} {
     set level [$layer getRoutingLevel]
     if {$level >= 1 && $level < $top_level && [$layer getName] ne $pin_layer} {
       lappend closed_layers [$layer getName]
-      dict lappend obstructions [$layer getName] $outline
+      if {$level == $above_level} {
+        dict lappend obstructions [$layer getName] [list $edge_end 0 $width $height]
+      } else {
+        dict lappend obstructions [$layer getName] $outline
+      }
     }
   }
 

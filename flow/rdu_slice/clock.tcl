@@ -99,12 +99,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# each bank's SRAM clock comes from its own buffer, fed from the net of the
-# bank tree whose arrival puts the SRAM pins sram_clock_lead ahead of the
-# bank's flops; the buffer stands at its feed, because the wire to the SRAM
-# hung on an ICGx1 slowed the whole bank by 30 to 70 ps, and a second pass
-# corrects the choice with the delay measured in the first
+# each bank's SRAM clock comes from its own pair of buffers, fed from the net
+# of the bank tree whose arrival puts the SRAM pins sram_clock_lead ahead of
+# the bank's flops, and a second pass corrects the choice with the delay
+# measured in the first. The first buffer stands at its feed, because the wire
+# to the SRAM hung on an ICGx1 slowed the whole bank by 30 to 70 ps; the
+# second stands by the SRAM's clock pins, because the bank's clock gate may
+# lie 45 um from them, and with one buffer driving that wire and both SRAM
+# clock pins (55 fF) the routed wire alone took 71 ps at FF and the SRAM's
+# inputs missed hold by 11.6 ps (final_slice of this pass)
 set sram_taps {}
+lassign $sram_halo sram_halo_x sram_halo_y
+set row_step [[lindex [$block getRows] 0] getSite]
+set row_height_dbu [$row_step getHeight]
+set core_bottom [[[lindex [$block getRows] 0] getBBox] yMin]
 foreach entry $srams {
   lassign $entry sram gate_name
   set gate_net [$block findNet $gate_name]
@@ -115,15 +123,24 @@ foreach entry $srams {
     lappend feeds [list $net [rise_arrival [iterm_name [tree_driver $net]]]]
   }
 
-  # the buffer and its net get different names, because a SPEF reader takes
-  # a net's nodes for the pins of an instance of the same name
+  # the buffers and their nets get different names, because a SPEF reader
+  # takes a net's nodes for the pins of an instance of the same name
   set name clock_sram_[llength $sram_taps]
   set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] ${name}_buffer]
+  set leaf [odb::dbInst_create $block [$db findMaster $sram_buffer] ${name}_leaf]
+  set link_net [odb::dbNet_create $block ${name}_link]
   set sram_net [odb::dbNet_create $block $name]
-  [$buffer findITerm Y] connect $sram_net
+  [$buffer findITerm Y] connect $link_net
+  [$leaf findITerm A] connect $link_net
+  [$leaf findITerm Y] connect $sram_net
   foreach pin {rclk wclk} {
     [$sram findITerm $pin] connect $sram_net
   }
+  set pin_box [[$sram findITerm rclk] getBBox]
+  set leaf_x [expr {[[$sram getBBox] xMin] - round(($sram_halo_x + 0.5) * $dbu) - [[$leaf getMaster] getWidth]}]
+  set leaf_y [expr {$core_bottom + int(([$pin_box yMin] - $core_bottom) / $row_height_dbu) * $row_height_dbu}]
+  $leaf setLocation $leaf_x $leaf_y
+  $leaf setPlacementStatus PLACED
   set delay 40.0
   set best ""
   for {set pass 0} {$pass < 2} {incr pass} {

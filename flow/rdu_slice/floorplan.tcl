@@ -25,7 +25,8 @@ foreach pin $pin_order {
     incr offset
   }
   set y [expr {$m4_offset + ($clock_track + $offset * $pin_step) * $m4_pitch}]
-  place_pin -pin_name $pin -layer $pin_layer -location [list 0.12 $y] -pin_size {0.24 0.024} -force_to_die_boundary
+  place_pin -pin_name $pin -layer $pin_layer -location [list [expr {$pin_depth / 2}] $y] \
+    -pin_size [list $pin_depth 0.024] -force_to_die_boundary
   incr index
 }
 set unplaced {}
@@ -88,4 +89,10 @@ for {set bottom 0.0} {$bottom < $slice_height - 0.001} {set bottom [expr {$botto
   odb::dbObstruction_create $block $m6 0 $low [expr {round($slice_width * $dbu)}] $high
   incr bands
 }
-puts "floorplan: [dict size $srams] SRAMs placed, $bands M6 bands kept free"
+# the layer above the pins stays free over the pin column, so that the top
+# can reach each edge pin from above as well as from the side; the view opens
+# it there (see the abstract)
+set above_pins [$tech findRoutingLayer [expr {[[$tech findLayer $pin_layer] getRoutingLevel] + 1}]]
+odb::dbObstruction_create $block $above_pins 0 0 [expr {round($pin_depth * $dbu)}] [expr {round($slice_height * $dbu)}]
+puts "floorplan: [dict size $srams] SRAMs placed, $bands M6 bands kept free, [$above_pins getName] kept free over the pin column"
+

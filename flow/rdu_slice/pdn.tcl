@@ -16,6 +16,12 @@ add_pdn_connect -grid slice -layers {M5 M6}
 # one pair of M6 straps in the lower two thirds of every 8.64 um, clear of the top's band
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch $band_pitch -offset 2.4
 
-# SRAM supply stripes are M4, met by the M5 straps that cross them
+# SRAM supply stripes are M4. Over the SRAMs, M5 straps stand five times as
+# dense as over the logic, clear of the signal pins on the SRAM's west edge,
+# and carry the SRAM's current to the M6 straps: with the core straps alone
+# (one pair over each SRAM) the drop at the SRAMs was 0.59 % (signoff ir)
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo $sram_halo
+add_pdn_stripe -grid sram -layer M5 -width [dict get $sram_m5_strap width] -spacing [dict get $sram_m5_strap spacing] \
+  -pitch [dict get $sram_m5_strap pitch] -offset [dict get $sram_m5_strap offset]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -14,6 +14,8 @@ set slice_width 70.416
 set slice_height 146.88
 set inner_column_x {}
 set sram_halo {1.08 0.54}
+# M5 straps over each SRAM, offset from the west edge of its grid (SRAM and halo)
+set sram_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 3.0}
 set tap_distance 25
 set target_utilization 52.0
 
@@ -24,6 +26,8 @@ set band_free 2.88
 # pins on the west edge, south to north, clock tap in the middle
 set pin_layer M4
 set pin_pitch 0.48
+# depth of the edge pins into the block, the width of the pin column
+set pin_depth 0.24
 set pin_order {rst_n scan_en test_mode scan_in[0] scan_out[0] ent_valid ent_kind[0] ent_kind[1]}
 for {set bit 0} {$bit < 128} {incr bit} {
   lappend pin_order "ent_data\[$bit\]"
