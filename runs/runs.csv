@@ -47,3 +47,11 @@ own_checks_top_cts,87d29eb,checks,,,,,,,"on the top after its tree (5_cts.odb; n
 signoff_top_1,8d662b6,signoff,,,,,,,"signoff run: 7 passed (lock, size, design, bench, coverage, mutants, goals); gatesim fails (slice RTL assertion before reset, seeds 1 to 3); the checks on the routed database err: no 6_final.odb"
 signoff_top_early_cts,8d662b6,signoff,,,,,,,"signoff --early on the top after its tree: lock, placement, constrained, exceptions, sdc pass"
 scan_shift_top_cts,87d29eb,checks,,,,,,,"scan shift through all 11 chains of the top's netlist after its tree (written from 5_cts.odb) with the slices' final netlists, Icarus: PASS, chains of 2,032/2,033 (slices), 4,797 and 4,798 (top, clk) and 172 (pclk) flops; 71 min 55 s"
+pa_test_design,dcf24d6,route,,,,,,,"pin access on a test design of two slice instances: DRT-0073 follows the first signal pin of the view (clk; drn_data[0] with clk moved last; rst_n moved first), not its shape; gone without the view's M5 obstruction, or with M5 open over the 0.24 um pin column"
+top_route_pa_trial,dcf24d6,droute,,,,0,5183,,"detailed route of top_route_3's global-route database with the old routed slice's view and M5 opened over the pin column (not a true view): pin access passed; 21,874 violations after pass 1 (20 min at 8 threads beside the slice's run), 5,183 after pass 2; stopped, only to see the router past pin access"
+route_slice_one_sram_buffer,f0f066f,final,-6.0,-7.7,-11.6,0,0,,"slice with M5 free over the pin column and M5 straps every 1.08 um over the SRAMs, one SRAM clock buffer at its feed (f0f066f less the second buffer): FF hold -11.6 ps at bank 1's SRAM inputs, where the buffer 45 um from the SRAM drove 55 fF and the routed wire took 71 ps; eco: SS setup to +8.4 ps"
+cts_slice_4,f0f066f,cts,6.9,0,3.3,,,4449.0,"two buffers on each SRAM clock, one at its feed and one beside the SRAM's clock pins; 683 hold buffers (1.12 %); register latency 245.1 to 288.9 ps at SS, mean 262.5, skew 43.8 ps; SRAM leads 43.3 to 50.6 ps; placement parasitics"
+route_slice_4,f0f066f,droute,,,,0,0,,"9,435 violations after pass 1, then 1,189, 818, 5 and 0 after pass 5 (24:56 at 7 threads); wire 175,186 um, 348,283 vias"
+final_slice_4,f0f066f,final,3.1,0,0.4,0,0,,"route_slice_4 extracted; eco made no swap, setup being above its 2 ps margin: SS setup +3.1 ps, FF hold +0.4 ps; abstract SS latency mean 168.5 ps (162.8 to 173.4)"
+top_place_10,f0f066f,place,-2.1,-3.0,7.2,,,,"slice view of final_slice_4 (M5 open over the pin column); 81 % of the die's area in cells and slices; ideal clock"
+top_cts_8,f0f066f,cts,0.8,0,-0.3,,,6968.1,"after the tree -84.7 ps before repair; FF hold -0.3 ps; 5,260 hold buffers (5.50 %); tap spread 0.1 ps SS; through the hierarchy 428.6 to 511.9 ps SS (window 83.3, insertion 511.9), FF window 65.5; slice latency from final_slice_4's view (168.5 ps SS); estimated parasitics"

@@ -2,15 +2,15 @@ name,figure,value
 rdu_slice,bench_drain_elements_per_cycle,16
 rdu_slice,bench_merge_elements_per_cycle,16
 rdu_slice,bench_sparse_entries_per_cycle,7.977
-rdu_slice,cell_area_um2,4418.95
+rdu_slice,cell_area_um2,4401.44
 rdu_slice,core_area_um2,10304.7
 rdu_slice,die_area_um2,10342.7
 rdu_slice,excepted_endpoints,0
 rdu_slice,exceptions,4
-rdu_slice,hold_slack_ns,0.000219
+rdu_slice,hold_slack_ns,0.000383
 rdu_slice,period_ns,1
-rdu_slice,power_mw,25.7511
-rdu_slice,setup_slack_ns,0.003192
-rdu_slice,synth_cells,32486
+rdu_slice,power_mw,25.6859
+rdu_slice,setup_slack_ns,0.003081
+rdu_slice,synth_cells,32526
 rdu_slice,timed_endpoints,17164
-rdu_slice,wire_length_um,175845
+rdu_slice,wire_length_um,175186
