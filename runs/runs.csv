@@ -55,3 +55,5 @@ route_slice_4,f0f066f,droute,,,,0,0,,"9,435 violations after pass 1, then 1,189,
 final_slice_4,f0f066f,final,3.1,0,0.4,0,0,,"route_slice_4 extracted; eco made no swap, setup being above its 2 ps margin: SS setup +3.1 ps, FF hold +0.4 ps; abstract SS latency mean 168.5 ps (162.8 to 173.4)"
 top_place_10,f0f066f,place,-2.1,-3.0,7.2,,,,"slice view of final_slice_4 (M5 open over the pin column); 81 % of the die's area in cells and slices; ideal clock"
 top_cts_8,f0f066f,cts,0.8,0,-0.3,,,6968.1,"after the tree -84.7 ps before repair; FF hold -0.3 ps; 5,260 hold buffers (5.50 %); tap spread 0.1 ps SS; through the hierarchy 428.6 to 511.9 ps SS (window 83.3, insertion 511.9), FF window 65.5; slice latency from final_slice_4's view (168.5 ps SS); estimated parasitics"
+signoff_slice_4,b3bb244,signoff,3.1,0,0.4,0,0,4401.4,"signoff run --record on final_slice_4 (flow of f0f066f, RTL of 2c50b29), 14 min 31 s at -j 4: SIGNOFF PASS, 27 passed; ir 0.24 % VDD, 0.47 % VSS (worst at the pin edge, y 35.9 um); power 25.69 mW; gatesim 22 of 22 with the slice RTL's guard"
+own_checks_slice_2,b3bb244,checks,,,,,,,"on final_slice_4's database and netlist, make own-checks-slice (2 min 57 s): scan shift 2 chains PASS (2,032 and 2,033 flops), hold buffers 1.13 % PASS, SLVT 9.95 % PASS, clock slew: no clock-path slew limit in the constraints, nothing to measure"

@@ -90,3 +90,47 @@ only through its M5 straps, one pair every 5.4 um, from the M6 straps that are
 its supply pins. Denser M5 straps over the SRAM column are the fix; they change
 the power grid and so need the slice's placement, tree and route again, which
 did not fit before the top's run. The item is on signoff/pending.
+
+Second pass: sign-off passes (``signoff_slice_4``)
+--------------------------------------------------
+
+The slice was rebuilt from synthesis with the assertion guard in its RTL
+(2c50b29) and the flow of f0f066f: M5 straps every 1.08 um over each SRAM
+(five pairs in place of one), M5 kept free over the pin column for the top's
+pin access, and each SRAM clock through two buffers, one at its feed and one
+beside the SRAM's clock pins.
+
+A first build of this pass, with one SRAM clock buffer at its feed as before,
+missed hold at FF by 11.6 ps at bank 1's SRAM inputs: the bank's clock gate,
+and with it the buffer, stood 45 um from the SRAM's clock pins, and the routed
+wire to the two pins (55 fF) took 71 ps. The buffer beside the pins fixed it
+(``route_slice_one_sram_buffer`` and ``final_slice_4`` in runs/runs.csv).
+
+``signoff run signoff/rdu_slice.toml --record`` on that database took
+14 min 31 s at ``-j 4``: **SIGNOFF PASS**, 27 checks passed, none failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +3.1 ps / +286.1 ps / +428.4 ps
+   * - hold slack, func, SS / TT / FF
+     - +11.4 ps / +4.2 ps / +0.4 ps
+   * - port skew SS, clock slew TT
+     - 14.7 ps, 20.7 ps
+   * - synthesized cells, cell area
+     - 32,526, 4,401.4 um2
+   * - wire length, router violations
+     - 175,186 um (sign-off 175,190 um), 0
+   * - power (workload, TT)
+     - 25.69 mW
+   * - static IR drop
+     - 0.24 % VDD at a bank clock buffer, 0.47 % VSS at the pin edge
+       (x 0.6 um, y 35.9 um); limit 0.5 %
+   * - DRC, LVS, gate-level runs
+     - pass; pass (0 shorts, 0 opens); 22 of 22
+
+The worst VSS drop now lies at the pin edge, not at the SRAMs. The abstract
+written from this database has an SS mean clock latency of 168.5 ps.
