@@ -24,7 +24,14 @@ if {$overflow > 0} {
 # detailed route
 set drc_report $report_dir/route_drc.rpt
 file delete $drc_report
-tee -variable detail_log [list detailed_route -output_drc $drc_report -verbose 1]
+# the router stops after route_passes passes when the setup gives them; a
+# route that ends with violations is still written, and stops the flow only
+# when the setup does not keep it (route_keep_violations)
+set detail_args [list -output_drc $drc_report -verbose 1]
+if {[info exists route_passes]} {
+  lappend detail_args -droute_end_iter $route_passes
+}
+tee -variable detail_log [list detailed_route {*}$detail_args]
 if {![file exists $drc_report]} {
   error "route: the router wrote no violation report"
 }
@@ -44,5 +51,9 @@ puts [exec cat $report_dir/route_summary.txt]
 
 write_db $build_dir/6_route.odb
 if {$violations > 0} {
-  error "route: $violations violations, see $drc_report"
+  if {[info exists route_keep_violations] && $route_keep_violations} {
+    puts "route: $violations violations kept, see $drc_report; sign-off's routing and drc checks report them"
+  } else {
+    error "route: $violations violations, see $drc_report"
+  }
 }
