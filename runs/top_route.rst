@@ -136,3 +136,65 @@ A detailed route of the top's global-route database of ``top_route_3`` with
 such a view (the old routed slice, so not a result that stands) passed pin
 access and started its iterations; it served only to see the router run past
 pin access on the top.
+
+Detailed route on the new slice view (``top_route_4``)
+------------------------------------------------------
+
+With the slice of ``final_slice_4`` (M5 open over its pin column) the top was
+built again from its floorplan (``top_place_10``, ``top_cts_8``). Global route
+had no overflow, pin access passed, and the detailed router ran at 10
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+   * - 1
+     - 21,424
+   * - 2 to 4
+     - 4,399, 3,757, 916
+   * - 5 to 16
+     - 750, 710, 680, 644, 636, 627, 581, 564, ... 523, 522
+   * - 17
+     - 841
+
+After pass 12 the 564 violations were 261 shorts and 83 spacing violations
+on M6, 135 spacing violations on M4 and 70 shorts on M5; after pass 17, 344
+spacing violations on M4, 202 shorts and 117 spacing violations on M6 and
+56 shorts on M5. The count fell by a few tens a pass and rose again, so the
+run was stopped after 1 h 20 min, without a database. The router writes the
+location of its violations only at its end, and a second run meant to write
+them after each pass had not finished its first pass when it was stopped, so
+where these violations lie is not known from this run.
+
+The route stage now stops the router after eight passes and keeps the route
+with its violations (``route_passes`` and ``route_keep_violations`` in the
+top's setup), so that the top reaches its GDS and sign-off in this pass and
+sign-off's routing and drc checks report each violation.
+
+Eight passes kept (``top_route_5``)
+-----------------------------------
+
+The same build with the router stopped after eight passes (2dd3bc4) repeated
+the counts of ``top_route_4`` pass for pass and ended with 636 violations in
+its report: 365 shorts, 242 spacing violations, 16 end-of-line spacing, 12
+end-of-line keep-out and one cut spacing. Every one of them lies at a slice's
+pin edge, within 1.5 um of x = 74.5 um (the west slices' pin column, 74.496 to
+74.736 um) or x = 105.0 um (the east slices', 104.976 to 105.216 um):
+
+- M6, 294 shorts and 123 spacing violations: the entry and drain data nets
+  (``ent_data``, ``g_spine[*].u_station.drn_data``) on M6 inside the pin
+  column, against the slices' M6 supply straps (``VDD``, ``VSS``), which run
+  to the slice's edge;
+- M4, 118 spacing violations, most against the slice's own M4 obstructions
+  beside the pin lanes;
+- M5, 66 shorts between data nets inside the pin column.
+
+So the data nets use the opened M5 column as a vertical channel along the
+slice edge and climb to M6 there, where the slice's straps lie. The view
+should open M5 only over each pin and a little around it, not over the whole
+column, so that the top can drop onto a pin from above but cannot run along
+the column; the slice keeps its whole column free, so a smaller opening stays
+true of it. That change needs the top to be placed and routed again, and it
+is open.

@@ -1,8 +1,8 @@
 # ECO on the routed database by threshold-voltage swaps: every cell on a path
 # that misses setup at SS by more than the margin moves to the next faster
 # flavour of the same cell (R to L to SL). The flavours share one footprint and
-# pin layout, so the routing stays as it is. Hold at FF is checked after each
-# round and a swap that breaks it is taken back.
+# pin layout, so the routing stays as it is. Hold at SS and FF is checked after
+# each round and a swap that breaks it is taken back.
 #
 # repair_timing was tried first on the routed database: it started the global
 # router's incremental mode by itself and crashed in a cell swap (signal 11 in
@@ -88,9 +88,23 @@ proc data_cell {inst} {
 }
 
 set swaps 0
+set setup_last [sta::worst_slack -max -scene SS]
 set taken_back 0
-set hold_start [sta::worst_slack -min -scene FF]
-set hold_floor [expr {min($hold_start, $eco_hold_margin)}]
+# hold is judged at each corner against its own floor: on the top, swaps
+# that kept FF hold above its floor took SS hold from +0.6 to -5.5 ps
+proc hold_broken {} {
+  global hold_floor
+  foreach scene {SS FF} {
+    if {[sta::worst_slack -min -scene $scene] < [dict get $hold_floor $scene]} {
+      return 1
+    }
+  }
+  return 0
+}
+set hold_floor [dict create]
+foreach scene {SS FF} {
+  dict set hold_floor $scene [expr {min([sta::worst_slack -min -scene $scene], $eco_hold_margin)}]
+}
 for {set round 1} {$round <= $max_rounds} {incr round} {
   if {[sta::worst_slack -max -scene SS] >= $eco_setup_margin} {
     break
@@ -118,19 +132,29 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     incr swaps
   }
   # a round that costs hold below its floor is taken back cell by cell
-  if {[sta::worst_slack -min -scene FF] < $hold_floor} {
+  if {[hold_broken]} {
     dict for {name entry} $candidates {
       lassign $entry inst old new
       $inst swapMaster [$db findMaster $old]
       incr swaps -1
       incr taken_back
-      if {[sta::worst_slack -min -scene FF] >= $hold_floor} {
+      if {![hold_broken]} {
         break
       }
     }
   }
   puts [format "eco: round %d, %d cells swapped, setup %.1f ps at SS, hold %.1f ps at FF" $round \
     [dict size $candidates] [sta::worst_slack -max -scene SS] [sta::worst_slack -min -scene FF]]
+  # a round that leaves the worst setup slack where it was ends the stage: on
+  # the top the worst path (-94.3 ps, a fanout tree and 68 ps of clock skew)
+  # did not move, while each round of 640 swaps took a minute and a half
+  set setup_now [sta::worst_slack -max -scene SS]
+  if {$setup_now < $setup_last + 0.1} {
+    puts "eco: the worst setup slack did not improve in round $round, stopping"
+    incr round
+    break
+  }
+  set setup_last $setup_now
 }
 
 puts $report [timing_line after]
