@@ -82,3 +82,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's three chains are stitched by the flow after placement, and the slice chains are joined to their ports there"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]",
+         "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]",
+         "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
+         "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "APB registers are word-addressed (paddr[11:2]) and at most 8 bits wide (the peer mask), so the byte offset and the upper 24 write-data bits are never read"

@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -14,11 +15,14 @@ parser.add_argument("--gds", nargs="+", required=True)
 parser.add_argument("--allow-empty", default="", help="cells that may have no layout, as a regular expression")
 args = parser.parse_args()
 
-# the technology's LEF paths count from the DEF's folder, so they are given here in full
+# the LEF paths count from the DEF's folder, so they are made absolute here: a
+# relative path to the slice view was not found from the top's folder, the
+# reader made an empty cell of the slice, and the mirrored slices landed
+# 70.4 um off their places (signoff lvs, gds/cells, top run)
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 # paths are read whole: split into two-point segments, a path whose first or
 # last segment is shorter than half its width lost wires (signoff lvs,
