@@ -90,10 +90,12 @@ in place.
      - serious
      - The top tree's target is the root-to-tap arrival plus the slice's mean
        tap-to-register latency, balanced at SS and checked at FF.
-     - the top's clock report after its tree (run ``top_cts_7``, estimated
-       parasitics): through the hierarchy 106.9 ps at SS, 86.1 ps at FF,
-       insertion 533.5 ps. The flat report of the routed top is open: the
-       top has no detailed route yet
+     - the top's clock report after its tree (run ``top_cts_8``, estimated
+       parasitics): through the hierarchy 83.3 ps at SS, 65.5 ps at FF,
+       insertion 511.9 ps; the flat report of the routed levels (run
+       ``flat_timing_1``, each level's extracted parasitics): skew 104.4 ps
+       at SS, over the 100 ps target, and 70.4 ps at FF, insertion 494.5 ps,
+       tap spread 4.2 ps. Open at SS
    * - R8
      - About 2 W/mm2 (96 mW of SRAMs and some 35 mW of flop clock power on
        0.068 mm2). Scaled from a recorded ASAP7 grid that read 2.7 % at
@@ -105,10 +107,11 @@ in place.
        straps, and the limit is split 0.5 % slice and 2.5 % top. With four
        banks the density falls to about 1.3 W/mm2 and one feed point would
        read about 2.2 %, so the pad feed is kept for margin.
-     - signoff ir of the slice (run ``signoff_slice_3``): 0.568 % on VDD and
-       0.588 % on VSS, over the slice's 0.5 %; the top's ir with the pad
-       feed (signoff/rdu_top_bumps.toml) and the sum are open: the top has
-       no routed database yet
+     - signoff ir of the slice (run ``signoff_slice_4``, M5 straps every
+       1.08 um over the SRAMs): 0.24 % on VDD and 0.47 % on VSS; of the top
+       with each bump fed over its pad (run ``signoff_top_3``,
+       signoff/rdu_top_bumps.toml): 1.44 % on VDD and 1.77 % on VSS, under
+       its 2.5 %; the sum, 1.68 % and 2.24 %, is under the 3 %. Settled
    * - R9
      - The plan's widths give about 29,000 cells per slice and 20,000 at the
        top. The rule "``BANKS`` nearest 25,000 cells" would then pick 7 banks
@@ -231,6 +234,7 @@ in place.
        since M1 to M5 are obstructed over the slice and its pins are on M4.
      - none needed
 
-R12 is settled by the slice's power run; R7 and R8 stay open until the top
-is routed. The bench runs are named by the ``+test`` argument of the
+R12 is settled by the slice's power run and R8 by the ir runs of both
+levels; R7 stays open, since the flat skew at SS is 104.4 ps against
+100 ps. The bench runs are named by the ``+test`` argument of the
 top-level testbench.

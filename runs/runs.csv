@@ -57,3 +57,10 @@ top_place_10,f0f066f,place,-2.1,-3.0,7.2,,,,"slice view of final_slice_4 (M5 ope
 top_cts_8,f0f066f,cts,0.8,0,-0.3,,,6968.1,"after the tree -84.7 ps before repair; FF hold -0.3 ps; 5,260 hold buffers (5.50 %); tap spread 0.1 ps SS; through the hierarchy 428.6 to 511.9 ps SS (window 83.3, insertion 511.9), FF window 65.5; slice latency from final_slice_4's view (168.5 ps SS); estimated parasitics"
 signoff_slice_4,b3bb244,signoff,3.1,0,0.4,0,0,4401.4,"signoff run --record on final_slice_4 (flow of f0f066f, RTL of 2c50b29), 14 min 31 s at -j 4: SIGNOFF PASS, 27 passed; ir 0.24 % VDD, 0.47 % VSS (worst at the pin edge, y 35.9 um); power 25.69 mW; gatesim 22 of 22 with the slice RTL's guard"
 own_checks_slice_2,b3bb244,checks,,,,,,,"on final_slice_4's database and netlist, make own-checks-slice (2 min 57 s): scan shift 2 chains PASS (2,032 and 2,033 flops), hold buffers 1.13 % PASS, SLVT 9.95 % PASS, clock slew: no clock-path slew limit in the constraints, nothing to measure"
+top_route_4,f0f066f,droute,,,,0,841,,"detailed route of top_cts_8, 10 threads: 21,424 violations after pass 1, 4,399, 3,757, 916, then 750 to 522 over passes 5 to 16 and 841 after pass 17 (M4 spacing, M6 shorts, M5 shorts); stopped after 1 h 20 min, no database"
+top_route_5,2dd3bc4,droute,,,,0,636,,"the same with the router stopped after eight passes and the route kept: same counts pass for pass, 636 in its report after pass 8 (365 shorts, 242 spacing), all within 1.5 um of the slices' pin edges (x 74.5 and 105.0 um); wire 422,326 um, 522,128 vias"
+eco_top_1,c95d4ea,eco,-94.3,-7261.9,-9.3,,636,,"threshold swaps on top_route_5: one round, 120 swaps kept and 562 taken back for hold at SS; SS TNS -8,037 to -7,262 ps, SS hold +0.6 ps kept; the worst path (skid_read fanout, 68 ps of skew against it) did not move; run by hand with the stage's script, not by make"
+signoff_top_2,c95d4ea,signoff,-94.3,,-10.1,,,,"signoff run on the first top GDS, stopped after 9 min: lvs gds/cells failed, the mirrored slices 70.4 um off their places (relative LEF path in the GDS stream); structure failed on 26 unread APB inputs; ir passed (1.44 % VDD, 1.77 % VSS)"
+signoff_top_3,9b4c2e8,signoff,-94.3,-8878,-10.1,0,636,,"signoff run --record on the routed top (top_route_5, eco_top_1, GDS restreamed with absolute LEF paths): SIGNOFF FAIL, 23 passed (gatesim 22 of 22, ir 1.44 % VDD and 1.77 % VSS, power 117.99 mW, levels, equiv, crossings, clocks, mutants); failed slack (SS setup -94.3 ps, FF hold -10.1 ps, TT hold -0.5 ps), electrical (98 slews over at SS), routing (636), lvs (54 shorts), drc (331 markers at the slices' pin edges), rtl (768 registers of the output stage differ); 18 min 45 s at -j 10"
+flat_timing_1,9b4c2e8,checks,-94.3,-21522,-9.3,,,,"make flat-timing on signoff_top_3 and signoff_slice_4: FAIL; func SS setup -94.3 ps, TT hold -0.5, FF hold -9.3, shift FF hold -3.1; clock SS insertion 494.5 ps, skew 104.4 ps (over 100), TT 76.7, FF 70.4; tap spread SS 4.2 ps"
+own_checks_top_final,9b4c2e8,checks,,,,,,,"on the top's final database: hold buffers 5.58 % own, 2.38 % all levels PASS; SLVT 8.97 % own, 9.70 % all levels PASS; top floorplan PASS; four-state PASS (8 signals, 0 unknown after reset); clock slew: no clock-path slew limit in the constraints, nothing to measure"

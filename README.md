@@ -13,52 +13,59 @@ the 37,500 that keep eight banks, so the sizing rule of the specification set
 `BANKS` to 4: a 4,096-element window, four SRAMs a slice and 16 in all
 (*First synthesis* in runs/).
 
-![routed slice](runs/pictures/slice_routed.png)
+![routed slice](runs/pictures/slice_routed.png) ![routed top](runs/pictures/top_routed.png)
 
-The picture shows the routed slice (70.416 x 146.88 um, run `route_slice_3`):
+The pictures show the routed slice (70.416 x 146.88 um, run `route_slice_4`):
 pins on the west edge facing the spine, the SRAM column flush with the east
 edge, M5 straps and wires (green), the M6 straps (red) and the M6 bands
-(yellow) that are left to the top.
+(yellow) that are left to the top; and the routed top (179.712 x 328.32 um,
+run `top_route_5`) with the four slices left blank, the spine's wiring, the
+bus pins on the south and north edges and the M8 and M9 mesh.
 
 **RTL freeze**: the RTL of commit 6819afb is frozen (doc/spec.rst). Since then
 an RTL change carries the report, review or failing test that calls for it in
-its commit message (one so far: 5ac5e28, assertions that wait for the core
-reset, from the slice's gate-level runs), and coverage of both levels runs in
-CI.
+its commit message: 5ac5e28 and 2c50b29, assertions that wait for the first
+reset cycle, from the gate-level runs of the slice and the top. Coverage of
+both levels runs in CI.
 
 ## Targets and results
 
 Figures come from the runs named in runs/runs.csv, which gives the commit of
-each; the slice's sign-off figures are from `signoff_slice_3` (967503c), the
-top's from the runs named in the table (87d29eb and before).
+each. The slice's sign-off figures are from `signoff_slice_4` (flow of
+f0f066f, RTL of 2c50b29); the top's from `top_cts_8`, `top_route_5` and
+`signoff_top_3` (flow of 2dd3bc4, ECO of c95d4ea, GDS stream of 9b4c2e8).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, slice | 1.0 GHz, setup met | +3.2 ps setup, extracted, sign-off | `signoff_slice_3` |
-| hold at FF, slice | met | +0.2 ps, sign-off | `signoff_slice_3` |
-| core clock, top's own logic | 1.0 GHz | +1.0 ps SS setup after the tree, FF hold -0.9 ps (estimated parasitics; not routed) | `top_cts_7` |
+| core clock, SS 0.63 V 100 C, slice | 1.0 GHz, setup met | +3.1 ps setup, sign-off | `signoff_slice_4` |
+| hold at FF, slice | met | +0.4 ps, sign-off | `signoff_slice_4` |
+| core clock, top | 1.0 GHz | **-94.3 ps setup at SS, 530 endpoints** (sign-off, routed); +0.8 ps after the tree (estimated) | `signoff_top_3`, `top_cts_8` |
+| hold, top | met | **-10.1 ps at FF, 232 endpoints; -0.5 ps at TT, 1 endpoint** | `signoff_top_3` |
 | sparse entries per cycle | at least 7 | 7.977 | bench `+test=workload`, sign-off bench |
 | merge and drain elements per cycle | 16 each | 16.000 and 16.000 | bench `+test=workload` |
 | RTL coverage | 90 % lines and branches | top 98.91 % / 98.72 %, slice 98.24 % / 97.83 % | `signoff run --only coverage` at the freeze |
 | mutants caught | 85 % and 70 % | top 100 % / 85 %, slice 93.3 % / 85 % | `signoff run --only mutants` |
-| slice size | about 25,000 cells | 29,677 logic cells, 32,486 standard cells, 4 SRAMs | `signoff_slice_3` |
+| slice size | about 25,000 cells | 32,526 synthesized cells, 4 SRAMs | `signoff_slice_4` |
 | top size, own cells | about 17,000 cells | 35,368 logic cells, 38,282 standard cells (synthesis of 5ac5e28) | `top_place_9` |
-| slice starting utilization | 52 % | 51.96 % (54.2 % routed) | `placement_4_banks`, `signoff_slice_3` |
-| SLVT share | at most 28 % | slice 10.18 %, top 8.80 % (after its tree), all levels 9.84 % | own check |
-| hold buffers | under 8 % of cell area | slice 1.78 %, top 5.27 % (after its tree), all levels 2.75 % | own check |
-| slice routing | no violation | 0 router violations, 175,845 um, DRC and LVS clean | `route_slice_3`, `signoff_slice_3` |
-| slice power | with 3 mW per SRAM | 25.75 mW on the workload, 12.02 mW of it SRAMs | `signoff_slice_3` |
-| static IR drop, slice | 0.5 % | **0.568 % VDD, 0.588 % VSS: missed** | `signoff_slice_3` |
-| tap spread, SS | 15 ps | 0.3 ps (estimated parasitics) | `top_cts_7` |
-| skew through the hierarchy | 100 ps | 106.9 ps SS, 86.1 ps FF (estimated parasitics): **missed at SS** | `top_cts_7` |
-| insertion delay through the hierarchy | 595 ps | 533.5 ps SS (estimated parasitics) | `top_cts_7` |
-| top global route | no overflow | 0 | `top_route_3` |
-| top detailed route, GDS, sign-off | SIGNOFF PASS | **not reached**: pin access finds no access point for the slice's clk pin | `top_route_3` |
-| static IR drop, top | 2.5 % | not run (no routed top) | |
+| slice starting utilization | 52 % | 51.96 % | `placement_4_banks` |
+| SLVT share | at most 28 % | slice 9.95 %, top 8.97 %, all levels 9.70 % | own check |
+| hold buffers | under 8 % of cell area | slice 1.13 %, top 5.58 %, all levels 2.38 % | own check |
+| slice routing | no violation | 0 router violations, 175,186 um, DRC and LVS pass | `route_slice_4`, `signoff_slice_4` |
+| top routing | no violation | **636 router violations after 8 passes, all at the slices' pin edges** | `top_route_5`, `signoff_top_3` |
+| slice power | with 3 mW per SRAM | 25.69 mW on the workload | `signoff_slice_4` |
+| static IR drop, slice | 0.5 % | 0.24 % VDD, 0.47 % VSS | `signoff_slice_4` |
+| static IR drop, top | 2.5 % | 1.44 % VDD, 1.77 % VSS (each bump fed over its pad); with the slice's, 1.68 % and 2.24 % of the 3 % | `signoff_top_3` |
+| tap spread, SS | 15 ps | 0.1 ps (estimated parasitics) | `top_cts_8` |
+| skew through the hierarchy | 100 ps | 83.3 ps SS, 65.5 ps FF (estimated parasitics) | `top_cts_8` |
+| insertion delay through the hierarchy | 595 ps | 511.9 ps SS (estimated parasitics) | `top_cts_8` |
+| top global route | no overflow | 0 | `top_route_5` |
 
-The top's clock figures rest on estimated parasitics and on the routed
-slice's view. Every SRAM figure rests on the kit's abstract, typical-only SRAM
-view and the 3 mW estimate of the specification.
+The top's sign-off (`signoff_top_3`) passes 23 checks, ir and gate-level
+runs among them, and fails slack, electrical, routing, lvs, drc and rtl
+(runs/top_signoff.rst). Flat timing of both routed levels (`flat_timing_1`)
+agrees on setup and hold and reads the skew through the hierarchy at
+104.4 ps at SS. Every SRAM figure rests on the kit's abstract,
+typical-only SRAM view and the 3 mW estimate of the specification.
 
 ## Status
 
@@ -71,34 +78,52 @@ Closed:
   (signoff/rdu_top_bumps.toml, generated by flow/rdu_top/bumps.tcl)
 - self-checking testbench of eleven runs passing on the RTL at both levels;
   coverage and mutants of both levels in CI
-- the slice to GDS: synthesis, scan, floorplan, power grid, placement, clock
-  tree, detailed route with no violation, ECO by threshold swaps, GDS and
-  abstract (LEF and one Liberty a corner); `signoff run signoff/rdu_slice.toml`
-  passes 26 checks and fails ir alone
-- the top through floorplan, grid, placement, scripted H-tree and its own
-  tree, and global route without overflow
-- own checks, each seen to fail once on a bad input: scan shift PASS on the
-  slice's final netlist (2 chains) and on the top's netlist after its tree
-  with the slices' final netlists (all 11 chains, 72 minutes in Icarus; the
-  top has no final netlist yet), four-state PASS, hold-buffer and SLVT shares
-  PASS, top floorplan PASS (on the top after its tree)
+- the slice: synthesis, scan, floorplan, power grid, placement, clock tree,
+  detailed route with no violation, ECO, GDS and abstract (LEF and one Liberty
+  a corner); `signoff run signoff/rdu_slice.toml` is **SIGNOFF PASS**
+  (27 checks, `signoff_slice_4`)
+- the top: floorplan, grid, placement, scripted H-tree and its own tree,
+  global route without overflow, detailed route (with violations), ECO, GDS
+- the top's pin access to the slice: the router found no access point for the
+  first signal pin of the slice view while M5 was closed over the whole slice;
+  the slice now keeps M5 free over its pin column and the view opens it there
+  (runs/top_route.rst)
+- own checks, each seen to fail once on a bad input: slice final: scan shift of
+  2 chains, hold buffers 1.13 %, SLVT 9.95 %; top final: hold buffers 5.58 %
+  (2.38 % all levels), SLVT 8.97 % (9.70 % all levels), top floorplan,
+  four-state; scan shift of all 11 chains on the top's netlist after its tree
+  (72 minutes in Icarus, `scan_shift_top_cts`); flat timing runs and reports
+  its figures (FAIL, see below)
 
 Open (signoff/pending and runs/):
-- the top's detailed route stops in pin access on the slice's clk pin
-  (DRT-0073, *Top route, first trial* in runs/); so there is no top GDS, no
-  sign-off of the top's layout, no flat timing and no `make signoff` to its end
-- the slice's static IR drop, 0.57 % and 0.59 % against 0.5 %: denser M5
-  straps over the SRAM column need the slice's placement, tree and route again
-- the top's gate-level runs: the slice RTL's assertions fire before reset when
-  registers start at random values (the fix of 5ac5e28 applied to the slice
-  RTL changes the slice's synthesized netlist, so it waits for a slice rebuild)
-- skew through the hierarchy at SS, 106.9 ps against 100 ps (estimated)
+- the top's detailed route keeps 636 violations after eight passes, all at
+  the slices' pin edges: data nets run along the M5 opening over the slice's
+  pin column and climb onto the slice's M6 supply straps. The view should
+  open M5 only over each pin; that needs the top placed and routed again
+  (runs/top_route.rst). With them, the top's routing, lvs (54 shorts) and
+  drc (331 markers) fail
+- top timing: setup -94.3 ps at SS (the link stage's `skid_read` fanout with
+  68 ps of clock skew against it), hold -10.1 ps at FF and -0.5 ps at TT, and
+  98 slews over the limit (`signoff_top_3`, `flat_timing_1`); the ECO's
+  threshold swaps did not move the worst path
+- the top's rtl check: 768 registers of the drain's output stage differ from
+  the RTL; not yet traced (equiv and gate-level runs pass)
+- skew through the hierarchy, flat, 104.4 ps at SS against 100 ps (R7)
+- scan shift of the top's final netlist: started on it, not finished in this
+  pass; the run on the netlist after the tree passed
+- `make signoff` from a clean checkout has not been run to its end, so its
+  wall time is not recorded; in this pass the slice took 43 min from
+  synthesis to its abstract at 6 threads, the top about 16 min from
+  synthesis to global route and 52 min of detailed route (eight passes) at
+  10 threads, and the sign-off runs 15 and 19 min
+- the top's ECO and final stages of this pass were run by their scripts
+  outside make (runs/runs.csv, `eco_top_1`)
 - clock nets have double spacing at the default width, not the plan's double
   width and spacing (doc/spec.rst, Clocking)
 - the requirements' 32 SRAMs: the sizing rule gives 16
 
-Signed off: nothing. The slice's run is SIGNOFF FAIL on ir alone; the top's
-run fails wherever its layout is needed.
+Signed off: the slice (`signoff_slice_4`, SIGNOFF PASS). The top's run is
+SIGNOFF FAIL (`signoff_top_3`).
 
 ## Building and testing
 
