@@ -85,10 +85,11 @@ if {$view eq "lef"} {
   set obstructions {}
   set outline [list 0 0 $width $height]
 
-  # the layer above the edge pins is open over the pin column, where the
-  # block's floorplan keeps a routing obstruction of its own, so that the top
-  # can reach the pins from above; without that opening the router found no
-  # access point for the first signal pin of the view (DRT-0073)
+  # the layer above the edge pins is open over the pins, where the block's
+  # floorplan keeps a routing obstruction of its own over the pin column, so
+  # that the top can reach the pins from above; with that layer closed over
+  # the whole block the router found no access point for the first signal
+  # pin of the view (DRT-0073)
   set above_level [expr {[[$tech findLayer $pin_layer] getRoutingLevel] + 1}]
   set above_pins [[$tech findRoutingLayer $above_level] getName]
   set column_kept 0
@@ -103,6 +104,19 @@ if {$view eq "lef"} {
     error "abstract: no routing obstruction keeps $above_pins free over the pin column (0 to [um $edge_end] um)"
   }
 
+  # the opening is a window over each pin alone, three tracks of the layer
+  # above to either side of the pin's centre: with the whole column open, the
+  # top's router ran data wires along it and up onto the block's supply
+  # straps (636 violations, top_route_5); with one track to either side the
+  # first pin had no access point again, as with the column closed
+  set above_pitch [[$tech findRoutingLayer $above_level] getPitch]
+  set windows {}
+  foreach span $edge_pins {
+    lassign $span y0 y1
+    set centre [expr {($y0 + $y1) / 2}]
+    lappend windows [list [expr {$centre - 3 * $above_pitch}] [expr {$centre + 3 * $above_pitch}]]
+  }
+
   # every routing layer below the top one, the edge layer aside
   set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
   set closed_layers {}
@@ -112,6 +126,10 @@ if {$view eq "lef"} {
       lappend closed_layers [$layer getName]
       if {$level == $above_level} {
         dict lappend obstructions [$layer getName] [list $edge_end 0 $width $height]
+        foreach span [subtract_spans 0 $height $windows 0] {
+          lassign $span y0 y1
+          dict lappend obstructions [$layer getName] [list 0 $y0 $edge_end $y1]
+        }
       } else {
         dict lappend obstructions [$layer getName] $outline
       }
