@@ -31,6 +31,18 @@ foreach module $synth_blackboxes {
 # insertion finds them by name
 setattr -mod -set keep_hierarchy 1 rdu_sync*
 
+# memories flop by flop ahead of generic synthesis, when the setup asks for
+# it: otherwise synthesis shares the ports of a memory whose words are all
+# read and written in one cycle, and maps its words in wide pairs, so that the
+# flops of sixteen 256-bit words took the names of two 2,048-bit words and
+# sign-off's rtl check found no partner for 1,792 of them (signoff_top_3)
+if {[info exists synth_memories_as_words] && $synth_memories_as_words} {
+  yosys proc
+  opt_clean
+  memory_collect
+  memory_map
+}
+
 # generic synthesis
 synth -top $design_name -flatten -noabc
 opt -purge

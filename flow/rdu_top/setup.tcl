@@ -3,6 +3,8 @@ set design_name rdu_top
 # synthesis, the slice is a hardened block
 set synth_blackboxes {rdu_slice}
 set clock_period_ns 1.0
+# the return FIFO's flops keep the RTL's word and bit names (see synth.tcl)
+set synth_memories_as_words 1
 
 # constraints
 set sdc_file constraints/rdu_top_func.sdc
