@@ -1,4 +1,16 @@
 source flow/common/load.tcl
+
+# fast corner beside the slow one, each with its own slice view, for the
+# repair on the global route's parasitics
+foreach lib $libs(FF) {
+  read_liberty $lib
+}
+read_liberty $slice_lib(SS)
+read_liberty $slice_lib(FF)
+set mode [sta::cmd_mode_name]
+define_scene SS -mode $mode -liberty [concat $libs(SS) [list $sram_lib $slice_lib(SS)]]
+define_scene FF -mode $mode -liberty [concat $libs(FF) [list $sram_lib $slice_lib(FF)]]
+
 read_db $build_dir/5_cts.odb
 
 # constraints with the tree built, so that the router knows the clock nets
@@ -6,6 +18,7 @@ set ::clock_tree_built 1
 read_constraints
 set_layers
 set_routing_adjustment
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # global route with the clock nets; the slices leave M7 and the upper part of
@@ -14,12 +27,63 @@ tee -variable route_log [list global_route -verbose -congestion_report_file $rep
 if {![regexp -line {^Total\s.*\s(\d+)$} $route_log -> overflow]} {
   error "route: no congestion table in the global router's report"
 }
-write_guides $build_dir/6_groute.guide
-write_db $build_dir/6_groute.odb
 puts "route: global route overflow $overflow"
 if {$overflow > 0} {
   error "route: global route overflow $overflow, see $report_dir/route_congestion.rpt"
 }
+
+# the top's registers balanced against the slices' on the global route's
+# parasitics, and the port budgets taken again against the balanced tree
+estimate_parasitics -global_routing
+source flow/rdu_top/clock_balance.tcl
+read_constraints
+
+# repair on the global route's parasitics: the tree's estimate left the top
+# at +0.8 ps of setup at SS, and the routed top missed by 94.3 ps on the link
+# skid's read select and its fanout tree, by 10.1 ps of hold at FF on the
+# gradient inputs, and had 98 slews over the limit (signoff_top_3); slews and
+# capacitance first, then setup on the worst paths, then hold at both corners
+proc timing_line {label} {
+  set line "$label:"
+  foreach scene {SS FF} {
+    append line [format " %s setup %.1f ps (TNS %.1f ps), hold %.1f ps;" $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+  return $line
+}
+estimate_parasitics -global_routing
+set repair_report [open $report_dir/route_repair.txt w]
+puts $repair_report [timing_line "global route"]
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/route_setup_before.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/route_hold_before.txt
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_passes 20
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+global_route -end_incremental
+# the repaired placement routed again in full, so that its overflow is read
+# from the router's table as before
+tee -variable route_log [list global_route -verbose -congestion_report_file $report_dir/route_congestion_repair.rpt]
+if {![regexp -line {^Total\s.*\s(\d+)$} $route_log -> repair_overflow]} {
+  error "route: no congestion table in the global router's report after the repair"
+}
+estimate_parasitics -global_routing
+puts $repair_report [timing_line "after repair"]
+puts $repair_report "cells added [expr {[llength [$block getInsts]] - $cells_before}], global route overflow $repair_overflow"
+close $repair_report
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/route_setup_after.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/route_hold_after.txt
+puts [exec cat $report_dir/route_repair.txt]
+if {$repair_overflow > 0} {
+  error "route: global route overflow $repair_overflow after the repair, see $report_dir/route_congestion_repair.rpt"
+}
+write_guides $build_dir/6_groute.guide
+write_db $build_dir/6_groute.odb
 
 # detailed route
 set drc_report $report_dir/route_drc.rpt

@@ -75,7 +75,8 @@ $(TOP)/5_cts.odb: $(TOP)/cts.stamp
 	$(call run_top_stage,cts)
 
 # global and detailed route, signals over the slices on M7 and in their open M6 bands
-$(TOP)/route.stamp: $(TOP)/5_cts.odb $(COMMON) flow/rdu_top/route.tcl $(TOP_SETUP) $(ABSTRACT)/rdu_slice.lef
+$(TOP)/route.stamp: $(TOP)/5_cts.odb $(COMMON) flow/rdu_top/route.tcl flow/rdu_top/clock_balance.tcl $(TOP_SETUP) \
+		$(TOP_SDC_ALL) $(ABSTRACT)/rdu_slice.lef $(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
 	$(stamp)
 
 $(TOP)/6_route.odb: $(TOP)/route.stamp

@@ -86,10 +86,16 @@ set signal_layers M2-M7
 # detailed route: the first full route of the top did not converge (21,424
 # violations after pass 1, 4,399, 3,757, 916, then 750 to 522 over passes 5
 # to 16, and 841 after pass 17, mostly M6 shorts, M4 spacing and M5 shorts;
-# top_route_4), so the router stops after eight passes and the route is kept
-# with its violations, which sign-off's routing and drc checks report
-set route_passes 8
+# top_route_4), all at the slices' pin edges, where the view then left M5
+# open over the whole pin column; the view now opens M5 over each pin alone.
+# The router stops after sixteen passes and a route with violations is kept,
+# so that sign-off's routing and drc checks report them
+set route_passes 16
 set route_keep_violations 1
+# repair on the global route's parasitics, ahead of detailed route: margins
+# for the change to extracted parasitics
+set route_setup_margin 10
+set route_hold_margin 5
 set clock_layers M4-M7
 set place_density 0.60
 set setup_margin 0
