@@ -83,6 +83,12 @@ if {$view eq "lef"} {
   }
 
   set obstructions {}
+  # obstructions over the pin column stand for the block's own wires there,
+  # all of them of the layer's minimum width, and carry that width as their
+  # design-rule width: without it the router took each of them as wide metal
+  # and kept 0.072 um from it, so that every wire on a pin lane, one track
+  # wide, broke that spacing (1,174 of 1,471 violations, top_route_6)
+  set narrow_obstructions {}
   set outline [list 0 0 $width $height]
 
   # the layer above the edge pins is open over the pins, where the block's
@@ -128,7 +134,7 @@ if {$view eq "lef"} {
         dict lappend obstructions [$layer getName] [list $edge_end 0 $width $height]
         foreach span [subtract_spans 0 $height $windows 0] {
           lassign $span y0 y1
-          dict lappend obstructions [$layer getName] [list 0 $y0 $edge_end $y1]
+          dict lappend narrow_obstructions [$layer getName] [list 0 $y0 $edge_end $y1]
         }
       } else {
         dict lappend obstructions [$layer getName] $outline
@@ -141,7 +147,7 @@ if {$view eq "lef"} {
   dict lappend obstructions $pin_layer [list $edge_end 0 $width $height]
   foreach span [subtract_spans 0 $height $edge_pins $m4_spacing] {
     lassign $span y0 y1
-    dict lappend obstructions $pin_layer [list 0 $y0 $edge_end $y1]
+    dict lappend narrow_obstructions $pin_layer [list 0 $y0 $edge_end $y1]
   }
 
   # top layer: the lower part of every band less the straps, which keep the
@@ -161,6 +167,10 @@ if {$view eq "lef"} {
     }
     incr bands
   }
+  # and the whole pin column, where the block's straps reach its edge: the
+  # top's data wires that ended there on the top layer shorted or stood too
+  # close to them (121 violations, top_route_6)
+  dict lappend obstructions $top_routing_layer [list 0 0 $edge_end $height]
 
   set text [split [read [set channel [open $raw r]]] "\n"]
   close $channel
@@ -189,6 +199,12 @@ if {$view eq "lef"} {
         puts $lef "    LAYER $layer ;"
         foreach box [dict get $obstructions $layer] {
           puts $lef [lef_rect $box]
+        }
+        if {[dict exists $narrow_obstructions $layer]} {
+          puts $lef "    LAYER $layer DESIGNRULEWIDTH [um [[$tech findLayer $layer] getWidth]] ;"
+          foreach box [dict get $narrow_obstructions $layer] {
+            puts $lef [lef_rect $box]
+          }
         }
       }
       puts $lef "  END"
