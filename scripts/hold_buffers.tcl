@@ -5,7 +5,8 @@ set design [check_env CHECK_BLOCK]
 set database [check_env CHECK_DB]
 set limit 8.0
 
-# repair_timing -hold names every cell that it inserts hold<N>
+# repair_timing -hold names every cell that it inserts hold<N>, and the ECO
+# stage its own hold_eco_<N>
 proc hold_share {block} {
   set hold_count 0
   set hold_area 0.0
@@ -18,7 +19,7 @@ proc hold_share {block} {
     }
     set size [cell_area $master]
     set area [expr {$area + $size}]
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {^hold(_eco_)?[0-9]+$} [$inst getName]]} {
       incr hold_count
       set hold_area [expr {$hold_area + $size}]
     }

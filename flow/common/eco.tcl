@@ -157,8 +157,159 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set setup_last $setup_now
 }
 
-puts $report [timing_line after]
+puts $report [timing_line "after swaps"]
 puts $report "threshold swaps $swaps, taken back $taken_back, rounds [expr {$round - 1}]"
+
+# hold: a buffer ahead of each endpoint that misses hold at SS or FF, where
+# the endpoint's setup slack at SS leaves room for it, in rounds until hold
+# is met; then the new cells are placed with every other cell locked, the
+# nets that they cut are routed again, and the router runs on the changed
+# nets alone. The routed top missed hold by 10.1 ps at FF on the gradient
+# inputs (signoff_top_3) while the stages before held it on estimated
+# parasitics. The buffers are named hold_eco_<N>, so that the hold-buffer
+# share counts them.
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_setup_room 30.0
+set eco_hold_rounds 3
+set eco_hold_limit 2000
+
+proc hold_misses {} {
+  set ends [dict create]
+  foreach scene {SS FF} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count $::eco_hold_limit \
+        -endpoint_path_count 1 -slack_max 0] {
+      dict set ends [get_full_name [$path_end pin]] 1
+    }
+  }
+  return [dict keys $ends]
+}
+
+proc setup_at {pin_name} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay max -scenes SS -to [get_pins $pin_name] -group_path_count 1] {
+    set worst [sta::time_sta_ui [$path_end slack]]
+  }
+  return $worst
+}
+
+set hold_added {}
+set hold_skipped [dict create]
+set cut_nets [dict create]
+if {[llength [hold_misses]] > 0} {
+  # the placer's grid exists only after a detailed placement, which moves
+  # nothing while every cell is locked
+  set unlocked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unlocked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  set dbu [$block getDbUnitsPerMicron]
+  for {set hold_round 1} {$hold_round <= $eco_hold_rounds} {incr hold_round} {
+    set misses [hold_misses]
+    if {[llength $misses] == 0} break
+    if {[llength $misses] >= $eco_hold_limit} {
+      error "eco: $eco_hold_limit or more endpoints miss hold, more than this stage mends"
+    }
+    set inserted 0
+    foreach pin_name $misses {
+      # an output port's hold is the budget's, not a cell's
+      if {[llength [get_pins -quiet $pin_name]] == 0} {
+        dict set hold_skipped $pin_name "output port"
+        continue
+      }
+      set room [setup_at $pin_name]
+      if {$room ne "" && $room < $eco_hold_setup_room} {
+        dict set hold_skipped $pin_name [format "setup slack %.1f ps at SS" $room]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+      set net [$iterm getNet]
+      set box [[$iterm getInst] getBBox]
+      insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $pin_name] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name hold_eco_[incr inserted] -net_name hold_eco_net_$inserted
+      set new_net [$iterm getNet]
+      if {$new_net eq $net} {
+        error "eco: no buffer went in ahead of $pin_name"
+      }
+      foreach term [$new_net getITerms] {
+        if {[$term isOutputSignal]} {
+          lappend hold_added [$term getInst]
+        }
+      }
+      dict set cut_nets [$net getName] $net
+      dict set cut_nets [$new_net getName] $new_net
+    }
+    puts [format "eco: hold round %d, %d endpoints, %d buffers" $hold_round [llength $misses] $inserted]
+    if {$inserted == 0} break
+  }
+  detailed_placement
+  foreach inst $unlocked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  # the cut nets lose their old wires and go back to the routers
+  dict for {name net} $cut_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set drc_report $report_dir/eco_drc.rpt
+  file delete $drc_report
+  set detail_args [list -output_drc $drc_report -verbose 1]
+  if {[info exists route_passes]} {
+    lappend detail_args -droute_end_iter $route_passes
+  }
+  # the router can stop on a pin that lost its access point beside a new
+  # buffer, on a net that was not cut (DRT-1231): that net loses its wire too
+  # and the router runs again
+  set eco_route_attempts 4
+  for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+    if {![catch {tee -variable eco_route_log [list detailed_route {*}$detail_args]} message]} {
+      break
+    }
+    set lost [regexp -all -inline {Pin (\S+) does not have access point} $eco_route_log]
+    if {[llength $lost] == 0 || $attempt == $eco_route_attempts} {
+      error "eco: detailed route stopped: $message"
+    }
+    foreach {match pin_name} $lost {
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: the router names $pin_name, which is not in the design"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      puts $report "router attempt $attempt stopped on $pin_name (DRT-1231): net [$net getName] routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+  if {![file exists $drc_report]} {
+    error "eco: the router wrote no violation report"
+  }
+  set eco_violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+  puts $report "hold buffers [llength $hold_added], endpoints left [dict size $hold_skipped], router violations $eco_violations"
+  dict for {pin_name reason} $hold_skipped {
+    puts $report "  left: $pin_name, $reason"
+  }
+  # the new nets have no parasitics in this report; sign-off extracts them
+  puts $report [timing_line "after hold buffers (new nets without parasitics)"]
+} else {
+  puts $report "hold buffers 0"
+}
 close $report
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/eco_setup_after.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold_after.txt

@@ -93,9 +93,10 @@ set signal_layers M2-M7
 set route_passes 16
 set route_keep_violations 1
 # repair on the global route's parasitics, ahead of detailed route: margins
-# for the change to extracted parasitics
+# for the change to extracted parasitics; with 5 ps of hold margin, FF hold
+# read -3.0 ps once the repaired placement was routed again (top_route_6)
 set route_setup_margin 10
-set route_hold_margin 5
+set route_hold_margin 12
 set clock_layers M4-M7
 set place_density 0.60
 set setup_margin 0
