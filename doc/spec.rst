@@ -715,6 +715,14 @@ is balanced at SS and checked at FF. Matching only the tap-to-register part
 would leave the top's registers about 90 ps early at SS (two BUFx12 stages
 from root to tap), which alone would break the skew target.
 
+The flow balances the tree twice. After the tree is built it uses the
+placement's estimate, and after global route it measures again on the
+global route's parasitics and adds delay buffers ahead of the head of the
+top's own tree, or ahead of both branches, until the mean of the top's
+registers lies within half a buffer's delay of the target. The estimate
+misjudges the long H-tree wires against the top's own tree by about 50 ps
+(*Top route* in runs/).
+
 .. list-table::
    :header-rows: 1
 

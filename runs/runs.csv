@@ -64,3 +64,7 @@ signoff_top_2,c95d4ea,signoff,-94.3,,-10.1,,,,"signoff run on the first top GDS,
 signoff_top_3,9b4c2e8,signoff,-94.3,-8878,-10.1,0,636,,"signoff run --record on the routed top (top_route_5, eco_top_1, GDS restreamed with absolute LEF paths): SIGNOFF FAIL, 23 passed (gatesim 22 of 22, ir 1.44 % VDD and 1.77 % VSS, power 117.99 mW, levels, equiv, crossings, clocks, mutants); failed slack (SS setup -94.3 ps, FF hold -10.1 ps, TT hold -0.5 ps), electrical (98 slews over at SS), routing (636), lvs (54 shorts), drc (331 markers at the slices' pin edges), rtl (768 registers of the output stage differ); 18 min 45 s at -j 10"
 flat_timing_1,9b4c2e8,checks,-94.3,-21522,-9.3,,,,"make flat-timing on signoff_top_3 and signoff_slice_4: FAIL; func SS setup -94.3 ps, TT hold -0.5, FF hold -9.3, shift FF hold -3.1; clock SS insertion 494.5 ps, skew 104.4 ps (over 100), TT 76.7, FF 70.4; tap spread SS 4.2 ps"
 own_checks_top_final,9b4c2e8,checks,,,,,,,"on the top's final database: hold buffers 5.58 % own, 2.38 % all levels PASS; SLVT 8.97 % own, 9.70 % all levels PASS; top floorplan PASS; four-state PASS (8 signals, 0 unknown after reset); clock slew: no clock-path slew limit in the constraints, nothing to measure"
+top_cts_9,1a69a28,cts,-17.9,-185.9,-0.4,,,,"top tree on the view with per-pin M5 windows and the netlist with the return FIFO's RTL names, estimated parasitics, 10 threads: FF hold -0.4 ps, hold buffers 4.57 %; registers through the hierarchy 419.0 to 488.0 ps at SS (window 69.0), 59.8 ps at FF"
+top_route_6,1a69a28,droute,-5.1,-22.7,-3.0,0,1471,,"global route, balance and repair (figures here on the global route's parasitics after repair): balance 52.1 ps late, 4 delay buffers, window 85.5 to 45.0 ps SS, 71.6 to 46.0 ps FF; repair SS -44.1 to -5.1 ps, FF hold -9.2 to -3.0 ps, 556 cells; detailed route 16 passes, 22,018 to 1,471 violations (1,174 M4 spacing against the view's lane obstructions, 174 M5, 101 M6), all at the slices' pin edges; 391,756 um, 502,768 vias"
+top_route_6_timing,1a69a28,checks,-22.7,-572.7,-5.3,,,,"top_route_6 extracted in its own session and timed with the flow's constraints at SS and FF (not sign-off): worst path skid_count[1] to beat_data[105] with 74 ps of the top tree's skew against it; registers 11.4 ps before their target at SS; window through the hierarchy 39.4 ps SS, 45.5 ps FF"
+top_cts_10,219a4fe,cts,-0.8,-1.1,-0.6,,,,"top tree on the view with design-rule widths over the pin column, estimated parasitics, 10 threads: FF hold -0.6 ps, hold buffers 4.32 %"

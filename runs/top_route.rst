@@ -198,3 +198,58 @@ column, so that the top can drop onto a pin from above but cannot run along
 the column; the slice keeps its whole column free, so a smaller opening stays
 true of it. That change needs the top to be placed and routed again, and it
 is open.
+
+Per-pin M5 windows, balance and repair at global route (``top_route_6``)
+------------------------------------------------------------------------
+
+The next build (commits eb4cf8e, e4f1ba0 and 1a69a28, 10 threads) changed
+three things ahead of the detailed router:
+
+- the slice view opens M5 over each pin alone, three M5 tracks either side of
+  the pin's centre (0.288 um), and closes the column between pins; with one
+  track either side the two-instance test design had no access point for the
+  first pin again;
+- the top's netlist keeps the RTL's names for the return FIFO's flops (the
+  rtl check of ``signoff_top_3``);
+- after global route, the top's registers are balanced again against their
+  target (root-to-tap arrival plus the slice's mean latency) on the global
+  route's parasitics, and repair_design, setup repair (10 ps margin) and hold
+  repair (5 ps) run there, with the repaired placement routed again in full.
+
+After its tree (``top_cts_9``, estimated parasitics) the top read -17.9 ps of
+setup at SS and -0.4 ps of hold at FF, with 4.57 % of hold buffers. On the
+global route's parasitics its registers came 52.1 ps after their target at
+SS; four delay buffers ahead of the branches (24.2 ps a step) left 2.9 ps, and
+the register window through the hierarchy (slice view's earliest and latest)
+went from 85.5 to 45.0 ps at SS and from 71.6 to 46.0 ps at FF. The repair
+took setup at SS from -44.1 ps (TNS -4,619 ps) to -5.1 ps (TNS -23 ps) and
+hold at FF from -9.2 to -3.0 ps, with 556 cells added and no overflow.
+
+The detailed router did not converge: 22,018 violations after pass 1, then
+5,327, 4,483, 1,834, 1,649, and from 1,609 down to 1,471 over passes 6 to 17.
+Its report holds 1,471 violations, all within 1.5 um of the slices' pin edges
+(x 74.6 and 105.1 um):
+
+- M4, 1,174 spacing violations, each between a wire on a pin lane and the
+  view's obstructions either side of the lane, over the pin's whole length.
+  M4 needs 0.072 um from metal 0.025 um wide or more, and the router took each
+  obstruction at its drawn size, so no wire on a lane one track wide could
+  keep it. The obstructions there stand for the slice's own wires, which are
+  all of minimum width;
+- M5, 138 shorts and 36 spacing violations with the obstructions between the
+  windows, where the router still ran along the column;
+- M6, 57 shorts and 44 spacing violations between data wires that end in the
+  pin column and the slice's straps, which reach its edge.
+
+The run's wire length was 391,756 um with 502,768 vias. Its database,
+extracted in a session of its own and timed at SS and FF with the flow's
+constraints (not sign-off), read setup -22.7 ps at SS (TNS -573 ps; worst
+path from ``u_link_stage.skid_count[1]`` to ``beat_data[105]``, with 74 ps of
+the top tree's own skew against it, 31 ps of it given back by reconvergence)
+and hold -5.3 ps at FF. Its registers stood 11.4 ps before their target at SS,
+and the register window through the hierarchy was 39.4 ps at SS and 45.5 ps
+at FF.
+
+The view now gives the obstructions over the pin column the layer's minimum
+width as their design-rule width (M4 and M5), and closes M6 over the column
+(219a4fe); the hold margin at global route is 12 ps.

@@ -51,6 +51,31 @@ proc timing_line {label} {
   }
   return $line
 }
+# overflow of the global route as the database holds it, usage over capacity
+# summed over every gcell of the signal layers; the incremental router
+# updates it without printing a table
+proc gcell_overflow {} {
+  global signal_layers
+  set grid [[ord::get_db_block] getGCellGrid]
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
+  lassign [lmap name [split $signal_layers -] {[[ord::get_db_tech] findLayer $name] getRoutingLevel}] low high
+  set overflow 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < $low || $level > $high} continue
+    for {set x 0} {$x < $columns} {incr x} {
+      for {set y 0} {$y < $rows} {incr y} {
+        set excess [expr {[$grid getUsage $layer $x $y] - [$grid getCapacity $layer $x $y]}]
+        if {$excess > 0} {
+          incr overflow $excess
+        }
+      }
+    }
+  }
+  return $overflow
+}
+
 estimate_parasitics -global_routing
 set repair_report [open $report_dir/route_repair.txt w]
 puts $repair_report [timing_line "global route"]
@@ -65,23 +90,37 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_supply_pins
-global_route -end_incremental
-# the repaired placement routed again in full, so that its overflow is read
-# from the router's table as before
-tee -variable route_log [list global_route -verbose -congestion_report_file $report_dir/route_congestion_repair.rpt]
-if {![regexp -line {^Total\s.*\s(\d+)$} $route_log -> repair_overflow]} {
-  error "route: no congestion table in the global router's report after the repair"
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+set repair_overflow [gcell_overflow]
+if {$repair_overflow > 0} {
+  error "route: global route overflow $repair_overflow after the repair"
 }
 estimate_parasitics -global_routing
 puts $repair_report [timing_line "after repair"]
-puts $repair_report "cells added [expr {[llength [$block getInsts]] - $cells_before}], global route overflow $repair_overflow"
+
+# after the repair, legalisation moved cells by up to 38 um, and with the
+# placement routed again one path had a 173 ps wire with a 517 ps slew
+# (-121.1 ps at SS, top_route_7); a second round of slews and setup on the
+# new routes mends such wires before the detailed router starts
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_passes 20
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_second.rpt
+set repair_overflow [gcell_overflow]
+if {$repair_overflow > 0} {
+  error "route: global route overflow $repair_overflow after the second round"
+}
+estimate_parasitics -global_routing
+puts $repair_report [timing_line "after the second round"]
+puts $repair_report "cells added [expr {[llength [$block getInsts]] - $cells_before}], global route overflow $repair_overflow (database gcells)"
 close $repair_report
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/route_setup_after.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/route_hold_after.txt
 puts [exec cat $report_dir/route_repair.txt]
-if {$repair_overflow > 0} {
-  error "route: global route overflow $repair_overflow after the repair, see $report_dir/route_congestion_repair.rpt"
-}
 write_guides $build_dir/6_groute.guide
 write_db $build_dir/6_groute.odb
 
@@ -107,7 +146,7 @@ if {[llength $lengths] == 0 || [llength $via_counts] == 0} {
   error "route: no wire length or via count in the router's summary"
 }
 set report [open $report_dir/route_summary.txt w]
-puts $report "global route overflow $overflow"
+puts $report "global route overflow $overflow, after the repair $repair_overflow"
 puts $report "wire length [lindex $lengths end] um, vias [lindex $via_counts end]"
 puts $report "router violations $violations"
 close $report
