@@ -68,3 +68,6 @@ top_cts_9,1a69a28,cts,-17.9,-185.9,-0.4,,,,"top tree on the view with per-pin M5
 top_route_6,1a69a28,droute,-5.1,-22.7,-3.0,0,1471,,"global route, balance and repair (figures here on the global route's parasitics after repair): balance 52.1 ps late, 4 delay buffers, window 85.5 to 45.0 ps SS, 71.6 to 46.0 ps FF; repair SS -44.1 to -5.1 ps, FF hold -9.2 to -3.0 ps, 556 cells; detailed route 16 passes, 22,018 to 1,471 violations (1,174 M4 spacing against the view's lane obstructions, 174 M5, 101 M6), all at the slices' pin edges; 391,756 um, 502,768 vias"
 top_route_6_timing,1a69a28,checks,-22.7,-572.7,-5.3,,,,"top_route_6 extracted in its own session and timed with the flow's constraints at SS and FF (not sign-off): worst path skid_count[1] to beat_data[105] with 74 ps of the top tree's skew against it; registers 11.4 ps before their target at SS; window through the hierarchy 39.4 ps SS, 45.5 ps FF"
 top_cts_10,219a4fe,cts,-0.8,-1.1,-0.6,,,,"top tree on the view with design-rule widths over the pin column, estimated parasitics, 10 threads: FF hold -0.6 ps, hold buffers 4.32 %"
+top_route_7,219a4fe,groute,-121.1,-779.8,5.2,0,,,"balance 50.6 ps late, 4 delay buffers, window 92.8 to 55.8 ps SS (global route's parasitics); repair -24.5 to -121.1 ps at SS after legalisation (cells moved up to 38 um) and a full second global route: one 173 ps wire with a 517 ps slew; detailed route stopped in its second pass (20,573 violations after the first)"
+ci_b8d6b41,b8d6b41,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone: ci: 10 passed, 0 failed, 16 min 4 s (5 cores, beside a detailed route)"
+top_route_8,42dea1a,droute,9.1,0,9.9,0,0,,"route stage with the second repair round (figures here on the global route's parasitics after it; SS hold +12.3 ps); detailed route converged in 9 passes (20,305, 3,885, 3,192, 243, 58, 20, 19, 19, 0), 52 min 45 s at 10 threads; 396,514 um, 511,592 vias"

@@ -253,3 +253,61 @@ at FF.
 The view now gives the obstructions over the pin column the layer's minimum
 width as their design-rule width (M4 and M5), and closes M6 over the column
 (219a4fe); the hold margin at global route is 12 ps.
+
+Design-rule widths over the pin column (``top_route_7``, stopped)
+-----------------------------------------------------------------
+
+With the view of 219a4fe and a hold margin of 12 ps at global route, the tree
+(``top_cts_10``) read -0.8 ps of setup at SS and -0.6 ps of hold at FF on
+estimated parasitics, with 4.32 % of hold buffers. On the global route's
+parasitics the top's registers again came late, by 50.6 ps; four buffers ahead
+of the branches (25.0 ps a step) left 1.3 ps, and the window through the
+hierarchy went from 92.8 to 55.8 ps at SS and from 71.4 to 47.5 ps at FF.
+
+The repair met setup on the global route (from -24.5 ps) and inserted 253
+hold buffers, but legalising its cells moved others by up to 38 um, and with
+the placement routed again in full, setup at SS read -121.1 ps (TNS -780 ps):
+``u_link_stage.input_data[48]`` to ``u_round_ctrl.entries_counted[0]`` ended
+in a wire of 173 ps with a slew of 517 ps, and two more paths of that counter
+missed by 55.5 and 36.8 ps. Hold read +11.7 ps at SS and +5.2 ps at FF.
+
+The detailed router's first pass ended with 20,573 violations (22,018 in
+``top_route_6``). The run was stopped during its second pass, since its
+placement carried the three paths above; the route stage now routes the
+repaired placement incrementally and runs a second round of slews and setup
+on those routes (42dea1a).
+
+A second repair round, routed clean (``top_route_8``)
+-----------------------------------------------------
+
+The same database after the tree (``top_cts_10``), with the repaired
+placement routed incrementally and a second round of repair_design and setup
+repair on those routes (42dea1a, 10 threads). The balance repeated that of
+``top_route_7``. On the global route's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - global route
+     - -24.5 ps (TNS -1,832 ps)
+     - -12.5 ps
+     - -15.8 ps
+   * - after the repair
+     - -14.5 ps (TNS -15 ps)
+     - +12.3 ps
+     - +11.2 ps
+   * - after the second round
+     - +9.1 ps
+     - +12.3 ps
+     - +9.9 ps
+
+with no overflow in the database's gcells after either round. The detailed
+router converged in nine passes: 20,305 violations after the first, then
+3,885, 3,192, 243, 58, 20, 19, 19 and 0, in 52 min 45 s at 10 threads (peak
+20 GB). Wire length 396,514 um, 511,592 vias. So the design-rule width over
+the pin column and the closed M6 there removed the violations that had kept
+the top's route from converging since ``top_route_4``.
