@@ -95,7 +95,13 @@ in place.
        insertion 511.9 ps; the flat report of the routed levels (run
        ``flat_timing_1``, each level's extracted parasitics): skew 104.4 ps
        at SS, over the 100 ps target, and 70.4 ps at FF, insertion 494.5 ps,
-       tap spread 4.2 ps. Open at SS
+       tap spread 4.2 ps. The tree is now balanced again on the global
+       route's parasitics (``top_route_8``: 55.8 ps at SS and 47.5 ps at FF
+       through the hierarchy on those parasitics, by the view's latencies),
+       but flat (run ``flat_timing_2``) the slices' registers sit 213 ps
+       after their tap at SS, not the view's 168.5 ps, so the skew is
+       115.9 ps at SS (88.0 ps at TT, 71.2 ps at FF), insertion 519.4 ps,
+       tap spread 5.8 ps. Open at SS
    * - R8
      - About 2 W/mm2 (96 mW of SRAMs and some 35 mW of flop clock power on
        0.068 mm2). Scaled from a recorded ASAP7 grid that read 2.7 % at
@@ -235,6 +241,7 @@ in place.
      - none needed
 
 R12 is settled by the slice's power run and R8 by the ir runs of both
-levels; R7 stays open, since the flat skew at SS is 104.4 ps against
-100 ps. The bench runs are named by the ``+test`` argument of the
+levels; R7 stays open, since the flat skew at SS is 115.9 ps against
+100 ps (``flat_timing_2``): the slice's view gives a mean latency 45 ps
+shorter than the slices' registers show flat. The bench runs are named by the ``+test`` argument of the
 top-level testbench.

@@ -71,3 +71,8 @@ top_cts_10,219a4fe,cts,-0.8,-1.1,-0.6,,,,"top tree on the view with design-rule 
 top_route_7,219a4fe,groute,-121.1,-779.8,5.2,0,,,"balance 50.6 ps late, 4 delay buffers, window 92.8 to 55.8 ps SS (global route's parasitics); repair -24.5 to -121.1 ps at SS after legalisation (cells moved up to 38 um) and a full second global route: one 173 ps wire with a 517 ps slew; detailed route stopped in its second pass (20,573 violations after the first)"
 ci_b8d6b41,b8d6b41,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone: ci: 10 passed, 0 failed, 16 min 4 s (5 cores, beside a detailed route)"
 top_route_8,42dea1a,droute,9.1,0,9.9,0,0,,"route stage with the second repair round (figures here on the global route's parasitics after it; SS hold +12.3 ps); detailed route converged in 9 passes (20,305, 3,885, 3,192, 243, 58, 20, 19, 19, 0), 52 min 45 s at 10 threads; 396,514 um, 511,592 vias"
+eco_top_2,42dea1a,eco,2.1,0,2.5,,0,,"make final-top on top_route_8: extraction, then threshold swaps in 2 rounds (147 cells): SS setup -13.8 to +2.1 ps (TNS -109.4 to 0), FF hold +2.5 ps, SS hold +13.0 ps; no endpoint missed hold, so no hold buffer was added; fill, GDS"
+signoff_top_4,42dea1a,signoff,1.9,,2.5,0,0,,"signoff run --record on eco_top_2's GDS: SIGNOFF FAIL, 21 passed; slack, electrical, routing, lvs, drc and rtl failed only because their pending rows no longer covered a failure; clocks failed (clock-pin slew at TT 91.4 ps against 60 ps, 10 of 9,785 pins); levels failed (the slice's GDS was streamed again after its last run), so the slices counted no power (15.28 mW) and ir read 1.19 % VDD, 1.17 % VSS; 18 min at -j 10"
+flat_timing_2,42dea1a,checks,-40.7,-4309.4,-11.4,,,,"make flat-timing on signoff_top_4 and signoff_slice_4: FAIL; func SS setup -40.7 ps, SS hold -2.5, TT hold -11.2, FF hold -11.4, shift FF hold -4.3; clock SS insertion 519.4 ps, skew 115.9 ps (top 403.5 to 453.0, slices 480.5 to 519.4), TT 88.0, FF 71.2; tap spread SS 5.8 ps"
+own_checks_top_2,42dea1a,checks,,,,,,,"on the top's final database of eco_top_2: hold buffers 6.74 % own, 2.73 % all levels PASS; SLVT 7.92 % own, 9.42 % all levels PASS; four-state PASS; clock slew: no clock-path slew limit, nothing to measure; top floorplan FAIL (the view's M6 closure over the pin column lies in every band)"
+signoff_slice_5,42dea1a,signoff,3.1,,0.4,0,0,,"signoff run --record on the slice's GDS as streamed again by make final-top (database of route_slice_4 unchanged): SIGNOFF PASS, 27 passed; power 25.69 mW, setup +3.1 ps, hold +0.4 ps; 7 min at -j 10"

@@ -134,3 +134,9 @@ wire to the two pins (55 fF) took 71 ps. The buffer beside the pins fixed it
 
 The worst VSS drop now lies at the pin edge, not at the SRAMs. The abstract
 written from this database has an SS mean clock latency of 168.5 ps.
+
+The slice's GDS was streamed again by the top's final stage in this pass (the
+ECO stage's script changed, the slice's database did not), so a new run
+judged it (``signoff_slice_5``, 42dea1a): SIGNOFF PASS, 27 checks, with the
+figures of ``signoff_slice_4`` (setup +3.1 ps at SS, hold +0.4 ps at FF,
+25.69 mW).
