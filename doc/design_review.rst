@@ -115,9 +115,10 @@ in place.
        read about 2.2 %, so the pad feed is kept for margin.
      - signoff ir of the slice (run ``signoff_slice_4``, M5 straps every
        1.08 um over the SRAMs): 0.24 % on VDD and 0.47 % on VSS; of the top
-       with each bump fed over its pad (run ``signoff_top_3``,
-       signoff/rdu_top_bumps.toml): 1.44 % on VDD and 1.77 % on VSS, under
-       its 2.5 %; the sum, 1.68 % and 2.24 %, is under the 3 %. Settled
+       with each bump fed over its pad (run ``signoff_top_5``, the route
+       without violations, signoff/rdu_top_bumps.toml): 1.54 % on VDD and
+       1.73 % on VSS, under its 2.5 %; the sum, 1.78 % and 2.20 %, is under
+       the 3 % (``signoff_top_3`` read 1.44 % and 1.77 %). Settled
    * - R9
      - The plan's widths give about 29,000 cells per slice and 20,000 at the
        top. The rule "``BANKS`` nearest 25,000 cells" would then pick 7 banks

@@ -77,3 +77,45 @@ parasitics that sign-off extracted at each level) agrees: setup -94.3 ps at
 SS, hold -9.3 ps at FF and -0.5 ps at TT in func, -3.1 ps at FF in shift;
 skew through the hierarchy 104.4 ps at SS (over 100 ps), 76.7 ps at TT and
 70.4 ps at FF; insertion 494.5 ps at SS; tap spread 4.2 ps at SS.
+
+Routed clean (``signoff_top_4`` and ``signoff_top_5``)
+-------------------------------------------------------
+
+``signoff run signoff/rdu_top.toml --record`` on the GDS of ``eco_top_2``
+(route ``top_route_8``, flow of 42dea1a; 18 min at -j 10) passed slack
+(setup +1.9 ps at SS, hold +2.5 ps, slices through their views), electrical,
+routing, lvs, drc and rtl: those six reported failure only because their
+pending rows no longer covered a failure, and the rows were removed. The rtl
+check proved all but 64 of 30,588 compare points, which rest on 20,000 random
+cycles (the spine's beat FIFOs), now that the return FIFO's flops keep the
+RTL's names. Two checks failed:
+
+- clocks: the clock-pin slew at TT is 91.4 ps against 60 ps at 10 of 9,785
+  register clock pins, all on ``clkbuf_leaf_89`` of the return FIFO's gated
+  tree, a BUFx16f whose 30 flip-flops the tree builder clustered over 99 um
+  of the spine's height (y 11.6 to 111.0 um) in ``top_cts_10``;
+- levels: the slice's GDS had been streamed again after ``signoff_slice_4``
+  (same database, a new file), so no run of the slice had judged it, and
+  sign-off then counted no power for the slices: 15.28 mW, and ir 1.19 % on
+  VDD and 1.17 % on VSS. ``signoff_slice_5`` judged the slice again.
+
+The same database run again after the slice's new run and with the six rows
+removed (``signoff_top_5``, 17 min at -j 12) is SIGNOFF OPEN: 28 checks pass
+and clocks is open on its pending row (``rdu_top:clocks``). Slack: setup
++1.9 ps at SS, hold +2.5 ps; power 118.03 mW with each slice at its own run's
+25.69 mW; ir 1.54 % on VDD and 1.73 % on VSS, each bump fed over its pad, so
+with the slice's 0.24 % and 0.47 % the drops sum to 1.78 % and 2.20 % of the
+3 % (R8).
+
+Flat timing of both routed levels (``flat_timing_2``, on the parasitics of
+``signoff_top_4`` and ``signoff_slice_4``) disagrees with the views: setup
+-40.7 ps at SS (TNS -4.31 ns); hold -2.5 ps at SS, -11.2 ps at TT and
+-11.4 ps at FF, -4.3 ps at FF in shift mode; skew through the hierarchy
+115.9 ps at SS, 88.0 ps at TT, 71.2 ps at FF; insertion 519.4 ps; tap spread
+5.8 ps. Flat, the slices' flip-flops sit 213 ps after their tap at SS on
+average (480.5 to 519.4 ps against taps at 279.7 to 285.5 ps), while the
+slice's view, to which the top's tree is balanced, gives a mean of 168.5 ps;
+so the top's flip-flops (403.5 to 453.0 ps) come about 67 ps before the
+slices' and the paths between them lose that. The view's latency should be
+measured with the tap's own slew, or the balance should take the flat
+latency.
