@@ -77,3 +77,5 @@ flat_timing_2,42dea1a,checks,-40.7,-4309.4,-11.4,,,,"make flat-timing on signoff
 own_checks_top_2,42dea1a,checks,,,,,,,"on the top's final database of eco_top_2: hold buffers 6.74 % own, 2.73 % all levels PASS; SLVT 7.92 % own, 9.42 % all levels PASS; four-state PASS; clock slew: no clock-path slew limit, nothing to measure; top floorplan FAIL (the view's M6 closure over the pin column lies in every band)"
 signoff_slice_5,42dea1a,signoff,3.1,,0.4,0,0,,"signoff run --record on the slice's GDS as streamed again by make final-top (database of route_slice_4 unchanged): SIGNOFF PASS, 27 passed; power 25.69 mW, setup +3.1 ps, hold +0.4 ps; 7 min at -j 10"
 signoff_top_5,42dea1a,signoff,1.9,,2.5,0,0,,"signoff run --record on eco_top_2's GDS after signoff_slice_5, with the six pending rows that no longer failed removed: SIGNOFF OPEN, 28 passed, clocks open on its pending row (clock-pin slew at TT 91.4 ps, 10 pins); power 118.03 mW, ir 1.54 % VDD and 1.73 % VSS; 17 min at -j 12"
+scan_shift_top_final,42dea1a,checks,,,,,,,"make scan-shift-top on eco_top_2's final netlist with the slices' final netlists, 1 thread: PASS, 11 chains, 26,027 scan flops, each pattern out after exactly its chain's length; 64 min in Icarus"
+ci_94c200e,94c200e,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone: ci: 10 passed, 0 failed, 15 min 18 s"
