@@ -14,6 +14,8 @@ set dbu [$block getDbUnitsPerMicron]
 set width [[$block getDieArea] dx]
 set height [[$block getDieArea] dy]
 set top_routing_layer [lindex [split $signal_layers -] end]
+# slews at the clock port (ps) at which the timing view's latency is written
+set latency_slews {0 20 40 60 80 100 120}
 
 proc um {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
@@ -167,10 +169,15 @@ if {$view eq "lef"} {
     }
     incr bands
   }
-  # and the whole pin column, where the block's straps reach its edge: the
-  # top's data wires that ended there on the top layer shorted or stood too
-  # close to them (121 violations, top_route_6)
-  dict lappend obstructions $top_routing_layer [list 0 0 $edge_end $height]
+  # and the pin column, where the block's straps reach its edge: the top's
+  # data wires that ended there on the top layer shorted or stood too close
+  # to them (121 violations, top_route_6); closed in the lower part of each
+  # band period only, so that the bands stay whole for the top (over the full
+  # height, the top floorplan check found the closure in all 17 bands)
+  for {set bottom 0} {$bottom < $height} {incr bottom $pitch} {
+    dict lappend obstructions $top_routing_layer \
+      [list 0 $bottom $edge_end [expr {min($bottom + $pitch - $open, $height)}]]
+  }
 
   set text [split [read [set channel [open $raw r]]] "\n"]
   close $channel
@@ -256,25 +263,37 @@ set ::clock_tree_built $tree
 set ::writing_timing_model 1
 read_sdc $sdc_file
 if {$routed} {
+  # extract_parasitics alone leaves the timer without them: the latency and
+  # the view were written with bare pins (168.5 ps at SS, against 205.1 ps
+  # with the parasitics read back), until the file was written and read here
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file $out_dir/${design_name}_$view.spef
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
 } else {
   estimate_parasitics -placement
 }
 
 # mean clock arrival at the block's registers, which the top's own tree must
-# match, then the earliest and the latest
+# match, then the earliest and the latest, for each of a range of slews at the
+# clock port: the top's tree reads the line of the slew at its taps
 set latency_file [open $out_dir/${design_name}_$view.latency w]
 if {$tree} {
-  lassign [::clock_arrival::measure clk] name pins means
-  set times {}
-  dict for {pin corners} $pins {
-    dict for {corner time} $corners {
-      lappend times [sta::time_sta_ui $time]
+  foreach slew $latency_slews {
+    set_input_transition $slew [get_ports clk]
+    lassign [::clock_arrival::measure clk] name pins means
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        lappend times [sta::time_sta_ui $time]
+      }
     }
+    set times [lsort -real $times]
+    puts $latency_file [format "clk %.1f %.1f %.1f %.1f" $slew [mean_clock_arrival clk] [lindex $times 0] [lindex $times end]]
   }
-  set times [lsort -real $times]
-  puts $latency_file [format "clk %.1f %.1f %.1f" [mean_clock_arrival clk] [lindex $times 0] [lindex $times end]]
+  set_input_transition 0 [get_ports clk]
 } else {
   puts $latency_file "clk ideal"
 }

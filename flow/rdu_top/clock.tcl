@@ -149,6 +149,106 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_buffer \
   -buf_list [list BUFx8_ASAP7_75t_$vt_primary $clock_buffer BUFx16f_ASAP7_75t_$vt_primary] \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
   -apply_ndr none
+
+# register leaves wider than the cluster diameter: the tree builder left
+# eleven leaves of 30 flops over more than 50 um of sink half-perimeter, up to
+# 109 um on the return FIFO's gated tree, whose far flops saw 91.4 ps of
+# clock slew at TT against 60 ps (signoff_top_5). Each such leaf is split in
+# two along its longer side, until no leaf is wider: a copy of the leaf's
+# buffer, fed from the same net, drives the second half, and each buffer
+# goes to the centre of its half
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+proc sinks_box {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc place_at_centre {inst sinks} {
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found sx sy
+    set x [expr {$x + $sx}]
+    set y [expr {$y + $sy}]
+  }
+  set master [$inst getMaster]
+  set x [expr {round($x / double([llength $sinks]) - [$master getWidth] / 2.0)}]
+  set y [expr {round($y / double([llength $sinks]) - [$master getHeight] / 2.0)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc split_wide_leaves {limit_um} {
+  global block dbu
+  set limit [expr {round($limit_um * $dbu)}]
+  set queue {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [register_sinks $net]] > 1} {
+      lappend queue $net
+    }
+  }
+  set splits 0
+  set widest 0
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks [register_sinks $net]
+    if {[llength $sinks] < 2} continue
+    lassign [sinks_box $sinks] x0 y0 x1 y1
+    set width [expr {$x1 - $x0 + $y1 - $y0}]
+    set widest [expr {max($widest, $width)}]
+    if {$width <= $limit} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "clock: the wide register leaf [$net getName] has no tree buffer to copy"
+    }
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+    set ordered [lsort -integer -index $axis [lmap iterm $sinks {linsert [lrange [$iterm getAvgXY] 1 2] 0 $iterm}]]
+    set half [expr {[llength $ordered] / 2}]
+    set first [lmap entry [lrange $ordered 0 [expr {$half - 1}]] {lindex $entry 0}]
+    set second [lmap entry [lrange $ordered $half end] {lindex $entry 0}]
+    incr splits
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$splits]
+    set copy_net [odb::dbNet_create $block clock_split_net_$splits]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_centre $driver $first
+    place_at_centre $copy $second
+    lappend queue $net $copy_net
+  }
+  puts [format "clock: %d register leaves split, widest leaf before %.1f um of sink half-perimeter, limit %.1f um" \
+    $splits [expr {$widest / double($dbu)}] $limit_um]
+  return $splits
+}
+split_wide_leaves $sink_cluster_diameter
+
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL" && ![$net isSpecial] && ![register_leaf $net]} {
     assign_ndr -ndr clock_spacing -net [$net getName]
@@ -192,22 +292,8 @@ proc register_latencies {corner} {
   return [lsort -real $times]
 }
 
-# slice latency from its timing view: mean, earliest and latest
-proc slice_latency {corner} {
-  global abstract_dir slice_master
-  set latency_file $abstract_dir/${slice_master}_$corner.latency
-  if {![file exists $latency_file]} {
-    error "clock: $latency_file does not exist"
-  }
-  set values [lrange [exec cat $latency_file] 1 end]
-  if {[lindex $values 0] eq "ideal"} {
-    error "clock: the slice view at $corner has an ideal clock, so its latency is unknown"
-  }
-  if {[llength $values] != 3} {
-    error "clock: $latency_file holds [llength $values] values, mean, earliest and latest expected"
-  }
-  return $values
-}
+# slice latency from its timing view, at the slew of the slices' clock ports
+source flow/rdu_top/slice_view.tcl
 
 # entry of a register's subtree below the head: the clock pin of its clock
 # gate, or the input of the topmost tree buffer under the head's net, delay
@@ -309,7 +395,7 @@ foreach net [$block getNets] {
 
 # the top's registers meet the slices' registers: root to tap plus the slice's
 # own mean latency
-set slice_mean [lindex [slice_latency SS] 0]
+set slice_mean [lindex [slice_view_latency SS] 0]
 set target [expr {[mean [tap_arrivals SS]] + $slice_mean}]
 set start_latency [mean [register_latencies SS]]
 
@@ -389,7 +475,7 @@ puts $report [format "delay buffers %d in the subtrees, %d ahead of the %s" $sub
 foreach corner {SS FF} {
   set arrivals [tap_arrivals $corner]
   set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-  lassign [slice_latency $corner] slice_mean_here slice_min slice_max
+  lassign [slice_view_latency $corner] slice_mean_here slice_min slice_max
   set goal [expr {[mean $arrivals] + $slice_mean_here}]
   set latencies [register_latencies $corner]
   set slice_low [expr {[tcl::mathfunc::min {*}$arrivals] + $slice_min}]
@@ -397,8 +483,8 @@ foreach corner {SS FF} {
   set low [expr {min([lindex $latencies 0], $slice_low)}]
   set high [expr {max([lindex $latencies end], $slice_high)}]
   puts $report [format "%s: tap arrivals %s ps, spread %.1f ps" $corner [join [lmap value $arrivals {format %.1f $value}] " "] $spread]
-  puts $report [format "%s: slice latency mean %.1f, earliest %.1f, latest %.1f ps; target for the top's registers %.1f ps" \
-    $corner $slice_mean_here $slice_min $slice_max $goal]
+  puts $report [format "%s: slice latency at a tap slew of %.1f ps: mean %.1f, earliest %.1f, latest %.1f ps; target for the top's registers %.1f ps" \
+    $corner $::slice_view_slew($corner) $slice_mean_here $slice_min $slice_max $goal]
   puts $report [format "%s: top registers %d, latency earliest %.1f, mean %.1f, latest %.1f ps" \
     $corner [llength $latencies] [lindex $latencies 0] [mean $latencies] [lindex $latencies end]]
   puts $report [format "%s: through the hierarchy, registers from %.1f to %.1f ps, insertion %.1f ps, window %.1f ps" \

@@ -28,33 +28,12 @@ proc balance_arrival {pin_name corner} {
   return [sta::time_sta_ui [dict get $found clk $corner]]
 }
 
-proc balance_slice_view {corner} {
-  global abstract_dir slice_master
-  set latency_file $abstract_dir/${slice_master}_$corner.latency
-  if {![file exists $latency_file]} {
-    error "clock balance: $latency_file does not exist"
-  }
-  set values [lrange [exec cat $latency_file] 1 end]
-  if {[llength $values] != 3} {
-    error "clock balance: $latency_file holds $values, a mean, the earliest and the latest expected"
-  }
-  return $values
-}
+source flow/rdu_top/slice_view.tcl
 
 # earliest, mean and latest register of the top, and of the slices, at a corner
 proc balance_ranges {corner} {
-  set block [ord::get_db_block]
-  set taps {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend taps [$inst getName]/clk
-    }
-  }
-  if {[llength $taps] != 4} {
-    error "clock balance: [llength $taps] slices, four expected"
-  }
-  set arrivals [lmap tap $taps {balance_arrival $tap $corner}]
-  lassign [balance_slice_view $corner] slice_mean slice_min slice_max
+  set arrivals [lmap tap [slice_taps] {balance_arrival $tap $corner}]
+  lassign [slice_view_latency $corner] slice_mean slice_min slice_max
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
   set times {}
   dict for {pin corners} [dict get $all clk] {
@@ -79,8 +58,8 @@ proc balance_line {label} {
   foreach corner {SS FF} {
     lassign [balance_ranges $corner] top_low top_mean top_high slice_low slice_mean slice_high
     set window [expr {max($top_high, $slice_high) - min($top_low, $slice_low)}]
-    append line [format " %s top %.1f, mean %.1f, to %.1f ps; slices %.1f, mean %.1f, to %.1f ps; window %.1f ps;" \
-      $corner $top_low $top_mean $top_high $slice_low $slice_mean $slice_high $window]
+    append line [format " %s top %.1f, mean %.1f, to %.1f ps; slices %.1f, mean %.1f, to %.1f ps at a tap slew of %.1f ps; window %.1f ps;" \
+      $corner $top_low $top_mean $top_high $slice_low $slice_mean $slice_high $::slice_view_slew($corner) $window]
   }
   return $line
 }
