@@ -100,22 +100,45 @@ puts $repair_report [timing_line "after repair"]
 
 # after the repair, legalisation moved cells by up to 38 um, and with the
 # placement routed again one path had a 173 ps wire with a 517 ps slew
-# (-121.1 ps at SS, top_route_7); a second round of slews and setup on the
-# new routes mends such wires before the detailed router starts
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_passes 20
-detailed_placement
-check_placement -verbose
-global_connect
-check_supply_pins
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_second.rpt
-set repair_overflow [gcell_overflow]
-if {$repair_overflow > 0} {
-  error "route: global route overflow $repair_overflow after the second round"
+# (-121.1 ps at SS, top_route_7); further rounds of slews and setup on the
+# new routes mend such wires before the detailed router starts. One round
+# was not enough once 1,319 hold buffers crowded the spine's south end (92 %
+# of a 10 um bin): it moved cells by up to 73 um and left three paths with a
+# 250 ps wire each, -71.9 ps at SS (top_route_9). Rounds go on while the
+# slow corner misses setup and each round gains, four rounds in all at
+# most; a round repairs hold as well when a corner misses it
+proc scene_slack {side} {
+  return [tcl::mathfunc::min {*}[lmap scene {SS FF} {sta::worst_slack -$side -scene $scene}]]
 }
-estimate_parasitics -global_routing
-puts $repair_report [timing_line "after the second round"]
+set round 1
+set last_setup [sta::worst_slack -max -scene SS]
+while {$round < 4 && $last_setup < 0} {
+  incr round
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_passes 20
+  if {[scene_slack min] < 0} {
+    repair_timing -hold -hold_margin $route_hold_margin
+  }
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  check_supply_pins
+  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_round_$round.rpt
+  set repair_overflow [gcell_overflow]
+  if {$repair_overflow > 0} {
+    error "route: global route overflow $repair_overflow after round $round"
+  }
+  estimate_parasitics -global_routing
+  puts $repair_report [timing_line "after round $round"]
+  set setup [sta::worst_slack -max -scene SS]
+  if {$setup < $last_setup + 1.0} {
+    set last_setup $setup
+    break
+  }
+  set last_setup $setup
+}
+puts $repair_report [format "repair rounds %d, SS setup %.1f ps" $round $last_setup]
 puts $repair_report "cells added [expr {[llength [$block getInsts]] - $cells_before}], global route overflow $repair_overflow (database gcells)"
 close $repair_report
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/route_setup_after.txt
