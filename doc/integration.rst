@@ -208,13 +208,23 @@ slice GDS. Its outline is 70.416 x 146.88 um. Every signal pin, the clock tap
 included, is on M4 on one vertical edge (west in R0), in one order for all
 four copies, with the clock tap at the middle of that edge. The supply pins are
 the slice's M6 straps. M1 to M4 are obstructed over the whole slice, M4
-less a lane to each pin. M5 is obstructed over the whole slice except the
-0.24 um pin column along the pin edge, which the slice keeps free of M5 by a
-routing obstruction of its own, so that the top can reach each pin from
-above as well as from the side. On M6
-the slice obstructs only two thirds of each 8.64 um band and leaves the upper
-2.88 um (45 of 135 tracks) free for the top's wires. Nothing above M6 is
+less a lane to each pin. M5 is obstructed over the whole slice except a
+window over each pin, three M5 tracks to either side of its centre, inside
+the 0.24 um pin column along the pin edge, which the slice keeps free of M5
+by a routing obstruction of its own, so that the top can reach each pin from
+above as well as from the side. The obstructions over the pin column on M4
+and M5 carry the layer's minimum width as their design-rule width, so that
+the top's router keeps the minimum spacing from them and not the wide-metal
+spacing. On M6 the slice obstructs the lower two thirds of each 8.64 um
+band, the pin column included, and leaves the upper 2.88 um (45 of 135
+tracks) free for the top's wires over the whole width. Nothing above M6 is
 obstructed.
+
+The timing views, one Liberty a corner, are written from the routed slice
+with its extracted parasitics, each in a session that loads that corner
+alone. Beside each is the slice's clock latency at that corner, the mean,
+earliest and latest register, for clock-port slews from 0 to 120 ps; the
+top's tree is balanced to it at the slew of its taps.
 
 Power
 -----

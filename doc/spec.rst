@@ -711,9 +711,19 @@ the first pass (first run).
 The top's own registers hang on a tree from the root whose latency is matched
 to the arrival at the slice registers, that is the root-to-tap arrival plus
 the slice's mean tap-to-register latency from the slice's routed run. The tree
-is balanced at SS and checked at FF. Matching only the tap-to-register part
+is balanced at SS and checked at FF. The slice's timing view gives that
+latency with the block's extracted parasitics for a range of slews at its
+clock port (0 to 120 ps), and the top reads it at the slew that its H-tree
+gives the taps, about 38 ps at SS; at SS the mean runs from 205.1 ps at a
+zero slew to 230.0 ps at 120 ps. Matching only the tap-to-register part
 would leave the top's registers about 90 ps early at SS (two BUFx12 stages
 from root to tap), which alone would break the skew target.
+
+Below the H-tree, the top's registers are clustered by the tree builder with
+at most 30 sinks and 50 um of diameter to a leaf buffer. The builder left
+some leaves wider than that, up to 122.5 um of sink half-perimeter, so the
+flow splits every register leaf wider than 50 um in two along its longer
+side, a copy of the leaf buffer driving the second half, until none is wider.
 
 The flow balances the tree twice. After the tree is built it uses the
 placement's estimate, and after global route it measures again on the
