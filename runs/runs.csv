@@ -79,3 +79,12 @@ signoff_slice_5,42dea1a,signoff,3.1,,0.4,0,0,,"signoff run --record on the slice
 signoff_top_5,42dea1a,signoff,1.9,,2.5,0,0,,"signoff run --record on eco_top_2's GDS after signoff_slice_5, with the six pending rows that no longer failed removed: SIGNOFF OPEN, 28 passed, clocks open on its pending row (clock-pin slew at TT 91.4 ps, 10 pins); power 118.03 mW, ir 1.54 % VDD and 1.73 % VSS; 17 min at -j 12"
 scan_shift_top_final,42dea1a,checks,,,,,,,"make scan-shift-top on eco_top_2's final netlist with the slices' final netlists, 1 thread: PASS, 11 chains, 26,027 scan flops, each pattern out after exactly its chain's length; 64 min in Icarus"
 ci_94c200e,94c200e,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone: ci: 10 passed, 0 failed, 15 min 18 s"
+abstract_7,587bf07,abstract,,,,,,,"slice views from route_slice_4's final database, one session a corner: parasitics now written and read back after extraction (before, the views and latency were timed with bare pins: SS mean 168.5 ps, with parasitics 205.1 ps); latency per clock-port slew 0 to 120 ps: SS 205.1 to 230.0 ps, TT 153.1 to 172.0 ps, FF 123.6 to 137.8 ps; M6 pin-column closure by band"
+top_place_11,587bf07,place,1.6,0,25.0,,,,"top placement on abstract_7's views, 10 threads: 81 % of the die's area in cells and slices; ideal clock; station cells within 2.84 um of their slice pin"
+top_cts_11,587bf07,cts,-16.3,-321.9,-0.1,,,,"top tree with wide register leaves split (21 splits, widest 122.5 um of sink half-perimeter before, limit 50 um) and the slice latency read at the taps' slew (38.1 ps SS, 24.2 ps FF), estimated parasitics: target 456.0 ps SS, window through the hierarchy 63.9 ps SS and 65.7 ps FF, tap spread 0.5 ps; 990 hold buffers in the repair, 3.58 % of cell area; -117.3 ps after the tree before repair"
+top_route_9,587bf07,groute,-71.9,-134.7,-1.9,0,,,"stopped during detailed route: balance on the global route 24.9 ps late, 2 delay buffers ahead of the branches, window 93.4 to 75.7 ps SS; repair -40.6 to -294.0 ps at SS after legalisation moved cells by up to 39 um, second round -71.9 ps with moves up to 73 um; three paths with a 250 ps wire each, 1,319 hold buffers at the spine's south end"
+top_route_10,a8803e7,droute,-10.2,-26.0,11.4,0,0,,"repair rounds on the global route (figures here on its parasitics after round 4): SS setup -294.0, -243.6, -54.8, -10.2 ps; detailed route converged in 13 passes (16,033, 4,319, 3,270, 502, 183, 93, 83, 62, 62, 4, 4, 1, 0), 69 min 47 s at 10 threads; 408,802 um, 519,020 vias"
+eco_top_3,a8803e7,eco,2.6,0,1.1,,0,,"make final-top on top_route_10: extraction, threshold swaps in 2 rounds (267 cells): SS setup -49.3 to +2.6 ps (TNS -530.9 to 0), FF hold +1.1 ps, SS hold +13.5 ps; no hold buffer added; fill, GDS"
+own_checks_top_3,a8803e7,checks,,,,,,,"on eco_top_3's final database: hold buffers 6.52 % own, 2.67 % all levels PASS; SLVT 8.70 % own, 9.63 % all levels PASS; top floorplan PASS (17 bands a slice, 765 top tracks, no shape in them); four-state PASS; clock slew: no clock-path slew limit, nothing to measure"
+signoff_top_6,a8803e7,signoff,4.3,,1.1,0,0,,"signoff run --record on eco_top_3's GDS: SIGNOFF FAIL, 27 passed; electrical failed (slew over 0.32 ns on 16 pins, worst 0.909 ns, each the input of a repair buffer on a net of about 220 um zigzagging across the west slice); clocks failed only because its pending row no longer covered a failure (clock-pin slew at TT now 33.2 ps on 9,785 pins; port skew 49.3 ps at FF against 50 ps); power 118.27 mW; ir 1.66 % VDD, 1.77 % VSS; setup +4.3 ps at SS, hold +1.1 ps at FF; 408,802 um; 16 min at -j 12"
+flat_timing_3,a8803e7,checks,-4.9,-16.7,0.4,,,,"make flat-timing on signoff_top_6 and signoff_slice_5: FAIL on func SS setup only (-4.9 ps, 9 endpoints from the grad_valid input port, whose delay is set against the mean arrival of all levels' registers); hold +12.9 SS, +4.8 TT, +0.4 FF, shift FF +5.1 ps; skew 72.7 ps SS, 72.3 TT, 73.1 FF (top 414.1 to 486.9 ps, slices 445.6 to 483.3 ps at SS); insertion 486.9 ps; tap spread 4.8 ps"

@@ -311,3 +311,74 @@ router converged in nine passes: 20,305 violations after the first, then
 20 GB). Wire length 396,514 um, 511,592 vias. So the design-rule width over
 the pin column and the closed M6 there removed the violations that had kept
 the top's route from converging since ``top_route_4``.
+
+Views with parasitics and wide leaves split (``top_route_9``, stopped)
+----------------------------------------------------------------------
+
+Three changes reran the top from its floorplan (587bf07). The slice's views
+are written with the block's parasitics, which extraction alone had left
+out of the timer, and give the clock latency for clock-port slews of 0 to
+120 ps (``abstract_7``: SS 205.1 to 230.0 ps, where the old view said
+168.5 ps). The view's M6 closure over the pin column stops at each band.
+The tree builder's register leaves wider than 50 um of sink half-perimeter
+are split (21 splits, the widest 122.5 um before).
+
+After the tree (``top_cts_11``, estimated parasitics) the target read at the
+taps' slew of 38.1 ps was 456.0 ps at SS; the window through the hierarchy
+was 63.9 ps at SS and 65.7 ps at FF. On the global route's parasitics the
+top came 24.9 ps late, and two buffers ahead of the branches left 2.6 ps.
+
+The repair met setup on the global route, but legalising its 349 hold
+buffers moved cells by up to 39 um, and setup at SS read -294.0 ps; the
+second round brought it to -71.9 ps, with moves up to 73 um. Three paths
+kept a wire of about 250 ps each. In 10 um bins the spine's south end held
+cells over 92 % of the area, among them 1,319 hold buffers. The detailed
+route was stopped during its third pass (a8803e7 adds rounds).
+
+Repair rounds (``top_route_10``)
+--------------------------------
+
+The same database after the tree, with rounds of slews and setup (and hold
+where a corner missed it) until SS setup stopped gaining, four at most
+(a8803e7). On the global route's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+     - hold at FF
+   * - global route
+     - -40.6 ps (TNS -5,007 ps)
+     - -16.9 ps
+   * - after the repair
+     - -294.0 ps (TNS -2,153 ps)
+     - +11.0 ps
+   * - after round 2
+     - -243.6 ps
+     - +11.8 ps
+   * - after round 3
+     - -54.8 ps
+     - +11.4 ps
+   * - after round 4
+     - -10.2 ps (TNS -26 ps)
+     - +11.4 ps
+
+Each legalisation moved some cell by about 73 um. The detailed router
+converged in 13 passes (16,033 violations after the first, then 4,319,
+3,270, 502, 183, 93, 83, 62, 62, 4, 4, 1 and 0), in 69 min 47 s at 10
+threads; 408,802 um of wire and 519,020 vias. The ECO's threshold swaps
+(``eco_top_3``) took SS setup from -49.3 to +2.6 ps on the extracted
+database; FF hold +1.1 ps, no hold buffer added.
+
+Sign-off (``signoff_top_6``) found the cause of the long wires: 16 pins
+with slews of 0.35 to 0.91 ns against 0.32 ns, each the input of a repair
+buffer, on nets of about 220 um between one buffer at the channel's spine
+end (x = 76 um, y = 165 um) and the next beyond the west slice's south-west
+corner (x = 2 to 5 um, y = 15 um). A net from the spine to a cell in the
+south margin under the west slice has its Steiner tree over that slice; the
+repair put its buffers there and the legaliser took each to the nearest
+free site, on one side of the slice or the other, so the chains zigzagged
+across it. The route stage now moves every cell that a repair put down over
+a slice to the slice's spine-facing edge before legalising, and the rounds
+go on while a slew is over its limit.
