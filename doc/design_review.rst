@@ -98,10 +98,15 @@ in place.
        tap spread 4.2 ps. The tree is now balanced again on the global
        route's parasitics (``top_route_8``: 55.8 ps at SS and 47.5 ps at FF
        through the hierarchy on those parasitics, by the view's latencies),
-       but flat (run ``flat_timing_2``) the slices' registers sit 213 ps
-       after their tap at SS, not the view's 168.5 ps, so the skew is
-       115.9 ps at SS (88.0 ps at TT, 71.2 ps at FF), insertion 519.4 ps,
-       tap spread 5.8 ps. Open at SS
+       but flat (run ``flat_timing_2``) the slices' registers sat 213 ps
+       after their tap at SS, not the view's 168.5 ps, so the skew was
+       115.9 ps at SS. The view had been timed without the block's
+       parasitics; written with them and read at the taps' slew
+       (``abstract_7``, about 216 ps at SS), the flat report of the routed
+       levels (run ``flat_timing_3``) gives a skew of 72.7 ps at SS,
+       72.3 ps at TT and 73.1 ps at FF, insertion 486.9 ps, tap spread
+       4.8 ps. Settled; the top's registers still sit 19.8 ps before the
+       slices' at SS, from the global route's estimate of the top's tree
    * - R8
      - About 2 W/mm2 (96 mW of SRAMs and some 35 mW of flop clock power on
        0.068 mm2). Scaled from a recorded ASAP7 grid that read 2.7 % at
@@ -115,10 +120,10 @@ in place.
        read about 2.2 %, so the pad feed is kept for margin.
      - signoff ir of the slice (run ``signoff_slice_4``, M5 straps every
        1.08 um over the SRAMs): 0.24 % on VDD and 0.47 % on VSS; of the top
-       with each bump fed over its pad (run ``signoff_top_5``, the route
-       without violations, signoff/rdu_top_bumps.toml): 1.54 % on VDD and
-       1.73 % on VSS, under its 2.5 %; the sum, 1.78 % and 2.20 %, is under
-       the 3 % (``signoff_top_3`` read 1.44 % and 1.77 %). Settled
+       with each bump fed over its pad (run ``signoff_top_6``, the route
+       without violations, signoff/rdu_top_bumps.toml): 1.66 % on VDD and
+       1.77 % on VSS, under its 2.5 %; the sum, 1.90 % and 2.24 %, is under
+       the 3 % (``signoff_top_5`` read 1.54 % and 1.73 %). Settled
    * - R9
      - The plan's widths give about 29,000 cells per slice and 20,000 at the
        top. The rule "``BANKS`` nearest 25,000 cells" would then pick 7 banks
@@ -241,8 +246,7 @@ in place.
        since M1 to M5 are obstructed over the slice and its pins are on M4.
      - none needed
 
-R12 is settled by the slice's power run and R8 by the ir runs of both
-levels; R7 stays open, since the flat skew at SS is 115.9 ps against
-100 ps (``flat_timing_2``): the slice's view gives a mean latency 45 ps
-shorter than the slices' registers show flat. The bench runs are named by the ``+test`` argument of the
+R12 is settled by the slice's power run, R8 by the ir runs of both
+levels and R7 by the flat clock report of the routed levels
+(``flat_timing_3``: 72.7 ps of skew at SS against 100 ps). The bench runs are named by the ``+test`` argument of the
 top-level testbench.

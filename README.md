@@ -19,9 +19,9 @@ The pictures show the routed slice (70.416 x 146.88 um, run `route_slice_4`):
 pins on the west edge facing the spine, the SRAM column flush with the east
 edge, M5 straps and wires (green), the M6 straps (red) and the M6 bands
 (yellow) that are left to the top; and the routed top (179.712 x 328.32 um,
-run `top_route_8`, no router violation) with the four slices left blank, the
-spine's wiring, the bus pins on the south and north edges and the M8 and M9
-mesh.
+run `top_route_10`, no router violation) with the four slices left blank,
+the spine's wiring, the top's wires in the slices' M6 bands, the bus pins on
+the south and north edges and the M8 and M9 mesh.
 
 **RTL freeze**: the RTL of commit 6819afb is frozen (doc/spec.rst). Since then
 an RTL change carries the report, review or failing test that calls for it in
@@ -34,15 +34,15 @@ both levels runs in CI.
 Figures come from the runs named in runs/runs.csv, which gives the commit of
 each. The slice's sign-off figures are from `signoff_slice_5` (the routed
 slice of `route_slice_4`, flow of f0f066f, RTL of 2c50b29); the top's from
-`top_cts_10`, `top_route_8`, `eco_top_2` and `signoff_top_5` (flow of
-42dea1a), and flat timing from `flat_timing_2`.
+`abstract_7`, `top_cts_11`, `top_route_10`, `eco_top_3` and `signoff_top_6`
+(flow of a8803e7), and flat timing from `flat_timing_3`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, slice | 1.0 GHz, setup met | +3.1 ps setup, sign-off | `signoff_slice_5` |
 | hold at FF, slice | met | +0.4 ps, sign-off | `signoff_slice_5` |
-| core clock, top | 1.0 GHz | +1.9 ps setup at SS, sign-off (slices through their views); **flat, both levels extracted: -40.7 ps at SS** | `signoff_top_5`, `flat_timing_2` |
-| hold, top | met | +2.5 ps, sign-off; **flat: -11.4 ps at FF, -11.2 ps at TT, -2.5 ps at SS** | `signoff_top_5`, `flat_timing_2` |
+| core clock, top | 1.0 GHz | +4.3 ps setup at SS, sign-off (slices through their views); **flat, both levels extracted: -4.9 ps at SS** on one input port's paths | `signoff_top_6`, `flat_timing_3` |
+| hold, top | met | +1.1 ps at FF, sign-off; flat +0.4 ps at FF, +4.8 ps at TT, +12.9 ps at SS | `signoff_top_6`, `flat_timing_3` |
 | sparse entries per cycle | at least 7 | 7.977 | bench `+test=workload`, sign-off bench |
 | merge and drain elements per cycle | 16 each | 16.000 and 16.000 | bench `+test=workload` |
 | RTL coverage | 90 % lines and branches | top 98.91 % / 98.72 %, slice 98.24 % / 97.83 % | `signoff run --only coverage` at the freeze |
@@ -50,32 +50,34 @@ slice of `route_slice_4`, flow of f0f066f, RTL of 2c50b29); the top's from
 | slice size | about 25,000 cells | 32,526 synthesized cells, 4 SRAMs | `signoff_slice_5` |
 | top size, own cells | about 17,000 cells | 35,671 logic cells, 38,589 standard cells (synthesis of e4f1ba0) | `signoff_top_5` |
 | slice starting utilization | 52 % | 51.96 % | `placement_4_banks` |
-| SLVT share | at most 28 % | slice 9.95 %, top 7.92 %, all levels 9.42 % | own check, `own_checks_top_2` |
-| hold buffers | under 8 % of cell area | slice 1.13 %, top 6.74 %, all levels 2.73 % | own check, `own_checks_top_2` |
+| SLVT share | at most 28 % | slice 9.95 %, top 8.70 %, all levels 9.63 % | own check, `own_checks_top_3` |
+| hold buffers | under 8 % of cell area | slice 1.13 %, top 6.52 %, all levels 2.67 % | own check, `own_checks_top_3` |
 | slice routing | no violation | 0 router violations, 175,186 um, DRC and LVS pass | `route_slice_4`, `signoff_slice_5` |
-| top routing | no violation | 0 router violations after 9 passes, 396,514 um; routing, DRC and LVS pass | `top_route_8`, `signoff_top_5` |
+| top routing | no violation | 0 router violations after 13 passes, 408,802 um; routing, DRC and LVS pass | `top_route_10`, `signoff_top_6` |
 | slice power | with 3 mW per SRAM | 25.69 mW on the workload | `signoff_slice_5` |
-| top power | reported | 118.03 mW, each slice at its own run's 25.69 mW | `signoff_top_5` |
+| top power | reported | 118.27 mW, each slice at its own run's 25.69 mW | `signoff_top_6` |
 | static IR drop, slice | 0.5 % | 0.24 % VDD, 0.47 % VSS | `signoff_slice_5` |
-| static IR drop, top | 2.5 % | 1.54 % VDD, 1.73 % VSS (each bump fed over its pad); with the slice's, 1.78 % and 2.20 % of the 3 % | `signoff_top_5` |
-| tap spread, SS | 15 ps | 5.8 ps, flat | `flat_timing_2` |
-| skew through the hierarchy | 100 ps | **115.9 ps at SS**, 88.0 ps TT, 71.2 ps FF, flat | `flat_timing_2` |
-| insertion delay through the hierarchy | 595 ps | 519.4 ps at SS, flat | `flat_timing_2` |
-| clock-pin slew at TT | 60 ps (sign-off) | **91.4 ps on 10 of 9,785 pins**, one leaf of the return FIFO's tree | `signoff_top_5` |
-| top global route | no overflow | 0, and 0 after each repair round | `top_route_8` |
+| static IR drop, top | 2.5 % | 1.66 % VDD, 1.77 % VSS (each bump fed over its pad); with the slice's, 1.90 % and 2.24 % of the 3 % | `signoff_top_6` |
+| tap spread, SS | 15 ps | 4.8 ps, flat | `flat_timing_3` |
+| skew through the hierarchy | 100 ps | 72.7 ps at SS, 72.3 ps TT, 73.1 ps FF, flat | `flat_timing_3` |
+| insertion delay through the hierarchy | 595 ps | 486.9 ps at SS, flat | `flat_timing_3` |
+| clock-pin slew at TT | 60 ps (sign-off) | 33.2 ps, 9,785 pins | `signoff_top_6` |
+| signal slew | 0.32 ns (sign-off) | **0.909 ns on 16 pins**, repair buffers on nets zigzagging across a slice | `signoff_top_6` |
+| top global route | no overflow | 0, and 0 after each repair round | `top_route_10` |
 
-The top's sign-off (`signoff_top_5`) is SIGNOFF OPEN: 28 checks pass, among
-them routing, DRC, LVS, slack, electrical, rtl, ir, power and the gate-level
-runs, and clocks stays open on its pending row (clock-pin slew at TT). Flat
-timing of both routed levels (`flat_timing_2`) reads what sign-off, which
-times the slices through their views, does not: flat, the
-slices' flip-flops sit 213 ps after their tap at SS on average, while the
-slice's view gives 168.5 ps, and the top's tree is balanced to the view. So
-the top's flip-flops (403.5 to 453.0 ps) come 67 ps before the slices'
-(480.5 to 519.4 ps) on average, the skew through the hierarchy is 115.9 ps,
-and paths between the top and the slices miss by up to 40.7 ps of setup at
-SS and 11.4 ps of hold at FF. Every SRAM figure rests on the kit's abstract,
-typical-only SRAM view and the 3 mW estimate of the specification.
+The top's sign-off (`signoff_top_6`) is SIGNOFF FAIL: 27 checks pass, among
+them routing, DRC, LVS, slack, rtl, ir, power and the gate-level runs;
+electrical fails on 16 slews, which the route stage's latest change
+addresses (runs/top_route.rst), and clocks failed only because its pending
+row no longer covered a failure (the row is removed). Flat timing of both
+routed levels (`flat_timing_3`) reads what sign-off, which times the slices
+through their views, does not: the skew through the hierarchy is 72.7 ps at
+SS, and every flat setup and hold check passes but one, setup at SS on the
+paths from the `grad_valid` input port (-4.9 ps on 9 endpoints), because
+flat the port's budget is set against the mean arrival of all levels'
+registers, and the top's registers come 19.8 ps before the slices'. Every
+SRAM figure rests on the kit's abstract, typical-only SRAM view and the
+3 mW estimate of the specification.
 
 ## Status
 
@@ -92,11 +94,18 @@ Closed:
   detailed route with no violation, ECO, GDS and abstract (LEF and one Liberty
   a corner); `signoff run signoff/rdu_slice.toml` is **SIGNOFF PASS**
   (27 checks, `signoff_slice_5`)
-- the top: floorplan, grid, placement, scripted H-tree and its own tree, a
-  second balancing of that tree and two rounds of repair on the global
-  route's parasitics, detailed route with no violation (first since
-  `top_route_4`), ECO (threshold swaps: setup at SS from -13.8 to +2.1 ps),
-  GDS; routing, LVS, DRC, slack, electrical and rtl pass at sign-off
+- the top: floorplan, grid, placement, scripted H-tree and its own tree
+  (register leaves wider than 50 um split), a second balancing of that tree
+  and up to four rounds of repair on the global route's parasitics, detailed
+  route with no violation, ECO (threshold swaps: setup at SS from -49.3 to
+  +2.6 ps), GDS; routing, LVS, DRC, slack, clocks and rtl pass at sign-off
+- the slice's timing views: written with the block's extracted parasitics
+  (before, the timer had none: SS latency 168.5 ps against 205.1 ps), with
+  the clock latency for port slews of 0 to 120 ps, which the top reads at
+  its taps' slew; with that, the skew through the hierarchy is 72.7 ps at
+  SS flat (R7 met, `flat_timing_3`)
+- the M6 reservation over the slices: the view's closure over the pin column
+  stops at each band (top floorplan check PASS)
 - the top's access to the slice pins: the view opens M5 over each pin alone
   and gives its obstructions over the pin column the layer's minimum width as
   their design-rule width, so that the router keeps the minimum spacing from
@@ -104,35 +113,36 @@ Closed:
 - the top's rtl check: synthesis now maps the return FIFO word by word, so
   its flops keep the RTL's names (e4f1ba0)
 - own checks, each seen to fail once on a bad input: slice final: scan shift of
-  2 chains, hold buffers 1.13 %, SLVT 9.95 %; top final: hold buffers 6.74 %
-  (2.73 % all levels), SLVT 7.92 % (9.42 % all levels), four-state, clock
-  slew (no clock-path slew limit in the constraints, nothing to measure),
-  scan shift through all 11 chains of the top's final netlist with the
-  slices' final netlists (26,027 scan flops, 64 min in Icarus,
-  `scan_shift_top_final`); flat timing runs and reports its figures (FAIL,
-  see above)
-- R8 and R12 (doc/design_review.rst)
+  2 chains, hold buffers 1.13 %, SLVT 9.95 %; top final (`own_checks_top_3`):
+  hold buffers 6.52 % (2.67 % all levels), SLVT 8.70 % (9.63 % all levels),
+  top floorplan, four-state, clock slew (no clock-path slew limit in the
+  constraints, nothing to measure); scan shift through all 11 chains of the
+  top's final netlist with the slices' final netlists (26,027 scan flops,
+  64 min in Icarus, `scan_shift_top_final`, on `eco_top_2`); flat timing runs
+  and reports its figures (FAIL, see above)
+- R7, R8 and R12 (doc/design_review.rst)
 
 Open (signoff/pending and runs/):
-- the top's clock-pin slew at TT: 91.4 ps against 60 ps on 10 pins, all on
-  one leaf of the return FIFO's gated tree, whose 30 flip-flops the tree
-  builder clustered over 99 um of the spine's height (`signoff_top_5`,
-  rdu_top:clocks)
-- flat timing (`flat_timing_2`): the top's tree is balanced to the slice
-  view's mean latency, 168.5 ps at SS, while flat the slices' flip-flops sit
-  213 ps after their tap; skew through the hierarchy 115.9 ps at SS (R7),
-  setup -40.7 ps at SS, hold -11.4 ps at FF, -11.2 ps at TT, -2.5 ps at SS,
-  -4.3 ps at FF in shift mode
-- the top's floorplan check fails on the M6 reservation: the view closes M6
-  over the slice's 0.24 um pin column, which cuts the spine-facing end of
-  every band (top_floorplan)
+- the top's signal slews (`signoff_top_6`, rdu_top:electrical): 16 pins over
+  0.32 ns, worst 0.909 ns, each the input of a repair buffer on a net of
+  about 220 um that zigzags across the west slice; the route stage now moves
+  what a repair puts down over a slice to the slice's spine-facing edge, and
+  its run is recorded in runs/ when it has been judged
+- flat timing (`flat_timing_3`): setup -4.9 ps at SS on 9 endpoints from the
+  `grad_valid` input port; balanced on the global route's parasitics, the
+  top's registers came out 33.6 ps faster once extracted and the taps
+  12.9 ps faster, so the top's registers sit 19.8 ps before the slices'
+- the scan shift has not yet run on the final netlist of `eco_top_3`
 - `make signoff` from a clean checkout has not been run to its end, so its
-  wall time is not recorded; in this pass the top took 52 min 45 s of
+  wall time is not recorded; in this pass the top took 69 min 47 s of
   detailed route at 10 threads, about 30 min of global route, balancing and
-  repair, and each sign-off run 15 to 19 min
+  repair rounds, and each sign-off run 15 to 19 min
 - the ECO stage's hold buffers (flow/common/eco.tcl) have not yet routed a
   database to its end: their trial on `top_route_5` met DRT-1231 and was
-  stopped during its second router run; `top_route_8` needed none
+  stopped during its second router run; `top_route_8` and `top_route_10`
+  needed none
+- the top's port skew at FF is 49.3 ps against 50 ps (`signoff_top_6`,
+  clocks passes with 0.7 ps to spare)
 - clock nets have double spacing at the default width, not the plan's double
   width and spacing (doc/spec.rst, Clocking)
 - the requirements' 32 SRAMs: the sizing rule gives 16
@@ -141,8 +151,8 @@ CI on a clean clone of 94c200e with an empty HOME: 10 passed, 0 failed,
 15 min 18 s (later commits change records only).
 
 Signed off: the slice (`signoff_slice_5`, SIGNOFF PASS). The top's run is
-SIGNOFF OPEN (`signoff_top_5`: 28 passed, clocks open on its pending row), so
-the top is not signed off.
+SIGNOFF FAIL (`signoff_top_6`: 27 passed, electrical failed), so the top is
+not signed off.
 
 ## Building and testing
 
