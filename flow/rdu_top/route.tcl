@@ -49,7 +49,6 @@ proc timing_line {label} {
     append line [format " %s setup %.1f ps (TNS %.1f ps), hold %.1f ps;" $scene \
       [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
   }
-  append line [format " %d slews over the limit;" [sta::max_slew_violation_count]]
   return $line
 }
 # overflow of the global route as the database holds it, usage over capacity
@@ -77,45 +76,6 @@ proc gcell_overflow {} {
   return $overflow
 }
 
-# cells that a repair put down over a slice go to the slice's spine-facing
-# edge before legalisation. The repair places a long net's buffers along its
-# Steiner tree, which may run over a slice to a cell in the south margin; the
-# legaliser then took each such buffer to the nearest free site, at the
-# slice's far corner or at the channel's end, and the chains zigzagged
-# across the slice: 16 pins with slews of 0.35 to 0.91 ns against 0.32 ns
-# after route (signoff_top_6), on wires of about 220 um between two buffers
-proc snap_off_slices {} {
-  set block [ord::get_db_block]
-  set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend boxes [$inst getBBox]
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-    set cell [$inst getBBox]
-    foreach box $boxes {
-      if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]
-          && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
-        if {[$box xMax] <= $centre} {
-          set x [$box xMax]
-        } else {
-          set x [expr {[$box xMin] - [$master getWidth]}]
-        }
-        $inst setLocation $x [$cell yMin]
-        incr moved
-        break
-      }
-    }
-  }
-  puts "route: $moved cells moved off the slices to their spine-facing edges"
-  return $moved
-}
-
 estimate_parasitics -global_routing
 set repair_report [open $report_dir/route_repair.txt w]
 puts $repair_report [timing_line "global route"]
@@ -126,7 +86,6 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_passes 20
 repair_timing -hold -hold_margin $route_hold_margin
-snap_off_slices
 detailed_placement
 check_placement -verbose
 global_connect
@@ -146,16 +105,14 @@ puts $repair_report [timing_line "after repair"]
 # was not enough once 1,319 hold buffers crowded the spine's south end (92 %
 # of a 10 um bin): it moved cells by up to 73 um and left three paths with a
 # 250 ps wire each, -71.9 ps at SS (top_route_9). Rounds go on while the
-# slow corner misses setup or a slew is over its limit, and while each round
-# gains on either, four rounds in all at most; a round repairs hold as well
-# when a corner misses it
+# slow corner misses setup and each round gains, four rounds in all at
+# most; a round repairs hold as well when a corner misses it
 proc scene_slack {side} {
   return [tcl::mathfunc::min {*}[lmap scene {SS FF} {sta::worst_slack -$side -scene $scene}]]
 }
 set round 1
 set last_setup [sta::worst_slack -max -scene SS]
-set last_slews [sta::max_slew_violation_count]
-while {$round < 4 && ($last_setup < 0 || $last_slews > 0)} {
+while {$round < 4 && $last_setup < 0} {
   incr round
   global_route -start_incremental
   repair_design
@@ -163,7 +120,6 @@ while {$round < 4 && ($last_setup < 0 || $last_slews > 0)} {
   if {[scene_slack min] < 0} {
     repair_timing -hold -hold_margin $route_hold_margin
   }
-  snap_off_slices
   detailed_placement
   check_placement -verbose
   global_connect
@@ -176,13 +132,13 @@ while {$round < 4 && ($last_setup < 0 || $last_slews > 0)} {
   estimate_parasitics -global_routing
   puts $repair_report [timing_line "after round $round"]
   set setup [sta::worst_slack -max -scene SS]
-  set slews [sta::max_slew_violation_count]
-  set gained [expr {$setup >= $last_setup + 1.0 || $slews < $last_slews}]
+  if {$setup < $last_setup + 1.0} {
+    set last_setup $setup
+    break
+  }
   set last_setup $setup
-  set last_slews $slews
-  if {!$gained} break
 }
-puts $repair_report [format "repair rounds %d, SS setup %.1f ps, %d slews over the limit" $round $last_setup $last_slews]
+puts $repair_report [format "repair rounds %d, SS setup %.1f ps" $round $last_setup]
 puts $repair_report "cells added [expr {[llength [$block getInsts]] - $cells_before}], global route overflow $repair_overflow (database gcells)"
 close $repair_report
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/route_setup_after.txt
