@@ -88,3 +88,4 @@ eco_top_3,a8803e7,eco,2.6,0,1.1,,0,,"make final-top on top_route_10: extraction,
 own_checks_top_3,a8803e7,checks,,,,,,,"on eco_top_3's final database: hold buffers 6.52 % own, 2.67 % all levels PASS; SLVT 8.70 % own, 9.63 % all levels PASS; top floorplan PASS (17 bands a slice, 765 top tracks, no shape in them); four-state PASS; clock slew: no clock-path slew limit, nothing to measure"
 signoff_top_6,a8803e7,signoff,4.3,,1.1,0,0,,"signoff run --record on eco_top_3's GDS: SIGNOFF FAIL, 27 passed; electrical failed (slew over 0.32 ns on 16 pins, worst 0.909 ns, each the input of a repair buffer on a net of about 220 um zigzagging across the west slice); clocks failed only because its pending row no longer covered a failure (clock-pin slew at TT now 33.2 ps on 9,785 pins; port skew 49.3 ps at FF against 50 ps); power 118.27 mW; ir 1.66 % VDD, 1.77 % VSS; setup +4.3 ps at SS, hold +1.1 ps at FF; 408,802 um; 16 min at -j 12"
 flat_timing_3,a8803e7,checks,-4.9,-16.7,0.4,,,,"make flat-timing on signoff_top_6 and signoff_slice_5: FAIL on func SS setup only (-4.9 ps, 9 endpoints from the grad_valid input port, whose delay is set against the mean arrival of all levels' registers); hold +12.9 SS, +4.8 TT, +0.4 FF, shift FF +5.1 ps; skew 72.7 ps SS, 72.3 TT, 73.1 FF (top 414.1 to 486.9 ps, slices 445.6 to 483.3 ps at SS); insertion 486.9 ps; tap spread 4.8 ps"
+scan_shift_top_final_2,a8803e7,checks,,,,,,,"make scan-shift-top on eco_top_3's final netlist with the slices' final netlists, 1 thread: PASS, 11 chains, 26,027 scan flops, each pattern out after exactly its chain's length; 57 min in Icarus (07:13 to 08:10, beside the route and sign-off runs)"

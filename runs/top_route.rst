@@ -382,3 +382,21 @@ free site, on one side of the slice or the other, so the chains zigzagged
 across it. The route stage now moves every cell that a repair put down over
 a slice to the slice's spine-facing edge before legalising, and the rounds
 go on while a slew is over its limit.
+
+Repair cells moved off the slices (``top_route_11``, stopped, reverted)
+----------------------------------------------------------------------
+
+A trial of that fix (1cbb8fd, reverted): the cells that a repair put down
+over a slice, 1 to 15 a round, went to the slice's spine-facing edge before
+legalising, and the rounds went on while a slew was over its limit. On the
+global route's parasitics SS setup went -294.0, -387.5, -209.1 and
+-441.0 ps (FF -70.3 ps), with 46, 39, 16 and 17 slews over the limit, and
+each legalisation still moved some cell by about 73 um. So the long nets
+come from the legaliser's moves at the crowded south end of the spine, not
+from where the repair puts its buffers; the run was stopped at the start of
+detailed route, and the route stage of a8803e7 is kept.
+
+The 16 slews are mended instead on the routed database, in a stage of their
+own after the ECO (flow/rdu_top/slew.tcl, ``make slew-top``): each net over
+the limit gets a buffer halfway along a path that keeps to the spine, placed
+with every other cell locked, and the router runs on the cut nets alone.

@@ -118,8 +118,8 @@ Closed:
   top floorplan, four-state, clock slew (no clock-path slew limit in the
   constraints, nothing to measure); scan shift through all 11 chains of the
   top's final netlist with the slices' final netlists (26,027 scan flops,
-  64 min in Icarus, `scan_shift_top_final`, on `eco_top_2`); flat timing runs
-  and reports its figures (FAIL, see above)
+  57 min in Icarus, `scan_shift_top_final_2`, on `eco_top_3`); flat timing
+  runs and reports its figures (FAIL, see above)
 - R7, R8 and R12 (doc/design_review.rst)
 
 Open (signoff/pending and runs/):
@@ -132,7 +132,6 @@ Open (signoff/pending and runs/):
   `grad_valid` input port; balanced on the global route's parasitics, the
   top's registers came out 33.6 ps faster once extracted and the taps
   12.9 ps faster, so the top's registers sit 19.8 ps before the slices'
-- the scan shift has not yet run on the final netlist of `eco_top_3`
 - `make signoff` from a clean checkout has not been run to its end, so its
   wall time is not recorded; in this pass the top took 69 min 47 s of
   detailed route at 10 threads, about 30 min of global route, balancing and
@@ -169,7 +168,8 @@ the placed slice and on the top's synthesized netlist.
 Stages of the slice: `make synth-slice floorplan-slice pdn-slice place-slice
 groute-slice check-floorplan cts-slice route-slice eco-slice final-slice
 signoff-slice`. Stages of the top: `make synth-top abstract-slice
-floorplan-top pdn-top place-top cts-top route-top eco-top final-top`.
+floorplan-top pdn-top place-top cts-top route-top eco-top slew-top
+final-top`.
 `make signoff` chains them and runs the project's own checks
 (scripts/rules.mk). Each stage saves its database in build/ and reruns only
 when the content of its inputs changes.
