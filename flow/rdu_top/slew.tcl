@@ -29,6 +29,13 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+# the router's layers and adjustments as in the route stage: without them the
+# incremental global route of the first run of this stage took the kit's
+# defaults, and the detailed router stopped in its third pass on a pin with
+# no access point (DRT-1231)
+set_layers
+set_routing_adjustment
+set_dont_use $dont_use_cells
 foreach scene {SS FF} {
   read_spef -corner $scene $build_dir/6_route.spef
 }
@@ -163,7 +170,32 @@ if {[dict size $violators] > 0} {
   if {[info exists route_passes]} {
     lappend detail_args -droute_end_iter $route_passes
   }
-  tee -variable slew_route_log [list detailed_route {*}$detail_args]
+  # a pin that loses its access point beside a new buffer stops the router
+  # (DRT-1231): its net loses its wire too and the router runs again
+  set attempts 3
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    if {![catch {tee -variable slew_route_log [list detailed_route {*}$detail_args]} message]} {
+      break
+    }
+    set lost [regexp -all -inline {Pin (\S+) does not have access point} $slew_route_log]
+    if {[llength $lost] == 0 || $attempt == $attempts} {
+      error "slew: detailed route stopped: $message"
+    }
+    foreach {match pin_name} $lost {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
+      if {$inst eq "NULL"} {
+        error "slew: the router names $pin_name, which is not in the design"
+      }
+      set lost_net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      puts $report "router attempt $attempt stopped on $pin_name (DRT-1231): net [$lost_net getName] routed again"
+      if {[$lost_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$lost_net getWire]
+      }
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+  }
   if {![file exists $drc_report]} {
     error "slew: the router wrote no violation report"
   }
