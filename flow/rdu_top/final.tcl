@@ -8,7 +8,7 @@ set mode [sta::cmd_mode_name]
 define_scene SS -mode $mode -liberty [concat $libs(SS) [list $sram_lib $slice_lib(SS)]]
 define_scene FF -mode $mode -liberty [concat $libs(FF) [list $sram_lib $slice_lib(FF)]]
 
-read_db $build_dir/6_slew.odb
+read_db $build_dir/6_eco.odb
 set block [ord::get_db_block]
 
 # filler in every gap of every row, the taps stay where they are

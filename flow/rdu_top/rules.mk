@@ -98,7 +98,8 @@ $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	$(call run_stage,rdu_top,$(TOP),eco)
 
 # fill, final database, DEF and netlist, timing at both corners
-# slews over the limit after the ECO, mended by buffers on the routed top
+# slews over the limit after the ECO, mended by buffers on the routed top;
+# not yet on the final stage's path, since it has not routed a database to its end
 $(TOP)/slew.stamp: $(TOP)/6_eco.odb $(TOP)/6_route.spef $(COMMON) $(TOP_SETUP) flow/rdu_top/slew.tcl $(TOP_SDC_ALL) \
 		$(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
 	$(stamp)
@@ -106,7 +107,7 @@ $(TOP)/slew.stamp: $(TOP)/6_eco.odb $(TOP)/6_route.spef $(COMMON) $(TOP_SETUP) f
 $(TOP)/6_slew.odb: $(TOP)/slew.stamp
 	$(call run_top_stage,slew)
 
-$(TOP)/final.stamp: $(TOP)/6_slew.odb $(COMMON) $(TOP_SETUP) flow/rdu_top/final.tcl $(TOP_SDC_ALL) \
+$(TOP)/final.stamp: $(TOP)/6_eco.odb $(COMMON) $(TOP_SETUP) flow/rdu_top/final.tcl $(TOP_SDC_ALL) \
 		$(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
 	$(stamp)
 

@@ -11,7 +11,9 @@
 # the new nets; sign-off judges them on its own extraction.
 #
 # Reads 6_eco.odb and 6_route.spef (the threshold swaps keep every footprint,
-# so the parasitics still hold), writes 6_slew.odb for the final stage.
+# so the parasitics still hold), writes 6_slew.odb. The stage has not yet
+# routed a database to its end (runs/top_route.rst), so the final stage still
+# reads 6_eco.odb.
 source flow/common/load.tcl
 foreach lib $libs(FF) {
   read_liberty $lib
@@ -183,7 +185,11 @@ if {[dict size $violators] > 0} {
     }
     foreach {match pin_name} $lost {
       set slash [string last / $pin_name]
-      set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
       if {$inst eq "NULL"} {
         error "slew: the router names $pin_name, which is not in the design"
       }
