@@ -89,3 +89,7 @@ own_checks_top_3,a8803e7,checks,,,,,,,"on eco_top_3's final database: hold buffe
 signoff_top_6,a8803e7,signoff,4.3,,1.1,0,0,,"signoff run --record on eco_top_3's GDS: SIGNOFF FAIL, 27 passed; electrical failed (slew over 0.32 ns on 16 pins, worst 0.909 ns, each the input of a repair buffer on a net of about 220 um zigzagging across the west slice); clocks failed only because its pending row no longer covered a failure (clock-pin slew at TT now 33.2 ps on 9,785 pins; port skew 49.3 ps at FF against 50 ps); power 118.27 mW; ir 1.66 % VDD, 1.77 % VSS; setup +4.3 ps at SS, hold +1.1 ps at FF; 408,802 um; 16 min at -j 12"
 flat_timing_3,a8803e7,checks,-4.9,-16.7,0.4,,,,"make flat-timing on signoff_top_6 and signoff_slice_5: FAIL on func SS setup only (-4.9 ps, 9 endpoints from the grad_valid input port, whose delay is set against the mean arrival of all levels' registers); hold +12.9 SS, +4.8 TT, +0.4 FF, shift FF +5.1 ps; skew 72.7 ps SS, 72.3 TT, 73.1 FF (top 414.1 to 486.9 ps, slices 445.6 to 483.3 ps at SS); insertion 486.9 ps; tap spread 4.8 ps"
 scan_shift_top_final_2,a8803e7,checks,,,,,,,"make scan-shift-top on eco_top_3's final netlist with the slices' final netlists, 1 thread: PASS, 11 chains, 26,027 scan flops, each pattern out after exactly its chain's length; 57 min in Icarus (07:13 to 08:10, beside the route and sign-off runs)"
+ci_4003b97,4003b97,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone, pinned to 4 cores beside a route: ci: 10 passed, 0 failed, 18 min 46 s"
+slew_top_1,a513768,eco,,,,,,,"make slew-top on eco_top_3: buffers on the nets over the slew limit placed with every other cell locked (largest move 4.6 um); the incremental global route without the route stage's layer settings; detailed route 1,261 violations after pass 1, 472 after pass 2, stopped in pass 3 on DRT-1231 (u_grad_stage.skid_data[167] SI has no access point)"
+slew_top_2,90a9ff7,eco,,,,,,,"make slew-top with the route stage's layers and adjustments: the same 1,261 and 472 violations, the same DRT-1231 in pass 3; the retry stopped since the router writes the instance's name with escaped brackets; the final stage's path is back on 6_eco.odb (5973c9b)"
+ci_90a9ff7,90a9ff7,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone, pinned to 4 cores beside the slew stage: ci: 10 passed, 0 failed, 19 min 36 s"

@@ -400,3 +400,15 @@ The 16 slews are mended instead on the routed database, in a stage of their
 own after the ECO (flow/rdu_top/slew.tcl, ``make slew-top``): each net over
 the limit gets a buffer halfway along a path that keeps to the spine, placed
 with every other cell locked, and the router runs on the cut nets alone.
+
+The slew stage has not yet routed a database to its end. On eco_top_3's
+database it placed its buffers with moves of at most 4.6 um, and the
+detailed router, run on the cut nets, went from 1,261 violations after its
+first pass to 472 after its second, then stopped in its third on a pin with
+no access point (DRT-1231, ``u_grad_stage.skid_data[167]`` SI), both
+without (``slew_top_1``) and with (``slew_top_2``) the route stage's layer
+settings for the incremental global route. The retry, which strips that
+pin's net and runs the router again, could not find the instance at first,
+since the router writes its name with escaped brackets (fixed in 5973c9b).
+Until the stage routes a database to its end, the final stage reads the ECO's
+database, and the 16 slews stay open on the pending list.

@@ -125,9 +125,12 @@ Closed:
 Open (signoff/pending and runs/):
 - the top's signal slews (`signoff_top_6`, rdu_top:electrical): 16 pins over
   0.32 ns, worst 0.909 ns, each the input of a repair buffer on a net of
-  about 220 um that zigzags across the west slice; the route stage now moves
-  what a repair puts down over a slice to the slice's spine-facing edge, and
-  its run is recorded in runs/ when it has been judged
+  about 220 um that zigzags across the west slice. Moving what a repair puts
+  down over a slice to the slice's spine-facing edge made the route worse
+  (`top_route_11`, reverted); a slew stage on the routed database
+  (`make slew-top`) places its buffers, but its router has stopped twice in
+  its third pass on a pin with no access point (DRT-1231, `slew_top_1` and
+  `slew_top_2`), so it is not yet on the final stage's path
 - flat timing (`flat_timing_3`): setup -4.9 ps at SS on 9 endpoints from the
   `grad_valid` input port; balanced on the global route's parasitics, the
   top's registers came out 33.6 ps faster once extracted and the taps
@@ -146,8 +149,9 @@ Open (signoff/pending and runs/):
   width and spacing (doc/spec.rst, Clocking)
 - the requirements' 32 SRAMs: the sizing rule gives 16
 
-CI on a clean clone of 94c200e with an empty HOME: 10 passed, 0 failed,
-15 min 18 s (later commits change records only).
+CI on a clean clone of 90a9ff7 with an empty HOME: 10 passed, 0 failed,
+19 min 36 s on four cores beside a route (later commits change the top's
+slew stage, which CI does not run, and records).
 
 Signed off: the slice (`signoff_slice_5`, SIGNOFF PASS). The top's run is
 SIGNOFF FAIL (`signoff_top_6`: 27 passed, electrical failed), so the top is
@@ -168,8 +172,9 @@ the placed slice and on the top's synthesized netlist.
 Stages of the slice: `make synth-slice floorplan-slice pdn-slice place-slice
 groute-slice check-floorplan cts-slice route-slice eco-slice final-slice
 signoff-slice`. Stages of the top: `make synth-top abstract-slice
-floorplan-top pdn-top place-top cts-top route-top eco-top slew-top
-final-top`.
+floorplan-top pdn-top place-top cts-top route-top eco-top final-top`
+(`slew-top`, a stage after the ECO that is not yet on the final stage's
+path, runs by itself).
 `make signoff` chains them and runs the project's own checks
 (scripts/rules.mk). Each stage saves its database in build/ and reruns only
 when the content of its inputs changes.
