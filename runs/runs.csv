@@ -93,3 +93,4 @@ ci_4003b97,4003b97,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone, pi
 slew_top_1,a513768,eco,,,,,,,"make slew-top on eco_top_3: buffers on the nets over the slew limit placed with every other cell locked (largest move 4.6 um); the incremental global route without the route stage's layer settings; detailed route 1,261 violations after pass 1, 472 after pass 2, stopped in pass 3 on DRT-1231 (u_grad_stage.skid_data[167] SI has no access point)"
 slew_top_2,90a9ff7,eco,,,,,,,"make slew-top with the route stage's layers and adjustments: the same 1,261 and 472 violations, the same DRT-1231 in pass 3; the retry stopped since the router writes the instance's name with escaped brackets; the final stage's path is back on 6_eco.odb (5973c9b)"
 ci_90a9ff7,90a9ff7,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone, pinned to 4 cores beside the slew stage: ci: 10 passed, 0 failed, 19 min 36 s"
+signoff_top_7,a8803e7,signoff,4.3,,1.1,0,0,,"signoff run --record on eco_top_3's GDS again, with the pending rows of 874160d: SIGNOFF OPEN, 28 passed, electrical open on its pending row (16 slews over 0.32 ns); runs/signoff.csv written by this run; 21 min at -j 5 beside the slew stage"

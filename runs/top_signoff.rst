@@ -119,3 +119,40 @@ so the top's flip-flops (403.5 to 453.0 ps) come about 67 ps before the
 slices' and the paths between them lose that. The view's latency should be
 measured with the tap's own slew, or the balance should take the flat
 latency.
+
+The cause of that gap lay in the view itself: extraction in the view's
+session had left the timer without parasitics, so the view and its latency
+were those of bare pins. With the parasitics read back and the latency given
+for a range of clock-port slews (``abstract_7``: 205.1 to 230.0 ps at SS),
+the top was built again from its floorplan (``top_cts_11``,
+``top_route_10``, ``eco_top_3``).
+
+``signoff_top_6`` (16 min at -j 12) on that database is SIGNOFF FAIL, 27
+checks passed:
+
+- clocks failed only because its pending row no longer covered a failure:
+  the clock-pin slew at TT is 33.2 ps on 9,785 pins, with the wide leaves
+  split; the port skew at FF is 49.3 ps against 50 ps;
+- electrical: 16 pins over the 0.32 ns slew limit at every corner and mode,
+  worst 0.909 ns at ``_52683_/A1``, each the input of a repair buffer on a
+  net of about 220 um across the west slice (runs/top_route.rst).
+
+Slack: setup +4.3 ps at SS, hold +1.1 ps at FF; power 118.27 mW; ir 1.66 %
+on VDD and 1.77 % on VSS, so with the slice's the drops sum to 1.90 % and
+2.24 % of the 3 % (R8).
+
+The same database with the clocks row removed and a row for electrical
+(``signoff_top_7``, 21 min at -j 5 beside the slew stage) is SIGNOFF OPEN:
+28 checks pass and electrical is open on its pending row. runs/signoff.csv
+was written by it.
+
+Flat timing of both routed levels (``flat_timing_3``, on the parasitics of
+``signoff_top_6`` and ``signoff_slice_5``): skew through the hierarchy
+72.7 ps at SS, 72.3 ps at TT and 73.1 ps at FF; insertion 486.9 ps; tap
+spread 4.8 ps; every hold check passes (FF +0.4 ps, TT +4.8 ps, SS
++12.9 ps, shift FF +5.1 ps), and setup passes but at SS, -4.9 ps on 9
+endpoints from the ``grad_valid`` input port. The port's input delay is
+set against the mean arrival of the registers, which flat takes the
+slices' in (mean 460.6 ps) while the top's own come at 440.8 ps. Balanced
+on the global route's parasitics, the top's registers came out 33.6 ps
+faster once extracted and the taps 12.9 ps faster.

@@ -34,8 +34,8 @@ both levels runs in CI.
 Figures come from the runs named in runs/runs.csv, which gives the commit of
 each. The slice's sign-off figures are from `signoff_slice_5` (the routed
 slice of `route_slice_4`, flow of f0f066f, RTL of 2c50b29); the top's from
-`abstract_7`, `top_cts_11`, `top_route_10`, `eco_top_3` and `signoff_top_6`
-(flow of a8803e7), and flat timing from `flat_timing_3`.
+`abstract_7`, `top_cts_11`, `top_route_10`, `eco_top_3`, `signoff_top_6`
+and `signoff_top_7` (flow of a8803e7), and flat timing from `flat_timing_3`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -62,14 +62,13 @@ slice of `route_slice_4`, flow of f0f066f, RTL of 2c50b29); the top's from
 | skew through the hierarchy | 100 ps | 72.7 ps at SS, 72.3 ps TT, 73.1 ps FF, flat | `flat_timing_3` |
 | insertion delay through the hierarchy | 595 ps | 486.9 ps at SS, flat | `flat_timing_3` |
 | clock-pin slew at TT | 60 ps (sign-off) | 33.2 ps, 9,785 pins | `signoff_top_6` |
-| signal slew | 0.32 ns (sign-off) | **0.909 ns on 16 pins**, repair buffers on nets zigzagging across a slice | `signoff_top_6` |
+| signal slew | 0.32 ns (sign-off) | **0.909 ns on 16 pins**, repair buffers on nets zigzagging across a slice | `signoff_top_6`, `signoff_top_7` |
 | top global route | no overflow | 0, and 0 after each repair round | `top_route_10` |
 
-The top's sign-off (`signoff_top_6`) is SIGNOFF FAIL: 27 checks pass, among
-them routing, DRC, LVS, slack, rtl, ir, power and the gate-level runs;
-electrical fails on 16 slews, which the route stage's latest change
-addresses (runs/top_route.rst), and clocks failed only because its pending
-row no longer covered a failure (the row is removed). Flat timing of both
+The top's sign-off (`signoff_top_7`) is SIGNOFF OPEN: 28 checks pass, among
+them routing, DRC, LVS, slack, clocks, rtl, ir, power and the gate-level
+runs, and electrical is open on its pending row: 16 slews over the limit
+(runs/top_route.rst). Flat timing of both
 routed levels (`flat_timing_3`) reads what sign-off, which times the slices
 through their views, does not: the skew through the hierarchy is 72.7 ps at
 SS, and every flat setup and hold check passes but one, setup at SS on the
@@ -154,8 +153,8 @@ CI on a clean clone of 90a9ff7 with an empty HOME: 10 passed, 0 failed,
 slew stage, which CI does not run, and records).
 
 Signed off: the slice (`signoff_slice_5`, SIGNOFF PASS). The top's run is
-SIGNOFF FAIL (`signoff_top_6`: 27 passed, electrical failed), so the top is
-not signed off.
+SIGNOFF OPEN (`signoff_top_7`: 28 passed, electrical open on its pending
+row), so the top is not signed off.
 
 ## Building and testing
 
