@@ -94,3 +94,5 @@ slew_top_1,a513768,eco,,,,,,,"make slew-top on eco_top_3: buffers on the nets ov
 slew_top_2,90a9ff7,eco,,,,,,,"make slew-top with the route stage's layers and adjustments: the same 1,261 and 472 violations, the same DRT-1231 in pass 3; the retry stopped since the router writes the instance's name with escaped brackets; the final stage's path is back on 6_eco.odb (5973c9b)"
 ci_90a9ff7,90a9ff7,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone, pinned to 4 cores beside the slew stage: ci: 10 passed, 0 failed, 19 min 36 s"
 signoff_top_7,a8803e7,signoff,4.3,,1.1,0,0,,"signoff run --record on eco_top_3's GDS again, with the pending rows of 874160d: SIGNOFF OPEN, 28 passed, electrical open on its pending row (16 slews over 0.32 ns); runs/signoff.csv written by this run; 21 min at -j 5 beside the slew stage"
+slew_top_3,5973c9b,eco,,,,,,,"make slew-top with the retry on DRT-1231 fixed: the same stop in pass 3 on u_grad_stage.skid_data[167] SI; the retry stripped that net and ran the router again, whose passes then read 16,942 and 4,667 violations, as in a full route; stopped at the end of the session during its third pass"
+ci_51613e1,51613e1,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone, pinned to 4 cores beside the slew stage: ci: 10 passed, 0 failed, 17 min 51 s"

@@ -412,3 +412,8 @@ pin's net and runs the router again, could not find the instance at first,
 since the router writes its name with escaped brackets (fixed in 5973c9b).
 Until the stage routes a database to its end, the final stage reads the ECO's
 database, and the 16 slews stay open on the pending list.
+
+A third run (``slew_top_3``, 5973c9b) stopped at the same pin; the retry
+stripped that pin's net and ran the router again, but its passes then read
+16,942 and 4,667 violations, as in a full route, and the run was stopped
+during its third pass at the end of the session.

@@ -127,9 +127,13 @@ Open (signoff/pending and runs/):
   about 220 um that zigzags across the west slice. Moving what a repair puts
   down over a slice to the slice's spine-facing edge made the route worse
   (`top_route_11`, reverted); a slew stage on the routed database
-  (`make slew-top`) places its buffers, but its router has stopped twice in
-  its third pass on a pin with no access point (DRT-1231, `slew_top_1` and
-  `slew_top_2`), so it is not yet on the final stage's path
+  (`make slew-top`) places its buffers, but its router stopped in its third
+  pass on a pin with no access point (DRT-1231, `slew_top_1` to
+  `slew_top_3`); after the retry that strips the pin's net, the router's
+  passes read 16,942 and 4,667 violations, as in a full route, and the run
+  was stopped. The stage is not on the final stage's path. The lasting fix
+  is less crowding at the spine's south end, where the legaliser moves cells
+  by up to 73 um
 - flat timing (`flat_timing_3`): setup -4.9 ps at SS on 9 endpoints from the
   `grad_valid` input port; balanced on the global route's parasitics, the
   top's registers came out 33.6 ps faster once extracted and the taps
@@ -148,9 +152,9 @@ Open (signoff/pending and runs/):
   width and spacing (doc/spec.rst, Clocking)
 - the requirements' 32 SRAMs: the sizing rule gives 16
 
-CI on a clean clone of 90a9ff7 with an empty HOME: 10 passed, 0 failed,
-19 min 36 s on four cores beside a route (later commits change the top's
-slew stage, which CI does not run, and records).
+CI on a clean clone of 51613e1 with an empty HOME: 10 passed, 0 failed,
+17 min 51 s on four cores beside the slew stage (later commits change
+records only).
 
 Signed off: the slice (`signoff_slice_5`, SIGNOFF PASS). The top's run is
 SIGNOFF OPEN (`signoff_top_7`: 28 passed, electrical open on its pending
