@@ -48,7 +48,7 @@ and `signoff_top_7` (flow of a8803e7), and flat timing from `flat_timing_3`.
 | RTL coverage | 90 % lines and branches | top 98.91 % / 98.72 %, slice 98.24 % / 97.83 % | `signoff run --only coverage` at the freeze |
 | mutants caught | 85 % and 70 % | top 100 % / 85 %, slice 93.3 % / 85 % | `signoff run --only mutants` |
 | slice size | about 25,000 cells | 32,526 synthesized cells, 4 SRAMs | `signoff_slice_5` |
-| top size, own cells | about 17,000 cells | 35,671 logic cells, 38,589 standard cells (synthesis of e4f1ba0) | `signoff_top_5` |
+| top size, own cells | about 17,000 cells | 35,671 logic cells, 38,589 standard cells (synthesis of e4f1ba0) | `signoff_top_7` |
 | slice starting utilization | 52 % | 51.96 % | `placement_4_banks` |
 | SLVT share | at most 28 % | slice 9.95 %, top 8.70 %, all levels 9.63 % | own check, `own_checks_top_3` |
 | hold buffers | under 8 % of cell area | slice 1.13 %, top 6.52 %, all levels 2.67 % | own check, `own_checks_top_3` |
