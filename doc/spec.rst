@@ -731,7 +731,22 @@ global route's parasitics and adds delay buffers ahead of the head of the
 top's own tree, or ahead of both branches, until the mean of the top's
 registers lies within half a buffer's delay of the target. The estimate
 misjudges the long H-tree wires against the top's own tree by about 50 ps
-(*Top route* in runs/).
+(*Top route* in runs/). The global route's parasitics misjudge them too:
+balanced on them in top_route_10, the top's registers came out 19.8 ps ahead
+of the slices' once extracted, flat (flat_timing_3), because extraction made
+the top's own tree 33.6 ps and the path to the slices' registers 16.4 ps
+faster. The target after global route is therefore the slices' mean plus a
+bias of 17.2 ps, the amount by which the difference moved.
+
+Hold repair on the top takes the kit's delay cells HB1xp67 to HB4xp67, which
+the flow's dont-use list otherwise excludes with the other 0.67-drive cells,
+and a second repair with BUFx2 where the delay cells leave hold under the
+margin. An HB4xp67 gives about 75 ps at SS for 0.102 um2 against about 27 ps
+for 0.073 um2 of BUFx2. With BUFx2 alone, 1,141 hold buffers sat within 10 um
+of the south edge beneath the gradient and output ports, the legaliser moved
+the repair's wire buffers up to 73 um out of that crowd, and 16 pins missed
+the slew limit on the stretched nets (signoff_top_6). Every other repair keeps
+the dont-use list, since its buffers drive wires.
 
 .. list-table::
    :header-rows: 1

@@ -12,11 +12,21 @@
 # when the top is early, and ahead of both branches when it is late, until
 # the two lie within half a buffer's delay. FF is reported beside it.
 #
+# The global route's parasitics are not the extracted ones: top_route_10 was
+# balanced with the top's registers at a mean of 474.4 ps and the slices' at
+# 477.0 ps at SS, and extracted, flat, they came out at 440.8 and 460.6 ps
+# (flat_timing_3): the top's own tree 33.6 ps faster and the slices' 16.4 ps
+# faster, so the top's registers lay 19.8 ps early and the gradient inputs,
+# whose delay is set against the mean arrival, missed setup by 4.9 ps flat.
+# The target is therefore the slices' mean plus balance_bias, the 17.2 ps by
+# which the difference moved.
+#
 # Sourced by route.tcl after the global route, with both corners loaded.
 
 set balance_buffer BUFx4_ASAP7_75t_$vt_primary
 set balance_added 0
 set balance_threshold 10.0
+set balance_bias 17.2
 
 proc balance_arrival {pin_name corner} {
   sta::worst_slack -max
@@ -46,11 +56,11 @@ proc balance_ranges {corner} {
     [expr {[tcl::mathfunc::max {*}$arrivals] + $slice_max}]]
 }
 
-# the top's target less the mean latency of its registers at SS: above zero
-# when the top's registers come early
+# the top's target, the slices' mean plus the bias, less the mean latency of
+# its registers at SS: above zero when the top's registers come early
 proc balance_offset {} {
   lassign [balance_ranges SS] top_low top_mean top_high slice_low slice_mean slice_high
-  return [expr {$slice_mean - $top_mean}]
+  return [expr {$slice_mean + $::balance_bias - $top_mean}]
 }
 
 proc balance_line {label} {
@@ -108,7 +118,7 @@ set balance_report [open $report_dir/clock_balance.txt w]
 puts $balance_report [balance_line "global route"]
 set offset [balance_offset]
 set side [expr {$offset > 0 ? "head" : "branches"}]
-puts $balance_report [format "SS: target less the top registers' mean %.1f ps" $offset]
+puts $balance_report [format "SS: target (slices' mean + %.1f ps) less the top registers' mean %.1f ps" $balance_bias $offset]
 # a delay buffer moves the top by 20 to 25 ps at SS, so an offset within
 # half of that stays
 if {abs($offset) > $balance_threshold} {
@@ -145,7 +155,7 @@ if {abs($offset) > $balance_threshold} {
   }
 }
 puts $balance_report [format "delay buffers %d ahead of the %s" $balance_added $side]
-puts $balance_report [format "SS: target less the top registers' mean %.1f ps" [balance_offset]]
+puts $balance_report [format "SS: target (slices' mean + %.1f ps) less the top registers' mean %.1f ps" $balance_bias [balance_offset]]
 puts $balance_report [balance_line "balanced"]
 close $balance_report
 puts [exec cat $report_dir/clock_balance.txt]

@@ -14,6 +14,7 @@ read_db $build_dir/4_place.odb
 read_constraints
 set_layers
 set_dont_use $dont_use_cells
+source flow/rdu_top/hold.tcl
 set block [ord::get_db_block]
 
 source flow/rdu_top/clock.tcl
@@ -34,7 +35,8 @@ set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
-repair_timing -hold -hold_margin 0
+repair_hold -hold_margin 0
+puts "cts: hold cells by master: [hold_cell_masters]"
 detailed_placement
 check_placement -verbose
 global_connect

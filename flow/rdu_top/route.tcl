@@ -19,6 +19,7 @@ read_constraints
 set_layers
 set_routing_adjustment
 set_dont_use $dont_use_cells
+source flow/rdu_top/hold.tcl
 set block [ord::get_db_block]
 
 # global route with the clock nets; the slices leave M7 and the upper part of
@@ -49,6 +50,7 @@ proc timing_line {label} {
     append line [format " %s setup %.1f ps (TNS %.1f ps), hold %.1f ps;" $scene \
       [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
   }
+  append line " pins over the slew limit [sta::max_slew_violation_count]"
   return $line
 }
 # overflow of the global route as the database holds it, usage over capacity
@@ -85,7 +87,7 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_passes 20
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect
@@ -105,20 +107,24 @@ puts $repair_report [timing_line "after repair"]
 # was not enough once 1,319 hold buffers crowded the spine's south end (92 %
 # of a 10 um bin): it moved cells by up to 73 um and left three paths with a
 # 250 ps wire each, -71.9 ps at SS (top_route_9). Rounds go on while the
-# slow corner misses setup and each round gains, four rounds in all at
-# most; a round repairs hold as well when a corner misses it
+# slow corner misses setup or a pin is over the slew limit, and each round
+# gains (1 ps of setup, or fewer pins over the slew limit), four rounds in
+# all at most; a round repairs hold as well when a corner misses it. The
+# slews count since top_route_10 ended its rounds on setup alone and
+# sign-off found 16 pins over the limit (signoff_top_6)
 proc scene_slack {side} {
   return [tcl::mathfunc::min {*}[lmap scene {SS FF} {sta::worst_slack -$side -scene $scene}]]
 }
 set round 1
 set last_setup [sta::worst_slack -max -scene SS]
-while {$round < 4 && $last_setup < 0} {
+set last_slews [sta::max_slew_violation_count]
+while {$round < 4 && ($last_setup < 0 || $last_slews > 0)} {
   incr round
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_passes 20
   if {[scene_slack min] < 0} {
-    repair_timing -hold -hold_margin $route_hold_margin
+    repair_hold -hold_margin $route_hold_margin
   }
   detailed_placement
   check_placement -verbose
@@ -132,13 +138,16 @@ while {$round < 4 && $last_setup < 0} {
   estimate_parasitics -global_routing
   puts $repair_report [timing_line "after round $round"]
   set setup [sta::worst_slack -max -scene SS]
-  if {$setup < $last_setup + 1.0} {
-    set last_setup $setup
+  set slews [sta::max_slew_violation_count]
+  set gained [expr {($last_setup < 0 && $setup >= $last_setup + 1.0) || $slews < $last_slews}]
+  set last_setup $setup
+  set last_slews $slews
+  if {!$gained} {
     break
   }
-  set last_setup $setup
 }
-puts $repair_report [format "repair rounds %d, SS setup %.1f ps" $round $last_setup]
+puts $repair_report [format "repair rounds %d, SS setup %.1f ps, pins over the slew limit %d" $round $last_setup $last_slews]
+puts $repair_report "hold cells by master: [hold_cell_masters]"
 puts $repair_report "cells added [expr {[llength [$block getInsts]] - $cells_before}], global route overflow $repair_overflow (database gcells)"
 close $repair_report
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/route_setup_after.txt

@@ -68,7 +68,7 @@ $(TOP)/reports/place.png: $(TOP)/4_place.odb flow/common/picture.py
 	$(PYTHON) flow/common/picture.py $(TOP)/4_place.def $@ $(TOP_LEFS)
 
 # clock: the scripted H-tree to the slice taps and the top's own register tree
-$(TOP)/cts.stamp: $(TOP)/4_place.odb $(COMMON) $(TOP_SETUP) flow/rdu_top/cts.tcl flow/rdu_top/clock.tcl flow/rdu_top/slice_view.tcl \
+$(TOP)/cts.stamp: $(TOP)/4_place.odb $(COMMON) $(TOP_SETUP) flow/rdu_top/cts.tcl flow/rdu_top/hold.tcl flow/rdu_top/clock.tcl flow/rdu_top/slice_view.tcl \
 		$(TOP_SDC_ALL) $(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
 	$(stamp)
 
@@ -76,7 +76,7 @@ $(TOP)/5_cts.odb: $(TOP)/cts.stamp
 	$(call run_top_stage,cts)
 
 # global and detailed route, signals over the slices on M7 and in their open M6 bands
-$(TOP)/route.stamp: $(TOP)/5_cts.odb $(COMMON) flow/rdu_top/route.tcl flow/rdu_top/clock_balance.tcl flow/rdu_top/slice_view.tcl $(TOP_SETUP) \
+$(TOP)/route.stamp: $(TOP)/5_cts.odb $(COMMON) flow/rdu_top/route.tcl flow/rdu_top/hold.tcl flow/rdu_top/clock_balance.tcl flow/rdu_top/slice_view.tcl $(TOP_SETUP) \
 		$(TOP_SDC_ALL) $(ABSTRACT)/rdu_slice.lef $(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
 	$(stamp)
 
