@@ -96,3 +96,5 @@ ci_90a9ff7,90a9ff7,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone, pi
 signoff_top_7,a8803e7,signoff,4.3,,1.1,0,0,,"signoff run --record on eco_top_3's GDS again, with the pending rows of 874160d: SIGNOFF OPEN, 28 passed, electrical open on its pending row (16 slews over 0.32 ns); runs/signoff.csv written by this run; 21 min at -j 5 beside the slew stage"
 slew_top_3,5973c9b,eco,,,,,,,"make slew-top with the retry on DRT-1231 fixed: the same stop in pass 3 on u_grad_stage.skid_data[167] SI; the retry stripped that net and ran the router again, whose passes then read 16,942 and 4,667 violations, as in a full route; stopped at the end of the session during its third pass"
 ci_51613e1,51613e1,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone, pinned to 4 cores beside the slew stage: ci: 10 passed, 0 failed, 17 min 51 s"
+top_cts_12,2bc2e96,cts,-4.0,-8.0,-0.4,,,,"tree as top_cts_11 (tap spread 0.5 ps, window through the hierarchy 63.9 ps SS and 65.7 ps FF on the estimate), 7 threads; hold repair with the kit's delay cells and then BUFx2 where hold was still under the margin: 1,853 HB4xp67 and 3 BUFx2, 2.77 % of cell area (top_cts_11: 990 BUFx2, 3.58 %); with HB4xp67 alone FF hold stayed at -4.3 ps on the grad_valid paths (first trial, stopped)"
+top_route_12,2bc2e96,droute,2.0,0,11.3,0,0,,"7 threads; balance after global route with the 17.2 ps bias: target less the top's mean -7.6 ps, no delay buffer (GR window 93.8 ps SS); first repair on the global route's parasitics: SS setup -40.4 to +2.0 ps, hold SS +12.3 and FF +11.3 ps, no pin over the slew limit, so one round; 3,840 HB4xp67 and 14 BUFx2 hold cells in the design; detailed route converged in 6 passes (13,458, 2,795, 2,419, 115, 16, 0), 64 min 12 s at 7 threads beside another 8-thread route; 385,880 um, 491,865 vias"
