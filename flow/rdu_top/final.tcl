@@ -31,7 +31,15 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
+# extract_parasitics alone leaves the timer without them, as the slice's
+# views showed: this summary read SS hold -51.9 ps on eco_top_3's database,
+# where sign-off read +1.1 ps at FF (signoff_top_6); the extracted file is
+# written and read back for each corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach scene {SS FF} {
+  read_spef -corner $scene $build_dir/6_final.spef
+}
 set report [open $report_dir/final_summary.txt w]
 foreach scene {SS FF} {
   puts $report [format "%s: worst setup slack %.1f ps, total negative setup slack %.1f ps, worst hold slack %.1f ps" $scene \
