@@ -11,6 +11,16 @@ define_scene FF -mode $mode -liberty [concat $libs(FF) [list $sram_lib $slice_li
 read_db $build_dir/6_eco.odb
 set block [ord::get_db_block]
 
+# late clock leaves on the routed parasitics (the ECO's swaps keep every
+# footprint, so the extracted file of the routed database still holds)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+foreach scene {SS FF} {
+  read_spef -corner $scene $build_dir/6_route.spef
+}
+source flow/rdu_top/clock_leaves.tcl
+
 # filler in every gap of every row, the taps stay where they are
 set fillers {}
 foreach vt $vt_flavours {
@@ -27,9 +37,6 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells [concat $fillers [list $tap_cell]] $build_dir/6_final.v
 
 # timing at each corner with extracted parasitics, each slice through its own view
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 # extract_parasitics alone leaves the timer without them, as the slice's
 # views showed: this summary read SS hold -51.9 ps on eco_top_3's database,

@@ -43,7 +43,11 @@ read_constraints
 # at +0.8 ps of setup at SS, and the routed top missed by 94.3 ps on the link
 # skid's read select and its fanout tree, by 10.1 ps of hold at FF on the
 # gradient inputs, and had 98 slews over the limit (signoff_top_3); slews and
-# capacitance first, then setup on the worst paths, then hold at both corners
+# capacitance first, then setup on the worst paths, then hold at both corners.
+# Slews are repaired to 15 % under their limit: top_route_12 had no pin over
+# it on the global route's parasitics, and extracted, one net of 96 loads
+# read 0.327 ns at SS and 0.342 ns at FF against 0.32 ns (signoff_top_8)
+set route_slew_margin 15
 proc timing_line {label} {
   set line "$label:"
   foreach scene {SS FF} {
@@ -85,7 +89,7 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/route_hold_before.txt
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_passes 20
 repair_hold -hold_margin $route_hold_margin
 detailed_placement
@@ -121,7 +125,7 @@ set last_slews [sta::max_slew_violation_count]
 while {$round < 4 && ($last_setup < 0 || $last_slews > 0)} {
   incr round
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $route_slew_margin
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_passes 20
   if {[scene_slack min] < 0} {
     repair_hold -hold_margin $route_hold_margin

@@ -97,7 +97,6 @@ $(TOP)/eco.stamp: $(TOP)/6_route.odb $(TOP)/6_route.spef $(COMMON) flow/common/e
 $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	$(call run_stage,rdu_top,$(TOP),eco)
 
-# fill, final database, DEF and netlist, timing at both corners
 # slews over the limit after the ECO, mended by buffers on the routed top;
 # not yet on the final stage's path, since it has not routed a database to its end
 $(TOP)/slew.stamp: $(TOP)/6_eco.odb $(TOP)/6_route.spef $(COMMON) $(TOP_SETUP) flow/rdu_top/slew.tcl $(TOP_SDC_ALL) \
@@ -107,7 +106,9 @@ $(TOP)/slew.stamp: $(TOP)/6_eco.odb $(TOP)/6_route.spef $(COMMON) $(TOP_SETUP) f
 $(TOP)/6_slew.odb: $(TOP)/slew.stamp
 	$(call run_top_stage,slew)
 
-$(TOP)/final.stamp: $(TOP)/6_eco.odb $(COMMON) $(TOP_SETUP) flow/rdu_top/final.tcl $(TOP_SDC_ALL) \
+# late clock leaves to a faster flavour, fill, final database, DEF and
+# netlist, timing at both corners
+$(TOP)/final.stamp: $(TOP)/6_eco.odb $(TOP)/6_route.spef $(COMMON) $(TOP_SETUP) flow/rdu_top/final.tcl flow/rdu_top/clock_leaves.tcl $(TOP_SDC_ALL) \
 		$(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
 	$(stamp)
 
