@@ -417,3 +417,54 @@ A third run (``slew_top_3``, 5973c9b) stopped at the same pin; the retry
 stripped that pin's net and ran the router again, but its passes then read
 16,942 and 4,667 violations, as in a full route, and the run was stopped
 during its third pass at the end of the session.
+
+Delay cells for hold, and a balance bias (``top_cts_12``, ``top_route_12``)
+--------------------------------------------------------------------------
+
+The crowd at the spine's south end was hold buffers: 6,317 BUFx2 in the
+design after ``top_route_10``, 1,141 of them within 10 um of the south edge
+between x = 50 and 120 um, 476 chains on the ``grad_data`` inputs alone,
+whose 256 pins lie within 13 um of that edge. Each input needs some 35 ps of
+hold delay at FF against a minimum input delay of zero from the mean clock
+arrival, and a BUFx2 gives about 12 ps there. The flow's dont-use list
+excluded the kit's delay cells HB1xp67 to HB4xp67 with every other
+0.67-drive cell, so the repair had nothing coarser.
+
+Flow of 2bc2e96 (flow/rdu_top/hold.tcl): the hold repairs of the tree and
+route stages allow the delay cells for the repair alone, then repair again
+with BUFx2 wherever hold at a corner is still under the margin. A first
+trial with HB4xp67 alone left FF hold at -4.3 ps on the ``grad_valid``
+paths after the tree, where setup left no room for a 35 ps step (stopped);
+the BUFx2 pass closed it to -0.4 ps with three cells (``top_cts_12``). Hold
+cells fell from 3.58 % to 2.77 % of cell area after the tree.
+
+The balance after global route now aims the top's registers 17.2 ps after
+the slices' mean, the amount by which extraction moved the difference in
+``top_route_10`` (``flat_timing_3``): the top's registers came out 7.6 ps
+from that target, within the threshold, so no delay buffer went in.
+
+.. list-table:: ``top_route_12`` on the global route's parasitics
+   :header-rows: 1
+
+   * - step
+     - SS setup
+     - FF hold
+     - pins over the slew limit
+   * - global route
+     - -40.4 ps (TNS -1,751 ps)
+     - -12.6 ps
+     - 0
+   * - after the first repair
+     - +2.0 ps
+     - +11.3 ps
+     - 0
+
+One round sufficed, against four in ``top_route_10`` (-294.0 ps after its
+first). The design holds 3,840 HB4xp67 and 14 BUFx2 hold cells. The detailed
+router converged in 6 passes (13,458, 2,795, 2,419, 115, 16 and 0
+violations), 64 min 12 s at 7 threads beside another 8-thread route;
+385,880 um of wire (``top_route_10``: 408,802 um) and 491,865 vias. The
+ECO's threshold swaps (361 cells, one round) took SS setup from -43.0 to
++5.3 ps on the extracted database; SS hold +6.7 ps, FF hold +3.1 ps, no hold
+buffer added. The routed picture no longer shows the long nets across the
+west slice.
