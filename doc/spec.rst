@@ -724,6 +724,11 @@ at most 30 sinks and 50 um of diameter to a leaf buffer. The builder left
 some leaves wider than that, up to 122.5 um of sink half-perimeter, so the
 flow splits every register leaf wider than 50 um in two along its longer
 side, a copy of the leaf buffer driving the second half, until none is wider.
+On the routed database, the final stage moves every leaf buffer that drives
+a register more than 45 ps after the mean register arrival at SS to its next
+faster threshold flavour, which has the same footprint, and takes a swap
+back if it costs setup or hold; sign-off holds the port registers within
+50 ps of that mean.
 
 The flow balances the tree twice. After the tree is built it uses the
 placement's estimate, and after global route it measures again on the
@@ -746,7 +751,10 @@ for 0.073 um2 of BUFx2. With BUFx2 alone, 1,141 hold buffers sat within 10 um
 of the south edge beneath the gradient and output ports, the legaliser moved
 the repair's wire buffers up to 73 um out of that crowd, and 16 pins missed
 the slew limit on the stretched nets (signoff_top_6). Every other repair keeps
-the dont-use list, since its buffers drive wires.
+the dont-use list, since its buffers drive wires. The repairs on the global
+route keep slews 15 % under their limit, since extraction read one net of 96
+loads 7 % over it where the global route's parasitics had it under
+(signoff_top_8).
 
 .. list-table::
    :header-rows: 1
