@@ -46,8 +46,17 @@ read_constraints
 # capacitance first, then setup on the worst paths, then hold at both corners.
 # Slews are repaired to 15 % under their limit: top_route_12 had no pin over
 # it on the global route's parasitics, and extracted, one net of 96 loads
-# read 0.327 ns at SS and 0.342 ns at FF against 0.32 ns (signoff_top_8)
+# read 0.327 ns at SS and 0.342 ns at FF against 0.32 ns (signoff_top_8).
+# That margin alone changed nothing (top_route_13, stopped: the same repair,
+# cell for cell), so the estimate misjudges that net by more. Extracted, the
+# nets with the highest slews but for two-pin wires are the widest ones: 96
+# loads at 0.327 ns, then 101 and 81 loads at 0.272 and 0.269 ns at SS,
+# against 11 loads at 0.301 ns for the one narrow net near them; 131 signal
+# nets of the top have more than 64 loads. The repairs therefore also split
+# every signal net to at most 64 loads
 set route_slew_margin 15
+set route_max_fanout 64
+set_max_fanout $route_max_fanout [current_design]
 proc timing_line {label} {
   set line "$label:"
   foreach scene {SS FF} {
