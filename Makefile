@@ -163,9 +163,12 @@ include flow/rdu_slice/rules.mk
 include scripts/rules.mk
 
 # the whole build, from a clean checkout to GDS at both levels, then sign-off
-# and the project's own checks; each level's verdict is kept in its report
+# and the project's own checks; each level's verdict is kept in its report.
+# The top's flow reads the slice's SS and FF views only, and sign-off the TT
+# view too, so all three are built: the first run from a clean checkout
+# stopped every check of the top's sign-off for want of the TT view
 signoff: final-slice
 	-$(MAKE) signoff-slice
-	$(MAKE) final-top
+	$(MAKE) abstract-slice final-top
 	-signoff run signoff/rdu_top.toml -j $(THREADS) --out $(BUILD)/signoff/rdu_top
 	$(MAKE) own-checks-slice own-checks-top
