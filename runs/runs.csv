@@ -102,3 +102,4 @@ eco_top_4,2bc2e96,eco,5.3,0,3.1,,0,,"make final-top on top_route_12: extraction,
 signoff_top_8,2bc2e96,signoff,6.9,,3.1,0,0,,"signoff run --record on eco_top_4's GDS (top_route_12), -j 6: SIGNOFF FAIL, 27 passed; clocks failed on one port register 51.2 ps after the mean arrival at SS against 50 ps (u_drain_unit.u_return_fifo.storage[0][89], at the end of a split register leaf whose buffer took 97.4 ps); electrical open on its pending row, now 17 pins at SS and 25 at FF over 0.32 ns, all on one net of 96 loads (place4533, worst 0.327 ns SS, 0.342 ns FF; the 220 um nets of signoff_top_6 are gone); setup +6.9 ps SS, hold +3.1 ps FF, power 118.00 mW, ir 1.63 % VDD and 1.76 % VSS; routing, drc, lvs, rtl, gatesim 22 of 22 pass; runs/signoff.csv written by this run"
 flat_timing_4,2bc2e96,checks,3.1,0,0.4,,,,"make flat-timing on signoff_top_8 and signoff_slice_5, 1 job: PASS, every check; func setup SS +3.1, TT +114.7, FF +164.2 ps, hold SS +6.7, TT +4.7, FF +0.4 ps; shift hold SS +16.8, TT +10.6, FF +5.1 ps; skew 77.7 ps SS, 71.0 TT, 70.0 FF (top 414.5 to 492.2 ps, mean 440.6; slices 421.9 to 454.7, mean 434.2 at SS: the balance bias left the top's registers 6.4 ps after the slices', against 19.8 ps before them in flat_timing_3); insertion 492.2 ps; tap spread 0.4 ps"
 own_checks_top_4,2bc2e96,checks,,,,,,,"on eco_top_4's final database (top_route_12): hold buffers 5.65 % own (3,855 cells, 393.0 um2), 2.41 % all levels PASS; SLVT 8.82 % own, 9.67 % all levels PASS; top floorplan PASS; four-state PASS; clock slew: no clock-path slew limit, nothing to measure"
+top_route_13,5b7fb70,groute,2.0,0,11.3,0,,,"stopped at the start of detailed route: with slews repaired 15 % under the limit the repair on the global route came out cell for cell as in top_route_12 (SS setup -40.4 to +2.0 ps, 2,005 cells added, no pin over the slew limit), so the margin alone could not mend the 96-load net of signoff_top_8"
