@@ -105,8 +105,14 @@ in place.
        (``abstract_7``, about 216 ps at SS), the flat report of the routed
        levels (run ``flat_timing_3``) gives a skew of 72.7 ps at SS,
        72.3 ps at TT and 73.1 ps at FF, insertion 486.9 ps, tap spread
-       4.8 ps. Settled; the top's registers still sit 19.8 ps before the
-       slices' at SS, from the global route's estimate of the top's tree
+       4.8 ps. Settled. The top's registers sat 19.8 ps before the
+       slices' at SS there, from the global route's estimate of the top's
+       tree; with the balance aimed 17.2 ps after the slices' mean on those
+       parasitics, the flat report (run ``flat_timing_4``, on
+       ``top_route_12``) gives 77.7 ps at SS, 71.0 ps at TT and 70.0 ps at
+       FF, the top's registers 6.4 ps after the slices' at SS, insertion
+       492.2 ps, tap spread 0.4 ps, and every flat setup and hold check
+       passes
    * - R8
      - About 2 W/mm2 (96 mW of SRAMs and some 35 mW of flop clock power on
        0.068 mm2). Scaled from a recorded ASAP7 grid that read 2.7 % at
@@ -248,5 +254,6 @@ in place.
 
 R12 is settled by the slice's power run, R8 by the ir runs of both
 levels and R7 by the flat clock report of the routed levels
-(``flat_timing_3``: 72.7 ps of skew at SS against 100 ps). The bench runs are named by the ``+test`` argument of the
+(``flat_timing_3``: 72.7 ps of skew at SS against 100 ps; ``flat_timing_4``:
+77.7 ps, with every flat setup and hold check passing). The bench runs are named by the ``+test`` argument of the
 top-level testbench.

@@ -156,3 +156,31 @@ set against the mean arrival of the registers, which flat takes the
 slices' in (mean 460.6 ps) while the top's own come at 440.8 ps. Balanced
 on the global route's parasitics, the top's registers came out 33.6 ps
 faster once extracted and the taps 12.9 ps faster.
+
+Delay-cell hold repair and balance bias (``signoff_top_8``, ``flat_timing_4``)
+-----------------------------------------------------------------------------
+
+On ``top_route_12`` and ``eco_top_4`` (runs/top_route.rst), ``signoff_top_8``
+(-j 6 beside a route) is SIGNOFF FAIL, 27 checks passed:
+
+- electrical is open on its pending row: the 220 um nets are gone, but one
+  placement-buffer net of 96 loads (``place4533``) reads 0.327 ns at SS and
+  0.342 ns at FF against 0.32 ns on 17 to 25 of its pins; on the global
+  route's parasitics it had been under the limit. A threshold swap of its
+  driver took it only from 0.342 to 0.340 ns, since its wire sets the slew;
+- clocks failed on one port register, ``u_drain_unit.u_return_fifo.storage[0][89]``,
+  51.2 ps after the mean arrival at SS against 50 ps, at the end of a split
+  register leaf whose buffer took 97.4 ps. The SLVT copy of that buffer
+  takes the register 10.1 ps earlier with setup and hold unchanged.
+
+Slack: setup +6.9 ps at SS, hold +3.1 ps at FF; power 118.00 mW; ir 1.63 %
+on VDD and 1.76 % on VSS. Routing, drc, lvs, rtl and gatesim (22 of 22)
+pass.
+
+Flat timing of both routed levels (``flat_timing_4``, on the parasitics of
+``signoff_top_8`` and ``signoff_slice_5``) passes every check: setup +3.1 ps
+at SS (the ``grad_valid`` paths that missed by 4.9 ps now pass), hold +0.4 ps
+at FF, +4.7 ps at TT, +6.7 ps at SS; shift hold +5.1 ps at FF; skew through
+the hierarchy 77.7 ps at SS, 71.0 ps at TT and 70.0 ps at FF; insertion
+492.2 ps; tap spread 0.4 ps. The top's registers sit 6.4 ps after the
+slices' at SS (mean 440.6 against 434.2 ps).
