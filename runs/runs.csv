@@ -103,3 +103,8 @@ signoff_top_8,2bc2e96,signoff,6.9,,3.1,0,0,,"signoff run --record on eco_top_4's
 flat_timing_4,2bc2e96,checks,3.1,0,0.4,,,,"make flat-timing on signoff_top_8 and signoff_slice_5, 1 job: PASS, every check; func setup SS +3.1, TT +114.7, FF +164.2 ps, hold SS +6.7, TT +4.7, FF +0.4 ps; shift hold SS +16.8, TT +10.6, FF +5.1 ps; skew 77.7 ps SS, 71.0 TT, 70.0 FF (top 414.5 to 492.2 ps, mean 440.6; slices 421.9 to 454.7, mean 434.2 at SS: the balance bias left the top's registers 6.4 ps after the slices', against 19.8 ps before them in flat_timing_3); insertion 492.2 ps; tap spread 0.4 ps"
 own_checks_top_4,2bc2e96,checks,,,,,,,"on eco_top_4's final database (top_route_12): hold buffers 5.65 % own (3,855 cells, 393.0 um2), 2.41 % all levels PASS; SLVT 8.82 % own, 9.67 % all levels PASS; top floorplan PASS; four-state PASS; clock slew: no clock-path slew limit, nothing to measure"
 top_route_13,5b7fb70,groute,2.0,0,11.3,0,,,"stopped at the start of detailed route: with slews repaired 15 % under the limit the repair on the global route came out cell for cell as in top_route_12 (SS setup -40.4 to +2.0 ps, 2,005 cells added, no pin over the slew limit), so the margin alone could not mend the 96-load net of signoff_top_8"
+top_route_14,d203784,droute,2.8,0,11.5,0,0,,"7 threads; repairs on the global route with slews 15 % under the limit and every signal net split to at most 64 loads (43 nets, 50 buffers); balance as top_route_12 (no delay buffer); SS setup -40.4 ps on the global route, -3.0 ps after the first repair with 948 pins over the slew limit after legalisation, +2.8 ps after round 2 with none; FF hold +11.5 ps; 3,856 HB4xp67 and 30 other hold cells; detailed route converged in 6 passes (13,764, 2,937, 2,233, 115, 13, 0), 59 min 44 s at 7 threads; 387,041 um, 493,893 vias"
+eco_top_5,d203784,eco,4.9,0,5.6,,0,,"make final-top on top_route_14: threshold swaps in 1 round (26 cells): SS setup -2.8 to +4.9 ps, FF hold +5.6 ps, SS hold +7.2 ps, no hold buffer; final stage: 2 late leaf buffers to SLVT (clock_split_12 and clock_split_21), the latest register from 51.1 to 42.9 ps after the mean arrival at SS, setup and hold unchanged; fill, GDS"
+own_checks_top_5,d203784,checks,,,,,,,"on eco_top_5's final database (top_route_14): hold buffers 5.68 % own (3,886 cells, 396.0 um2), 2.42 % all levels PASS; SLVT 9.54 % own, 9.85 % all levels PASS; top floorplan PASS; four-state PASS; clock slew: no clock-path slew limit, nothing to measure"
+make_signoff_a67ac3c,a67ac3c,signoff,,,,,,,"make signoff THREADS=8 on a clean clone with an empty HOME, pinned to 8 cores beside other runs: 311 min 46 s wall (10:11 to 15:23); slice SIGNOFF PASS (27 checks), slice own checks PASS; the top routed (111 router violations after 16 passes; repair rounds at SS -360.8, -330.5, -147.6, -323.0 ps, ECO -307.5 to -220.3 ps: the flow before the delay-cell hold repair) and streamed; the top's sign-off SIGNOFF FAIL with every check stopped for want of the slice's TT view, which the top's flow did not build (fixed in 3e7b66b); the top's scan shift PASS; flat timing FAIL for want of the top's parasitics; make stopped there, so the top's hold-buffer, SLVT, floorplan and clock-slew checks did not run"
+signoff_top_9,d203784,signoff,,,,,,,"signoff run --record on eco_top_5's GDS (top_route_14), -j 12, stopped after 24 of its checks to run again without the electrical pending row: every check done passed (clocks 16 of 16: the port skew now within 50 ps; slack, routing, lvs, ir, power, gatesim 22 of 22), and electrical failed only because its pending row covered no failure (no pin over the slew limit)"

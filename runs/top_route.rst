@@ -468,3 +468,56 @@ ECO's threshold swaps (361 cells, one round) took SS setup from -43.0 to
 +5.3 ps on the extracted database; SS hold +6.7 ps, FF hold +3.1 ps, no hold
 buffer added. The routed picture no longer shows the long nets across the
 west slice.
+
+``signoff_top_8`` on that database left one net over the slew limit: a
+placement-buffer net of 96 loads (``place4533``), 0.327 ns at SS and
+0.342 ns at FF against 0.32 ns, which the global route's parasitics had
+under the limit. It also found one port register 51.2 ps after the mean
+arrival at SS against 50 ps (runs/top_signoff.rst).
+
+Slew margin and a 64-load limit (``top_route_13``, ``top_route_14``)
+-------------------------------------------------------------------
+
+A slew margin of 15 % on the route stage's repairs (5b7fb70) changed
+nothing: the repair came out cell for cell as in ``top_route_12``, so the
+estimate misjudges that net by more than the margin, and the run
+(``top_route_13``) was stopped at the start of detailed route. Extracted,
+the nets with the highest slews but for two-pin wires were the widest: 96
+loads at 0.327 ns, then 101 and 81 loads at 0.272 and 0.269 ns at SS; 131
+signal nets had more than 64 loads. So the repairs now split every signal
+net to at most 64 loads (d203784).
+
+.. list-table:: ``top_route_14`` on the global route's parasitics
+   :header-rows: 1
+
+   * - step
+     - SS setup
+     - FF hold
+     - pins over the slew limit
+   * - global route
+     - -40.4 ps (TNS -1,751 ps)
+     - -12.6 ps
+     - 0
+   * - after the first repair (50 buffers in 43 nets over 64 loads)
+     - -3.0 ps
+     - +10.6 ps
+     - 948
+   * - after round 2
+     - +2.8 ps
+     - +11.5 ps
+     - 0
+
+The 948 pins after the first repair followed its legalisation; the slews
+now keep the rounds going, and the second round mended them all. The
+detailed router converged in 6 passes (13,764, 2,937, 2,233, 115, 13 and 0
+violations), 59 min 44 s at 7 threads; 387,041 um of wire, 493,893 vias.
+The ECO swapped 26 cells (SS setup -2.8 to +4.9 ps, FF hold +5.6 ps), and the
+final stage moved two late leaf buffers to SLVT (``clock_split_12`` and
+``clock_split_21``): the latest register went from 51.1 to 42.9 ps after the
+mean arrival at SS, with setup and hold unchanged (``eco_top_5``).
+
+``make signoff`` on a clean clone of a67ac3c, the flow before the delay-cell
+hold repair, routed the top at 8 threads to 111 violations after 16 passes,
+with the repair rounds at -360.8, -330.5, -147.6 and -323.0 ps at SS
+(``make_signoff_a67ac3c``): at another thread count the crowded south end
+gave a worse route than ``top_route_10``.
