@@ -166,9 +166,11 @@ include scripts/rules.mk
 # and the project's own checks; each level's verdict is kept in its report.
 # The top's flow reads the slice's SS and FF views only, and sign-off the TT
 # view too, so all three are built: the first run from a clean checkout
-# stopped every check of the top's sign-off for want of the TT view
+# stopped every check of the top's sign-off for want of the TT view. The own
+# checks run on past a failing one (-k), since there make stopped at flat
+# timing and four of the top's checks did not run; make still fails
 signoff: final-slice
 	-$(MAKE) signoff-slice
 	$(MAKE) abstract-slice final-top
 	-signoff run signoff/rdu_top.toml -j $(THREADS) --out $(BUILD)/signoff/rdu_top
-	$(MAKE) own-checks-slice own-checks-top
+	$(MAKE) -k own-checks-slice own-checks-top

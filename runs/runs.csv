@@ -108,3 +108,6 @@ eco_top_5,d203784,eco,4.9,0,5.6,,0,,"make final-top on top_route_14: threshold s
 own_checks_top_5,d203784,checks,,,,,,,"on eco_top_5's final database (top_route_14): hold buffers 5.68 % own (3,886 cells, 396.0 um2), 2.42 % all levels PASS; SLVT 9.54 % own, 9.85 % all levels PASS; top floorplan PASS; four-state PASS; clock slew: no clock-path slew limit, nothing to measure"
 make_signoff_a67ac3c,a67ac3c,signoff,,,,,,,"make signoff THREADS=8 on a clean clone with an empty HOME, pinned to 8 cores beside other runs: 311 min 46 s wall (10:11 to 15:23); slice SIGNOFF PASS (27 checks), slice own checks PASS; the top routed (111 router violations after 16 passes; repair rounds at SS -360.8, -330.5, -147.6, -323.0 ps, ECO -307.5 to -220.3 ps: the flow before the delay-cell hold repair) and streamed; the top's sign-off SIGNOFF FAIL with every check stopped for want of the slice's TT view, which the top's flow did not build (fixed in 3e7b66b); the top's scan shift PASS; flat timing FAIL for want of the top's parasitics; make stopped there, so the top's hold-buffer, SLVT, floorplan and clock-slew checks did not run"
 signoff_top_9,d203784,signoff,,,,,,,"signoff run --record on eco_top_5's GDS (top_route_14), -j 12, stopped after 24 of its checks to run again without the electrical pending row: every check done passed (clocks 16 of 16: the port skew now within 50 ps; slack, routing, lvs, ir, power, gatesim 22 of 22), and electrical failed only because its pending row covered no failure (no pin over the slew limit)"
+signoff_top_10,d203784,signoff,5.2,,5.6,0,0,,"signoff run --record on eco_top_5's GDS (top_route_14) with the electrical pending row removed, -j 12: SIGNOFF PASS, 29 checks; setup +5.2 ps SS, hold +5.6 ps FF; slews: worst 0.298 ns at SS, 0 pins over 0.32 ns; port skew 42.0 ps SS, 44.0 TT, 46.0 FF against 50 ps; clock-pin slew 32.9 ps at TT; power 118.00 mW; ir 1.62 % VDD and 1.76 % VSS (with the slice's 0.24 and 0.47 %, 1.86 % and 2.23 % of 3 %); routing, drc, lvs, rtl, gatesim 22 of 22 pass; 20 min; runs/signoff.csv written by this run"
+flat_timing_5,d203784,checks,3.1,0,0.4,,,,"make flat-timing on signoff_top_10 and signoff_slice_5, 6 jobs: PASS, every check; func setup SS +3.1, TT +115.7, FF +172.5 ps, hold SS +7.2, TT +4.7, FF +0.4 ps; shift hold SS +24.2, TT +11.3, FF +5.1 ps; skew 68.7 ps SS, 68.8 TT, 69.7 FF (top 415.3 to 484.0 ps, mean 441.1; slices 421.5 to 454.9, mean 434.3 at SS); insertion 484.0 ps; tap spread 0.6 ps"
+ci_b254804,b254804,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone, pinned to 4 cores beside sign-off and flat timing: ci: 10 passed, 0 failed, 22 min 14 s"

@@ -184,3 +184,23 @@ at FF, +4.7 ps at TT, +6.7 ps at SS; shift hold +5.1 ps at FF; skew through
 the hierarchy 77.7 ps at SS, 71.0 ps at TT and 70.0 ps at FF; insertion
 492.2 ps; tap spread 0.4 ps. The top's registers sit 6.4 ps after the
 slices' at SS (mean 440.6 against 434.2 ps).
+
+Signed off (``signoff_top_10``)
+-------------------------------
+
+On ``top_route_14`` and ``eco_top_5`` (runs/top_route.rst), with the
+electrical pending row removed, ``signoff run signoff/rdu_top.toml
+--record`` (-j 12, 20 min) is **SIGNOFF PASS**, 29 checks. A first run on
+the same database (``signoff_top_9``) was stopped after 24 checks, all
+passing, once electrical had failed only because its pending row covered no
+failure.
+
+- slack: setup +5.2 ps at SS, hold +5.6 ps at FF;
+- electrical: 0 pins over 0.32 ns, worst 0.298 ns at SS;
+- clocks: port skew 42.0 ps at SS, 44.0 ps at TT and 46.0 ps at FF against
+  50 ps; clock-pin slew 32.9 ps at TT against 60 ps;
+- power 118.00 mW; ir 1.62 % on VDD and 1.76 % on VSS, with the slice's
+  0.24 % and 0.47 %, 1.86 % and 2.23 % of the 3 % (R8);
+- routing, drc, lvs, rtl, equiv, crossings and gatesim (22 of 22) pass.
+
+runs/signoff.csv was written by this run.
