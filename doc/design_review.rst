@@ -129,7 +129,9 @@ in place.
        with each bump fed over its pad (run ``signoff_top_6``, the route
        without violations, signoff/rdu_top_bumps.toml): 1.66 % on VDD and
        1.77 % on VSS, under its 2.5 %; the sum, 1.90 % and 2.24 %, is under
-       the 3 % (``signoff_top_5`` read 1.54 % and 1.73 %). Settled
+       the 3 % (``signoff_top_5`` read 1.54 % and 1.73 %). Settled; the
+       signed-off top (``signoff_top_10``) reads 1.62 % and 1.76 %, with the
+       slice's 1.86 % and 2.23 %
    * - R9
      - The plan's widths give about 29,000 cells per slice and 20,000 at the
        top. The rule "``BANKS`` nearest 25,000 cells" would then pick 7 banks
