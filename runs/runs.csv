@@ -111,3 +111,4 @@ signoff_top_9,d203784,signoff,,,,,,,"signoff run --record on eco_top_5's GDS (to
 signoff_top_10,d203784,signoff,5.2,,5.6,0,0,,"signoff run --record on eco_top_5's GDS (top_route_14) with the electrical pending row removed, -j 12: SIGNOFF PASS, 29 checks; setup +5.2 ps SS, hold +5.6 ps FF; slews: worst 0.298 ns at SS, 0 pins over 0.32 ns; port skew 42.0 ps SS, 44.0 TT, 46.0 FF against 50 ps; clock-pin slew 32.9 ps at TT; power 118.00 mW; ir 1.62 % VDD and 1.76 % VSS (with the slice's 0.24 and 0.47 %, 1.86 % and 2.23 % of 3 %); routing, drc, lvs, rtl, gatesim 22 of 22 pass; 20 min; runs/signoff.csv written by this run"
 flat_timing_5,d203784,checks,3.1,0,0.4,,,,"make flat-timing on signoff_top_10 and signoff_slice_5, 6 jobs: PASS, every check; func setup SS +3.1, TT +115.7, FF +172.5 ps, hold SS +7.2, TT +4.7, FF +0.4 ps; shift hold SS +24.2, TT +11.3, FF +5.1 ps; skew 68.7 ps SS, 68.8 TT, 69.7 FF (top 415.3 to 484.0 ps, mean 441.1; slices 421.5 to 454.9, mean 434.3 at SS); insertion 484.0 ps; tap spread 0.6 ps"
 ci_b254804,b254804,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone, pinned to 4 cores beside sign-off and flat timing: ci: 10 passed, 0 failed, 22 min 14 s"
+scan_shift_top_final_3,d203784,checks,,,,,,,"make scan-shift-top on eco_top_5's final netlist (top_route_14) with the slices' final netlists, 1 thread beside sign-off and CI: PASS, 11 chains, 26,027 scan flops, each pattern out after exactly its chain's length; about 74 min in Icarus"

@@ -126,15 +126,12 @@ Closed:
   slew limit in the constraints, nothing to measure); flat timing
   (`flat_timing_5`) PASS; scan shift through all 11 chains of the
   top's final netlist with the slices' final netlists: PASS on `eco_top_3`'s
-  netlist (26,027 scan flops, 57 min in Icarus, `scan_shift_top_final_2`) and
-  in `make_signoff_a67ac3c`; on `eco_top_5`'s netlist see Open
+  netlist (26,027 scan flops, 57 min in Icarus, `scan_shift_top_final_2`), in
+  `make_signoff_a67ac3c`, and on the signed-off top's netlist (`eco_top_5`,
+  `scan_shift_top_final_3`)
 - R7, R8 and R12 (doc/design_review.rst)
 
 Open (signoff/pending and runs/):
-- the scan shift of `eco_top_5`'s final netlist (`scan_shift_top_final_3`)
-  was started beside sign-off and had not finished at this commit; the scan
-  stitch is that of the earlier passing netlists, but this netlist's own run
-  is not on record
 - the balance bias of 17.2 ps is taken from one pair of runs (`top_route_10`
   against `flat_timing_3`); a changed tree needs it measured again
 - the global route's parasitics misjudge the slews of wide nets: a 15 %
