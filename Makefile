@@ -166,11 +166,28 @@ include scripts/rules.mk
 # and the project's own checks; each level's verdict is kept in its report.
 # The top's flow reads the slice's SS and FF views only, and sign-off the TT
 # view too, so all three are built: the first run from a clean checkout
-# stopped every check of the top's sign-off for want of the TT view. The own
-# checks run on past a failing one (-k), since there make stopped at flat
-# timing and four of the top's checks did not run; make still fails
-signoff: final-slice
-	-$(MAKE) signoff-slice
-	$(MAKE) abstract-slice final-top
+# stopped every check of the top's sign-off for want of the TT view.
+# Two phases, each one make with parallel jobs so that the stamps are checked
+# by one process: the slice's sign-off (SIGNOFF_JOBS jobs) runs beside the
+# top's flow (THREADS threads); then the top's sign-off runs beside the own
+# checks, flat timing after it, since flat timing reads its parasitics. The own
+# checks run on past a failing one (-k), and a failing one fails make; a
+# sign-off verdict other than pass is kept in its report and fails nothing here
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff signoff-slice-verdict signoff-top-verdict levels-built flat-timing-signed
+
+signoff:
+	$(MAKE) -j2 signoff-slice-verdict levels-built
+	$(MAKE) -k -j4 flat-timing-signed scan-shift-top own-checks-slice fourstate \
+		hold-buffers-top slvt-share-top clock-slew-top top-floorplan
+
+levels-built: final-slice abstract-slice final-top
+
+signoff-slice-verdict: $(SLICE)/6_final.gds $(SLICE_SRAM_LIB)
+	-signoff run signoff/rdu_slice.toml --out $(SLICE_SIGNOFF) -j $(SIGNOFF_JOBS)
+
+signoff-top-verdict:
 	-signoff run signoff/rdu_top.toml -j $(THREADS) --out $(BUILD)/signoff/rdu_top
-	$(MAKE) -k own-checks-slice own-checks-top
+
+flat-timing-signed: signoff-top-verdict
+	$(MAKE) flat-timing
