@@ -172,12 +172,15 @@ include scripts/rules.mk
 # top's flow (THREADS threads); then the top's sign-off runs beside the own
 # checks, flat timing after it, since flat timing reads its parasitics. The own
 # checks run on past a failing one (-k), and a failing one fails make; a
-# sign-off verdict other than pass is kept in its report and fails nothing here
+# sign-off verdict other than pass is kept in its report and fails nothing here.
+# The slice's views are named from its final database: by default they come
+# from whichever slice database exists when make starts, which in a clean
+# checkout is none, so the views would come from the slice's tree
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-slice-verdict signoff-top-verdict levels-built flat-timing-signed
 
 signoff:
-	$(MAKE) -j2 signoff-slice-verdict levels-built
+	$(MAKE) -j2 signoff-slice-verdict levels-built SLICE_ABSTRACT_SOURCE=$(SLICE)/6_final.odb
 	$(MAKE) -k -j4 flat-timing-signed scan-shift-top own-checks-slice fourstate \
 		hold-buffers-top slvt-share-top clock-slew-top top-floorplan
 
