@@ -173,14 +173,17 @@ include scripts/rules.mk
 # checks, flat timing after it, since flat timing reads its parasitics. The own
 # checks run on past a failing one (-k), and a failing one fails make; a
 # sign-off verdict other than pass is kept in its report and fails nothing here.
-# The slice's views are named from its final database: by default they come
-# from whichever slice database exists when make starts, which in a clean
-# checkout is none, so the views would come from the slice's tree
+# The slice is finished by a make of its own first: the top's rules name the
+# slice's outputs by what exists when make starts (the views' source, the
+# slice's GDS in the top's stream), and in a clean checkout nothing does: in
+# one make the views came from the slice's tree (the run at 52beb3f, stopped),
+# and the top's GDS left the slices empty (make_signoff_7cb6e77)
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-slice-verdict signoff-top-verdict levels-built flat-timing-signed
 
 signoff:
-	$(MAKE) -j2 signoff-slice-verdict levels-built SLICE_ABSTRACT_SOURCE=$(SLICE)/6_final.odb
+	$(MAKE) final-slice
+	$(MAKE) -j2 signoff-slice-verdict levels-built
 	$(MAKE) -k -j4 flat-timing-signed scan-shift-top own-checks-slice fourstate \
 		hold-buffers-top slvt-share-top clock-slew-top top-floorplan
 
