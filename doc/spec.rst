@@ -741,7 +741,13 @@ balanced on them in top_route_10, the top's registers came out 19.8 ps ahead
 of the slices' once extracted, flat (flat_timing_3), because extraction made
 the top's own tree 33.6 ps and the path to the slices' registers 16.4 ps
 faster. The target after global route is therefore the slices' mean plus a
-bias of 17.2 ps, the amount by which the difference moved.
+bias of 17.2 ps, the amount by which the difference moved. Measured again
+the same way, extraction moved the difference by 18.0 ps on the signed-off
+top (top_route_14 against flat_timing_5) and by 19.1 ps in the run of
+make signoff from a clean checkout at 7cb6e77 (*Make signoff from a clean
+checkout* in runs/). In both the balance found the top's registers 7.4 to
+7.6 ps after the target and added no delay, since it can only add delay;
+flat, they came out 6.8 and 5.5 ps after the slices' mean.
 
 Hold repair on the top takes the kit's delay cells HB1xp67 to HB4xp67, which
 the flow's dont-use list otherwise excludes with the other 0.67-drive cells,

@@ -112,3 +112,5 @@ signoff_top_10,d203784,signoff,5.2,,5.6,0,0,,"signoff run --record on eco_top_5'
 flat_timing_5,d203784,checks,3.1,0,0.4,,,,"make flat-timing on signoff_top_10 and signoff_slice_5, 6 jobs: PASS, every check; func setup SS +3.1, TT +115.7, FF +172.5 ps, hold SS +7.2, TT +4.7, FF +0.4 ps; shift hold SS +24.2, TT +11.3, FF +5.1 ps; skew 68.7 ps SS, 68.8 TT, 69.7 FF (top 415.3 to 484.0 ps, mean 441.1; slices 421.5 to 454.9, mean 434.3 at SS); insertion 484.0 ps; tap spread 0.6 ps"
 ci_b254804,b254804,ci,,,,,,,"env -i PATH HOME= bash .ci/run on a clean clone, pinned to 4 cores beside sign-off and flat timing: ci: 10 passed, 0 failed, 22 min 14 s"
 scan_shift_top_final_3,d203784,checks,,,,,,,"make scan-shift-top on eco_top_5's final netlist (top_route_14) with the slices' final netlists, 1 thread beside sign-off and CI: PASS, 11 chains, 26,027 scan flops, each pattern out after exactly its chain's length; about 74 min in Icarus"
+make_signoff_52beb3f,52beb3f,signoff,,,,,,,"make signoff THREADS=10 on a clean clone with an empty HOME, pinned to cores 0 to 13: stopped after 30 min in the top's route stage, since in one make the slice's views had been written from the slice's database after its tree (the views' source is the slice database that exists when make starts); CI on a clean clone of 52beb3f beside it, cores 11 to 14: ci: 10 passed, 0 failed, 21 min 12 s"
+make_signoff_7cb6e77,7cb6e77,signoff,6.4,0,1.3,0,0,,"make signoff THREADS=10 (slice sign-off at 4 jobs beside the top's flow) on a clean clone with an empty HOME, cores 0 to 13: 161 min 35 s wall, make status 0; slice: route 0 violations, SS setup +3.1, FF hold +0.4 ps, SIGNOFF PASS (27 checks); top: repair rounds on the global route -34.0, -1.8, +3.9 ps at SS, detailed route 8 passes to 0 violations (38 min 17 s, 386,995 um), ECO 159 swaps (SS -31.1 to +9.6 ps, FF hold +1.3 ps); top sign-off SIGNOFF FAIL, 27 passed, drc and lvs failed on gds/cells: the top's GDS had the slices empty, since the slice's GDS did not exist when make started; setup +6.4 SS, hold +1.3 FF, port skew 43.3/45.4/47.4 ps, clock-pin slew 36.7 ps, power 117.92 mW, ir 1.56/1.77 %; flat timing PASS (setup +3.1 SS, hold +0.4 FF, skew 70.9 ps SS, tap spread 3.3 ps); own checks PASS (hold buffers 2.35 %, SLVT 9.78 % all levels; top floorplan; four-state; scan shift of the top's 11 chains, 62 min)"

@@ -132,24 +132,29 @@ Closed:
 - R7, R8 and R12 (doc/design_review.rst)
 
 Open (signoff/pending and runs/):
-- the balance bias of 17.2 ps is taken from one pair of runs (`top_route_10`
-  against `flat_timing_3`); a changed tree needs it measured again
+- the balance bias of 17.2 ps: extraction moved the difference between the
+  top's and the slices' registers by 17.2, 18.0 and 19.1 ps in three runs
+  (`flat_timing_3`, `flat_timing_5`, `make_signoff_7cb6e77`); the balance
+  can only add delay, and in the last two the top's registers came out 6.8
+  and 5.5 ps after the slices' mean, flat
 - the global route's parasitics misjudge the slews of wide nets: a 15 %
   margin did not catch the 96-load net, and the 64-load limit that mended
   it stands on that one case
 - the port skew at FF is 46.0 ps against 50 ps (`signoff_top_10`), with the
   late leaves already at SLVT
-- `make signoff` from a clean checkout ran once to its end, at a67ac3c
-  (`make_signoff_a67ac3c`): 311 min 46 s at 8 threads on 8 cores beside
-  other runs. The slice came out SIGNOFF PASS; the top routed with 111
-  violations and -220.3 ps at SS (the flow before the delay-cell hold
-  repair), and its sign-off stopped in every check for want of the slice's
-  TT view, which `make signoff` now builds (3e7b66b); make then stopped at
-  the flat-timing check, so the top's hold-buffer, SLVT, floorplan and
-  clock-slew checks did not run in it (the own checks now run on past a
-  failing one). `make signoff` on the flow of this commit has not been run
-  from a clean checkout, so the signed-off top is the product of the stage
-  targets run one by one
+- `make signoff` from a clean checkout: at 7cb6e77 it ran to its end in
+  161 min 35 s at 10 threads (`make_signoff_7cb6e77`, runs/make_signoff.rst;
+  the first run, at a67ac3c, took 311 min 46 s with every step in turn). The
+  slice came out SIGNOFF PASS, flat timing and every own check passed, and the
+  top routed with no violation and met timing, but its sign-off failed drc
+  and lvs: the top's GDS was streamed with the slices empty, since its rule
+  names the slice's GDS by what exists when make starts. From 31c16b4 the
+  slice is finished by a make of its own first; the run of that commit is
+  recorded in runs/make_signoff.rst. The signed-off top is still the product
+  of the stage targets run one by one (`top_route_14`), and the top's global
+  placement differs from one run to the next at the same thread count (the
+  first iteration's residual differs), so `make signoff` gives a different
+  top each time
 - the ECO stage's hold buffers (flow/common/eco.tcl) have not yet routed a
   database to its end: their trial on `top_route_5` met DRT-1231 and was
   stopped during its second router run; no later route needed them
@@ -187,8 +192,12 @@ signoff-slice`. Stages of the top: `make synth-top abstract-slice
 floorplan-top pdn-top place-top cts-top route-top eco-top final-top`
 (`slew-top`, a stage after the ECO that is not on the final stage's path,
 runs by itself).
-`make signoff` chains them and runs the project's own checks
-(scripts/rules.mk). Each stage saves its database in build/ and reruns only
+`make signoff THREADS=<n>` chains them and runs both sign-offs and the
+project's own checks (scripts/rules.mk): first the slice to its GDS, then the
+slice's sign-off (`SIGNOFF_JOBS`, 4 by default) beside the top's flow, then
+the top's sign-off beside the own checks, flat timing after it. About 2 h 40
+min at 10 threads on 14 cores (`make_signoff_7cb6e77`). A sign-off verdict
+other than pass stays in that level's report; a failing own check fails make. Each stage saves its database in build/ and reruns only
 when the content of its inputs changes.
 
 Sign-off is the `signoff` command alone. The project's own scripts cover what
