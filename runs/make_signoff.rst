@@ -163,4 +163,67 @@ top from ``make signoff`` is not the same from one run to the next at a
 fixed thread count. The slice and the top's placement ran beside the
 slice's sign-off in both runs.
 
-The run was still going when this record was written.
+The top in this run:
+
+- clock trees: SS setup -1.3 ps, FF hold -1.9 ps; 2,172 hold cells, 3.23 %
+  of cell area (1,656 and 2.48 % in ``make_signoff_7cb6e77``);
+- balance after global route: the top's registers 8.6 ps after the target,
+  no delay buffer;
+- repairs on the global route: SS setup -56.7 ps with 15 pins over the slew
+  limit, then -17.8 ps (719), +2.3 ps (4) and +3.2 ps (4) after rounds 2
+  and 3; the rounds stopped on the count of slews that no longer fell;
+- detailed route: 8 passes (20,309, 3,476, 2,799, 71, 4, 4, 12 and 0
+  violations), 45 min 36 s at 10 threads; 434,508 um of wire, 525,705 vias,
+  12 % more wire than in ``make_signoff_7cb6e77``;
+- ECO on the extracted route: 149 and then 2 threshold swaps took SS setup to
+  +2.1 ps, and FF hold stayed at -11.4 ps on one endpoint, so the ECO's hold
+  repair put in one buffer and routed again. The router stopped on DRT-1231
+  (``g_spine[0].u_beat_fifo.storage[2][70]`` SE pin without access point), and
+  the retry, which strips that pin's net, ran the detailed router again with
+  violations in the thousands, as in a full route: 20,262, 3,780, 2,641,
+  396, and then 319 in each of the remaining passes to the last (43 min 58 s
+  at 10 threads). The 319 left are metal spacing (313), two shorts and four
+  end-of-line rules, 304 of them on M1 and M2, nearly all between clock nets
+  (the return FIFO's gated tree, the top registers' tree, the delay
+  buffers' nets of the balance, the beat FIFOs' gated trees) and the VDD and
+  VSS rails. Two hold buffers went in; FF hold +2.6 ps without parasitics on
+  the new nets.
+- final stage, with the extracted route: SS setup -5.9 ps (TNS -28.3 ps),
+  FF hold +2.4 ps; the top's GDS now holds the slices' layout (226 cells,
+  against 183 with the slices empty).
+
+This is the first database that the ECO's hold buffers routed to its end,
+and the route did not close: re-routing one stripped net restarted the
+detailed router on the whole top, and its clock nets did not converge
+against the rails. In ``make_signoff_7cb6e77`` the ECO needed no hold buffer.
+
+The top's sign-off (10 jobs, 22:14 to 22:34): **SIGNOFF FAIL**, 26 passed;
+failed slack, electrical and record:
+
+- slack: setup -13.4 ps at SS, from the grad_valid port to
+  ``u_grad_stage.input_data[32]``, 21 of 20,037 endpoints, 135.3 ps in all;
+  hold +2.4 ps at FF;
+- electrical: 3 pins over the 0.32 ns slew limit at SS, worst 0.3246 ns
+  (``_35490_/B``) and 0.3231 ns (``place3936/A``); the repair rounds on the
+  global route had stopped with 4 pins over the limit;
+- record: 434,470 um of wire against the 387,040 um recorded from
+  ``signoff_top_10``.
+
+Passed among others: routing (0 violations by its own count, while the
+router's last report holds 319), drc (on 119 of 594 windows), lvs, the
+slices' layout in the GDS, clocks (port skew 33.4 ps at FF, clock-pin slew
+44.9 ps at TT), power 118.1 mW, ir 1.57 % on VDD and 1.74 % on VSS, gatesim
+22 of 22, rtl, mutants.
+
+The slice's sign-off in this run: **SIGNOFF PASS**, 27 checks. Flat timing
+and the top's scan shift were still running when this record was written, so
+this run has no wall time here; the own checks done by then (slice: scan
+shift, hold buffers, SLVT; top: hold buffers, SLVT, floorplan, four-state)
+are listed in runs/runs.csv under this run.
+
+So ``make signoff`` builds both levels to GDS and signs them off from a
+clean checkout in one command, and in 7cb6e77 it did so with every check of
+both levels passing but the one that the empty slices failed. It does not yet
+give a signed-off top each time: the top's placement differs from run to run,
+and on this run's placement the ECO's hold buffers and the repair rounds'
+stop on a steady slew count left setup, slews and the ECO route open.

@@ -149,15 +149,23 @@ Open (signoff/pending and runs/):
   top routed with no violation and met timing, but its sign-off failed drc
   and lvs: the top's GDS was streamed with the slices empty, since its rule
   names the slice's GDS by what exists when make starts. From 31c16b4 the
-  slice is finished by a make of its own first; the run of that commit is
-  recorded in runs/make_signoff.rst. The signed-off top is still the product
-  of the stage targets run one by one (`top_route_14`), and the top's global
-  placement differs from one run to the next at the same thread count (the
-  first iteration's residual differs), so `make signoff` gives a different
-  top each time
-- the ECO stage's hold buffers (flow/common/eco.tcl) have not yet routed a
-  database to its end: their trial on `top_route_5` met DRT-1231 and was
-  stopped during its second router run; no later route needed them
+  slice is finished by a make of its own first. The run of 31c16b4
+  (`make_signoff_31c16b4`) streamed the slices into the top's GDS (drc and
+  lvs pass), but the top's global placement differs from one run to the next
+  at the same thread count, and on its placement the top's sign-off is
+  SIGNOFF FAIL: setup -13.4 ps at SS (grad_valid port), 3 slews up to
+  0.3246 ns, and its wire length off the record; the ECO's hold buffers made
+  it route the whole top again, which ended with 319 router violations.
+  That run's flat timing and top scan shift had not ended when this was
+  written, so it has no wall time. The signed-off top is still the product
+  of the stage targets run one by one (`top_route_14`)
+- the repair rounds on the global route stop when the count of pins over
+  the slew limit no longer falls, and `make_signoff_31c16b4` left 4 there, 3
+  of them over the limit at sign-off
+- the ECO stage's hold buffers (flow/common/eco.tcl) routed a database to
+  its end once, in `make_signoff_31c16b4`: the router stopped on DRT-1231
+  beside a new buffer, and the retry re-routed the whole top to 319
+  violations on clock nets against the rails
 - the slew stage (`make slew-top`, flow/rdu_top/slew.tcl) has not routed a
   database to its end (DRT-1231, `slew_top_1` to `slew_top_3`); it is not on
   the final stage's path and is no longer needed by the final top
@@ -165,9 +173,9 @@ Open (signoff/pending and runs/):
   width and spacing (doc/spec.rst, Clocking)
 - the requirements' 32 SRAMs: the sizing rule gives 16
 
-CI on a clean clone of b254804 with an empty HOME: 10 passed, 0 failed,
-22 min 14 s on four cores beside sign-off and flat timing (later commits
-change records, README and the pending list only).
+CI on a clean clone of 52beb3f with an empty HOME: 10 passed, 0 failed,
+21 min 12 s on four cores beside `make signoff` (later commits change the
+Makefile's signoff recipe, records and the README only).
 
 Signed off: the slice (`signoff_slice_5`, SIGNOFF PASS, 27 checks) and the
 top (`signoff_top_10`, SIGNOFF PASS, 29 checks, on `top_route_14` and
