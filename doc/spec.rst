@@ -747,7 +747,9 @@ top (top_route_14 against flat_timing_5) and by 19.1 ps in the run of
 make signoff from a clean checkout at 7cb6e77 (*Make signoff from a clean
 checkout* in runs/). In both the balance found the top's registers 7.4 to
 7.6 ps after the target and added no delay, since it can only add delay;
-flat, they came out 6.8 and 5.5 ps after the slices' mean.
+flat, they came out 6.8 and 5.5 ps after the slices' mean. In the next run of
+make signoff (31c16b4), on a different top placement, extraction moved it by
+12.2 ps, so the bias is not yet a settled figure.
 
 Hold repair on the top takes the kit's delay cells HB1xp67 to HB4xp67, which
 the flow's dont-use list otherwise excludes with the other 0.67-drive cells,

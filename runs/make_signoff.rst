@@ -143,7 +143,8 @@ registers' mean lay 24.6 ps after the slices' mean, and flat, extracted, 5.5
 ps after it, so extraction moved the difference by 19.1 ps. On the signed-off
 top the same figures are 24.8 ps (``top_route_14``) and 6.8 ps
 (``flat_timing_5``), 18.0 ps. The bias of 17.2 ps came from ``top_route_10``
-and ``flat_timing_3``. The three measures lie within 1.9 ps of each other.
+and ``flat_timing_3``. The three measures lie within 1.9 ps of each other; a fourth, in
+``make_signoff_31c16b4``, is 12.2 ps.
 
 Own checks: hold buffers 2.35 % over all levels, SLVT 9.78 % over all
 levels, top floorplan (17 bands a slice, 765 top tracks, no shape in them),
@@ -216,8 +217,13 @@ slices' layout in the GDS, clocks (port skew 33.4 ps at FF, clock-pin slew
 22 of 22, rtl, mutants.
 
 The slice's sign-off in this run: **SIGNOFF PASS**, 27 checks. Flat timing
-and the top's scan shift were still running when this record was written, so
-this run has no wall time here; the own checks done by then (slice: scan
+(22:34 to 22:41): **FAIL**, setup -4.1 ps at SS (TNS -15.9 ps), hold -1.2 ps
+at FF and -0.9 ps at FF in shift mode; skew through the hierarchy 62.3 ps at
+SS; top registers' mean 440.7 ps, slices' 427.0 ps at SS. On the global
+route that difference was 25.9 ps, so extraction moved it by 12.2 ps, a
+fourth measure of the balance bias, 5 to 7 ps under the other three. The
+top's scan shift was still running when this record was written, so this
+run has no wall time here; the own checks done by then (slice: scan
 shift, hold buffers, SLVT; top: hold buffers, SLVT, floorplan, four-state)
 are listed in runs/runs.csv under this run.
 

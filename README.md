@@ -133,10 +133,10 @@ Closed:
 
 Open (signoff/pending and runs/):
 - the balance bias of 17.2 ps: extraction moved the difference between the
-  top's and the slices' registers by 17.2, 18.0 and 19.1 ps in three runs
-  (`flat_timing_3`, `flat_timing_5`, `make_signoff_7cb6e77`); the balance
-  can only add delay, and in the last two the top's registers came out 6.8
-  and 5.5 ps after the slices' mean, flat
+  top's and the slices' registers by 17.2, 18.0, 19.1 and 12.2 ps in four
+  runs (`flat_timing_3`, `flat_timing_5`, `make_signoff_7cb6e77`,
+  `make_signoff_31c16b4`); the balance can only add delay, and the top's
+  registers came out 6.8, 5.5 and 13.7 ps after the slices' mean, flat
 - the global route's parasitics misjudge the slews of wide nets: a 15 %
   margin did not catch the 96-load net, and the 64-load limit that mended
   it stands on that one case
@@ -154,9 +154,10 @@ Open (signoff/pending and runs/):
   lvs pass), but the top's global placement differs from one run to the next
   at the same thread count, and on its placement the top's sign-off is
   SIGNOFF FAIL: setup -13.4 ps at SS (grad_valid port), 3 slews up to
-  0.3246 ns, and its wire length off the record; the ECO's hold buffers made
+  0.3246 ns, and its wire length off the record; flat timing FAIL (setup
+  -4.1 ps at SS, hold -1.2 ps at FF); the ECO's hold buffers made
   it route the whole top again, which ended with 319 router violations.
-  That run's flat timing and top scan shift had not ended when this was
+  That run's top scan shift had not ended when this was
   written, so it has no wall time. The signed-off top is still the product
   of the stage targets run one by one (`top_route_14`)
 - the repair rounds on the global route stop when the count of pins over
