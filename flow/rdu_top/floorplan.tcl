@@ -527,7 +527,11 @@ foreach row [$block getRows] {
 set north_rows [lsort -integer -decreasing -index 0 $north_rows]
 set row_index 0
 set x_next [dict create]
-foreach inst [lsort $link_control] {
+# in name order: a list of database handles sorts by address, which differs
+# from run to run, and so did these registers' places and the whole top's
+# placement after them (make_signoff_7cb6e77 against make_signoff_31c16b4)
+set link_control [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $link_control]
+foreach inst $link_control {
   set width [[$inst getMaster] getWidth]
   set done 0
   while {!$done && $row_index < [llength $north_rows]} {
