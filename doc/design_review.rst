@@ -112,7 +112,10 @@ in place.
        ``top_route_12``) gives 77.7 ps at SS, 71.0 ps at TT and 70.0 ps at
        FF, the top's registers 6.4 ps after the slices' at SS, insertion
        492.2 ps, tap spread 0.4 ps, and every flat setup and hold check
-       passes
+       passes. On the top from ``make signoff`` (run
+       ``make_signoff_269aa53``) flat timing gives 82.4 ps at SS, 76.7 ps
+       at TT and 73.4 ps at FF, insertion 488.9 ps, tap spread 3.8 ps, and
+       every flat check passes
    * - R8
      - About 2 W/mm2 (96 mW of SRAMs and some 35 mW of flop clock power on
        0.068 mm2). Scaled from a recorded ASAP7 grid that read 2.7 % at
@@ -131,7 +134,9 @@ in place.
        1.77 % on VSS, under its 2.5 %; the sum, 1.90 % and 2.24 %, is under
        the 3 % (``signoff_top_5`` read 1.54 % and 1.73 %). Settled; the
        signed-off top (``signoff_top_10``) reads 1.62 % and 1.76 %, with the
-       slice's 1.86 % and 2.23 %
+       slice's 1.86 % and 2.23 %; the top from ``make signoff``
+       (``make_signoff_269aa53``) reads 1.63 % and 1.66 %, with the
+       slice's 1.87 % and 2.13 %
    * - R9
      - The plan's widths give about 29,000 cells per slice and 20,000 at the
        top. The rule "``BANKS`` nearest 25,000 cells" would then pick 7 banks

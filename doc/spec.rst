@@ -749,7 +749,11 @@ checkout* in runs/). In both the balance found the top's registers 7.4 to
 7.6 ps after the target and added no delay, since it can only add delay;
 flat, they came out 6.8 and 5.5 ps after the slices' mean. In the next run of
 make signoff (31c16b4), on a different top placement, extraction moved it by
-12.2 ps, so the bias is not yet a settled figure.
+12.2 ps, and in the one after (269aa53), with the top's placement now the
+same from run to run, by 14.1 ps: there the balance found the top's
+registers 6.3 ps short of the target, within its threshold, and flat they
+came out 3.2 ps before the slices' mean. The five measures span 12.2 to
+19.1 ps, so the bias is not yet a settled figure.
 
 Hold repair on the top takes the kit's delay cells HB1xp67 to HB4xp67, which
 the flow's dont-use list otherwise excludes with the other 0.67-drive cells,

@@ -233,3 +233,151 @@ both levels passing but the one that the empty slices failed. It does not yet
 give a signed-off top each time: the top's placement differs from run to run,
 and on this run's placement the ECO's hold buffers and the repair rounds'
 stop on a steady slew count left setup, slews and the ECO route open.
+
+``make_signoff_269aa53`` (a reproducible top placement)
+-------------------------------------------------------
+
+The cause of the top's changing placement was in its floorplan, not in the
+placer: the floorplan places the link control registers under the link pins
+in the order of ``lsort`` over a list of database handles, which sorts them
+by address, and addresses differ from run to run. Between
+``make_signoff_7cb6e77`` and ``make_signoff_31c16b4`` the power-grid
+databases differed in 17 such registers, and the global placement started
+from different fixed cells. From 269aa53 the registers go in name order.
+
+Proof of the fix: the top's floorplan, grid and placement were run a second
+time, at 3 threads, from this run's synthesis and slice views; the placed
+DEF is byte for byte the same as this run's at 10 threads (first
+initial-placement residual 0.00078344 in both). The slice's final DEF is
+again byte for byte that of ``make_signoff_7cb6e77``.
+
+10 threads, the slice's sign-off at 4 jobs, from 23:07:24. Beside it ran the
+second placement above (3 threads, cores 12 to 14, 23:45 to 23:51) and, from
+23:52, a route of another tree at 4 threads on cores 11 to 14, so the top's
+detailed route took longer than in ``make_signoff_7cb6e77``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from
+     - to
+     - result
+   * - slice: synthesis to GDS
+     - 23:07
+     - 23:39
+     - as ``route_slice_4`` (DEF byte for byte)
+   * - slice sign-off (4 jobs, beside the top)
+     - 23:39
+     - 23:56
+     - **SIGNOFF PASS**, 27 checks
+   * - top: synthesis, views, floorplan, grid, placement
+     - 23:39
+     - 23:48
+     - placement: SS setup -1.2 ps, FF hold +24.5 ps (estimated)
+   * - top: clock trees
+     - 23:48
+     - 23:52
+     - SS setup -2.4 ps, FF hold -2.8 ps; 1,844 hold cells, 2.74 % of cell
+       area
+   * - top: route stage
+     - 23:52
+     - 01:12
+     - global route and repairs to 00:15, detailed route 7 passes to 0
+       violations in 53 min 26 s (below)
+   * - top: extraction, ECO, final, GDS
+     - 01:12
+     - 01:16
+     - ECO: 266 threshold swaps, SS setup -21.9 to +2.3 ps, FF hold +0.1 ps,
+       no hold buffer; final: no leaf buffer swapped, latest register 44.8 ps
+       after the mean
+   * - top sign-off (10 jobs)
+     - 01:16
+     - 01:41
+     - **SIGNOFF PASS**, 29 checks
+   * - own checks of the slice, four-state, the top's shares and floorplan
+     - 01:16
+     - 01:21
+     - all PASS
+   * - flat timing (after the top's sign-off)
+     - 01:41
+     - 01:51
+     - PASS at every corner and mode
+   * - scan shift of the top's final netlist (1 thread)
+     - 01:16
+     - 02:28
+     - PASS, 11 chains, 26,027 scan flops
+
+The whole run took 201 min 17 s (23:07:24 to 02:28:42) and make ended with
+status 0. The two other runs beside it lengthened the top's detailed route
+(53 min 26 s against 38 min 17 s in ``make_signoff_7cb6e77``) and the top's
+scan shift (72 against 62 min), which sets the run's end.
+
+The route stage on the global route's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - SS setup
+     - FF hold
+     - pins over the slew limit
+   * - global route
+     - -57.3 ps
+     - -9.4 ps
+     - 0
+   * - after the first repair
+     - -20.4 ps
+     - +10.2 ps
+     - 751
+   * - after round 2
+     - -1.1 ps
+     - +9.9 ps
+     - 0
+   * - after round 3
+     - -6.7 ps
+     - +11.0 ps
+     - 0
+
+The rounds stopped after round 3, which lost setup; its state went on to the
+detailed route. The balance after global route found the top's registers'
+mean 10.9 ps after the slices' mean, 6.3 ps short of its target (the
+slices' mean plus 17.2 ps), within the balance's threshold of half a delay
+buffer's step, so no delay buffer went in. Hold cells: 3,663 HB4xp67 and 64
+buffers. The detailed router converged in 7 passes (19,411, 3,294, 2,711,
+97, 15, 15 and 0 violations), 53 min 26 s at 10 threads beside the other
+route; 388,627 um of wire, 493,785 vias.
+
+The top's sign-off: **SIGNOFF PASS**, 29 checks. Setup +6.4 ps at SS
+(``u_link_stage.input_data[124]`` to a beat FIFO), hold +0.1 ps at FF
+(+14.8 ps SS, +10.6 ps TT); worst slew 0.2954 ns at SS and 0.3158 ns at FF
+(``out_data[61]`` SE pin), no pin over 0.32 ns; port skew 44.8, 43.6 and
+43.2 ps at SS, TT and FF against 50 ps; clock-pin slew 35.7 ps at TT;
+power 118.04 mW; ir 1.63 % on VDD and 1.66 % on VSS; routing, drc (on 119
+of 594 windows), lvs, rtl, gatesim 22 of 22, mutants, clocks 16 of 16, and
+record pass; the record compares with ``signoff_top_10``'s figures, each
+within its tolerance (wire 388,627 um against 387,040 um, within 7,740 um;
+hold 0.1 ps against 5.6 ps, within 20 ps).
+
+Flat timing (``make_signoff_269aa53``): PASS. Setup +3.1 ps at SS, hold
++13.0 ps SS, +4.6 ps TT, +0.1 ps FF; shift hold +4.3 ps at FF; skew through
+the hierarchy 82.4, 76.7 and 73.4 ps at SS, TT and FF; insertion 488.9 ps
+at SS; tap spread 3.8 ps. At SS the top's registers lie from 406.6 to
+488.9 ps (mean 444.1) and the slices' from 433.1 to 470.0 ps (mean 447.3).
+
+The balance bias, a fifth measure: on the global route the top's registers'
+mean lay 10.9 ps after the slices' mean, and flat, extracted, 3.2 ps before
+it, so extraction moved the difference by 14.1 ps (17.2, 18.0, 19.1 and
+12.2 ps before).
+
+Own checks: hold buffers 5.45 % of the top's own cell area, 2.36 % over all
+levels; SLVT 9.40 % of the top's cells, 9.81 % over all levels; top
+floorplan (17 bands a slice, 765 top tracks, no shape in them); four-state
+(8 signals, none unknown after reset); slice: scan shift of 2 chains, hold
+buffers 1.13 %, SLVT 9.95 %; clock slew: neither level's constraints set a
+clock-path slew limit, so nothing was measured. All PASS.
+
+So ``make signoff`` from a clean checkout of 269aa53 builds both levels to
+GDS and signs both off, SIGNOFF PASS at each level, with flat timing and every
+own check passing; and since the top's placement no longer changes from run
+to run, the same commit gives the same top.

@@ -19,7 +19,7 @@ The pictures show the routed slice (70.416 x 146.88 um, run `route_slice_4`):
 pins on the west edge facing the spine, the SRAM column flush with the east
 edge, M5 straps and wires (green), the M6 straps (red) and the M6 bands
 (yellow) that are left to the top; and the routed top (179.712 x 328.32 um,
-run `top_route_14`, no router violation) with the four slices left blank,
+run `make_signoff_269aa53`, no router violation) with the four slices left blank,
 the spine's wiring, the bus pins on the south and north edges and the M8
 and M9 mesh.
 
@@ -33,43 +33,47 @@ both levels runs in CI.
 
 Figures come from the runs named in runs/runs.csv, which gives the commit of
 each. The slice's sign-off figures are from `signoff_slice_5` (the routed
-slice of `route_slice_4`, flow of f0f066f, RTL of 2c50b29); the top's from
-`abstract_7`, `top_cts_12`, `top_route_14`, `eco_top_5`, `signoff_top_10`
-and `own_checks_top_5` (flow of d203784, records of the commit that adds
-them), and flat timing from `flat_timing_5`.
+slice of `route_slice_4`, flow of f0f066f, RTL of 2c50b29; `make signoff`
+rebuilds that slice byte for byte). The top's figures, flat timing and the
+own checks are from `make_signoff_269aa53`: `make signoff` on a clean clone
+of 269aa53, which rebuilt both levels from the RTL and signed both off
+(runs/make_signoff.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, slice | 1.0 GHz, setup met | +3.1 ps setup, sign-off | `signoff_slice_5` |
 | hold at FF, slice | met | +0.4 ps, sign-off | `signoff_slice_5` |
-| core clock, top | 1.0 GHz | +5.2 ps setup at SS, sign-off (slices through their views); flat, both levels extracted: +3.1 ps at SS | `signoff_top_10`, `flat_timing_5` |
-| hold, top | met | +5.6 ps at FF, sign-off; flat +0.4 ps at FF, +4.7 ps at TT, +7.2 ps at SS | `signoff_top_10`, `flat_timing_5` |
+| core clock, top | 1.0 GHz | +6.4 ps setup at SS, sign-off (slices through their views); flat, both levels extracted: +3.1 ps at SS | `make_signoff_269aa53` |
+| hold, top | met | +0.1 ps at FF, +10.6 ps TT, +14.8 ps SS, sign-off; flat +0.1 ps at FF, +4.6 ps at TT, +13.0 ps at SS | `make_signoff_269aa53` |
 | sparse entries per cycle | at least 7 | 7.977 | bench `+test=workload`, sign-off bench |
 | merge and drain elements per cycle | 16 each | 16.000 and 16.000 | bench `+test=workload` |
 | RTL coverage | 90 % lines and branches | top 98.91 % / 98.72 %, slice 98.24 % / 97.83 % | `signoff run --only coverage` at the freeze |
 | mutants caught | 85 % and 70 % | top 100 % / 85 %, slice 93.3 % / 85 % | `signoff run --only mutants` |
 | slice size | about 25,000 cells | 32,526 synthesized cells, 4 SRAMs | `signoff_slice_5` |
-| top size, own cells | about 17,000 cells | 35,671 logic cells, 38,589 standard cells (synthesis of e4f1ba0) | `signoff_top_10` |
+| top size, own cells | about 17,000 cells | 35,671 logic cells, 38,589 standard cells (synthesis of e4f1ba0) | `make_signoff_269aa53` |
 | slice starting utilization | 52 % | 51.96 % | `placement_4_banks` |
-| SLVT share | at most 28 % | slice 9.95 %, top 9.54 %, all levels 9.85 % | own check, `own_checks_top_5` |
-| hold buffers | under 8 % of cell area | slice 1.13 %, top 5.68 %, all levels 2.42 % | own check, `own_checks_top_5` |
+| SLVT share | at most 28 % | slice 9.95 %, top 9.40 %, all levels 9.81 % | own check, `make_signoff_269aa53` |
+| hold buffers | under 8 % of cell area | slice 1.13 %, top 5.45 %, all levels 2.36 % | own check, `make_signoff_269aa53` |
 | slice routing | no violation | 0 router violations, 175,186 um, DRC and LVS pass | `route_slice_4`, `signoff_slice_5` |
-| top routing | no violation | 0 router violations after 6 passes, 387,041 um; routing, DRC and LVS pass | `top_route_14`, `signoff_top_10` |
+| top routing | no violation | 0 router violations after 7 passes, 388,627 um; routing, DRC and LVS pass | `make_signoff_269aa53` |
 | slice power | with 3 mW per SRAM | 25.69 mW on the workload | `signoff_slice_5` |
-| top power | reported | 118.00 mW, each slice at its own run's 25.69 mW | `signoff_top_10` |
+| top power | reported | 118.04 mW, each slice at its own run's 25.69 mW | `make_signoff_269aa53` |
 | static IR drop, slice | 0.5 % | 0.24 % VDD, 0.47 % VSS | `signoff_slice_5` |
-| static IR drop, top | 2.5 % | 1.62 % VDD, 1.76 % VSS (each bump fed over its pad); with the slice's, 1.86 % and 2.23 % of the 3 % | `signoff_top_10` |
-| tap spread, SS | 15 ps | 0.6 ps, flat | `flat_timing_5` |
-| skew through the hierarchy | 100 ps | 68.7 ps at SS, 68.8 ps TT, 69.7 ps FF | `flat_timing_5` |
-| insertion delay through the hierarchy | 595 ps | 484.0 ps at SS, flat | `flat_timing_5` |
-| port skew, clk | 50 ps (sign-off) | 42.0 ps at SS, 44.0 ps TT, 46.0 ps FF | `signoff_top_10` |
-| clock-pin slew at TT | 60 ps (sign-off) | 32.9 ps, 9,785 pins | `signoff_top_10` |
-| signal slew | 0.32 ns (sign-off) | 0 pins over, worst 0.298 ns at SS | `signoff_top_10` |
-| top global route | no overflow | 0, and 0 after each repair round | `top_route_14` |
+| static IR drop, top | 2.5 % | 1.63 % VDD, 1.66 % VSS (each bump fed over its pad); with the slice's, 1.87 % and 2.13 % of the 3 % | `make_signoff_269aa53` |
+| tap spread, SS | 15 ps | 3.8 ps, flat | `make_signoff_269aa53` |
+| skew through the hierarchy | 100 ps | 82.4 ps at SS, 76.7 ps TT, 73.4 ps FF | `make_signoff_269aa53` |
+| insertion delay through the hierarchy | 595 ps | 488.9 ps at SS, flat | `make_signoff_269aa53` |
+| port skew, clk | 50 ps (sign-off) | 44.8 ps at SS, 43.6 ps TT, 43.2 ps FF | `make_signoff_269aa53` |
+| clock-pin slew at TT | 60 ps (sign-off) | 35.7 ps, 9,785 pins | `make_signoff_269aa53` |
+| signal slew | 0.32 ns (sign-off) | 0 pins over, worst 0.2954 ns at SS, 0.3158 ns at FF | `make_signoff_269aa53` |
+| top global route | no overflow | 0, and 0 after each repair round | `make_signoff_269aa53` |
 
-The top's sign-off (`signoff_top_10`) is **SIGNOFF PASS**, 29 checks. Flat timing of both
-routed levels (`flat_timing_5`) reads what sign-off, which times the slices
-through their views, does not: every flat setup and hold check passes at every corner and mode, and the skew through the hierarchy is 68.7 ps at SS. Every SRAM figure rests on the
+The top's sign-off in `make_signoff_269aa53` is **SIGNOFF PASS**, 29 checks,
+as was `signoff_top_10` on the top that the stage targets built one by one
+(flow of d203784). Flat timing of both routed levels reads what sign-off,
+which times the slices through their views, does not: every flat setup and
+hold check passes at every corner and mode, and the skew through the
+hierarchy is 82.4 ps at SS. Every SRAM figure rests on the
 kit's abstract, typical-only SRAM view and the 3 mW estimate of the
 specification.
 
@@ -96,7 +100,15 @@ Closed:
   and nets split to 64 loads, detailed route with no violation, ECO
   (threshold swaps: setup at SS from -2.8 to +4.9 ps), late clock leaves to
   SLVT, GDS; `signoff run signoff/rdu_top.toml` is **SIGNOFF PASS**
-  (29 checks, `signoff_top_10`)
+  (29 checks, `signoff_top_10` on the stage targets run one by one, and
+  `make_signoff_269aa53` from a clean checkout)
+- `make signoff` from a clean checkout (`make_signoff_269aa53`, 201 min 17 s
+  at 10 threads): both levels rebuilt from the RTL to GDS and **SIGNOFF
+  PASS**, flat timing and every own check PASS. The top's placement is now
+  the same from run to run: the floorplan placed the link control registers
+  in the order of their database handles, which is the order of their
+  addresses (fixed in 269aa53); a second placement at another thread count
+  gave a byte-for-byte identical DEF
 - the top's signal slews: with BUFx2 as the only hold cell, 1,141 hold
   buffers crowded the spine's south end and the legaliser stretched repair
   nets to 220 um (16 slews up to 0.909 ns, `signoff_top_6`); the delay cells
@@ -119,54 +131,44 @@ Closed:
   them (runs/top_route.rst)
 - the top's rtl check: synthesis now maps the return FIFO word by word, so
   its flops keep the RTL's names (e4f1ba0)
-- own checks, each seen to fail once on a bad input: slice final: scan shift of
-  2 chains, hold buffers 1.13 %, SLVT 9.95 %; top final (`own_checks_top_5`,
-  on `eco_top_5`): hold buffers 5.68 % (2.42 % all levels), SLVT 9.54 %
-  (9.85 % all levels), top floorplan, four-state, clock slew (no clock-path
-  slew limit in the constraints, nothing to measure); flat timing
-  (`flat_timing_5`) PASS; scan shift through all 11 chains of the
-  top's final netlist with the slices' final netlists: PASS on `eco_top_3`'s
-  netlist (26,027 scan flops, 57 min in Icarus, `scan_shift_top_final_2`), in
-  `make_signoff_a67ac3c`, and on the signed-off top's netlist (`eco_top_5`,
-  `scan_shift_top_final_3`)
+- own checks, each seen to fail once on a bad input, all PASS in
+  `make_signoff_269aa53`: slice final: scan shift of 2 chains, hold buffers
+  1.13 %, SLVT 9.95 %; top final: hold buffers 5.45 % (2.36 % all levels),
+  SLVT 9.40 % (9.81 % all levels), top floorplan, four-state, clock slew (no
+  clock-path slew limit in the constraints, nothing to measure); flat timing;
+  scan shift through all 11 chains of the top's final netlist with the
+  slices' final netlists (26,027 scan flops; also on `eco_top_3`'s and
+  `eco_top_5`'s netlists, `scan_shift_top_final_2` and `_3`)
 - R7, R8 and R12 (doc/design_review.rst)
 
 Open (signoff/pending and runs/):
 - the balance bias of 17.2 ps: extraction moved the difference between the
-  top's and the slices' registers by 17.2, 18.0, 19.1 and 12.2 ps in four
-  runs (`flat_timing_3`, `flat_timing_5`, `make_signoff_7cb6e77`,
-  `make_signoff_31c16b4`); the balance can only add delay, and the top's
-  registers came out 6.8, 5.5 and 13.7 ps after the slices' mean, flat
+  top's and the slices' registers by 17.2, 18.0, 19.1, 12.2 and 14.1 ps in
+  five runs (`flat_timing_3`, `flat_timing_5`, `make_signoff_7cb6e77`,
+  `make_signoff_31c16b4`, `make_signoff_269aa53`); the balance can only add
+  delay, and in `make_signoff_269aa53` the top's registers came out 3.2 ps
+  before the slices' mean, flat
+- hold at FF on the signed-off top of `make_signoff_269aa53` is +0.1 ps
+  (sign-off and flat): the ECO keeps hold at or above 0, with no margin
+- the global route's parasitics can be optimistic for hold: in
+  `make_signoff_31c16b4` one scan input's 75 um wire to its input buffer
+  read 14.3 fF on the global route and 5.2 fF extracted, and its path went
+  from +11.6 ps of hold at FF to -11.4 ps once routed
+- the ECO stage's hold buffers (flow/common/eco.tcl) do not close a route:
+  in a session of its own the router takes the routed top in whole (its own
+  check reads violations in a routed top that its route left clean), and in
+  `make_signoff_31c16b4` it re-routed the top to 319 violations on clock
+  nets against the rails; `make_signoff_269aa53` needed no hold buffer
+- the repair rounds on the global route stop when a round gains neither
+  1 ps of setup nor a pin under the slew limit, and keep that round's result:
+  in `make_signoff_269aa53` round 3 took SS setup from -1.1 to -6.7 ps, and
+  the ECO's threshold swaps closed it; in `make_signoff_31c16b4` the rounds
+  stopped with 4 pins over the slew limit
 - the global route's parasitics misjudge the slews of wide nets: a 15 %
   margin did not catch the 96-load net, and the 64-load limit that mended
   it stands on that one case
-- the port skew at FF is 46.0 ps against 50 ps (`signoff_top_10`), with the
-  late leaves already at SLVT
-- `make signoff` from a clean checkout: at 7cb6e77 it ran to its end in
-  161 min 35 s at 10 threads (`make_signoff_7cb6e77`, runs/make_signoff.rst;
-  the first run, at a67ac3c, took 311 min 46 s with every step in turn). The
-  slice came out SIGNOFF PASS, flat timing and every own check passed, and the
-  top routed with no violation and met timing, but its sign-off failed drc
-  and lvs: the top's GDS was streamed with the slices empty, since its rule
-  names the slice's GDS by what exists when make starts. From 31c16b4 the
-  slice is finished by a make of its own first. The run of 31c16b4
-  (`make_signoff_31c16b4`) streamed the slices into the top's GDS (drc and
-  lvs pass), but the top's global placement differs from one run to the next
-  at the same thread count, and on its placement the top's sign-off is
-  SIGNOFF FAIL: setup -13.4 ps at SS (grad_valid port), 3 slews up to
-  0.3246 ns, and its wire length off the record; flat timing FAIL (setup
-  -4.1 ps at SS, hold -1.2 ps at FF); the ECO's hold buffers made
-  it route the whole top again, which ended with 319 router violations.
-  That run's top scan shift had not ended when this was
-  written, so it has no wall time. The signed-off top is still the product
-  of the stage targets run one by one (`top_route_14`)
-- the repair rounds on the global route stop when the count of pins over
-  the slew limit no longer falls, and `make_signoff_31c16b4` left 4 there, 3
-  of them over the limit at sign-off
-- the ECO stage's hold buffers (flow/common/eco.tcl) routed a database to
-  its end once, in `make_signoff_31c16b4`: the router stopped on DRT-1231
-  beside a new buffer, and the retry re-routed the whole top to 319
-  violations on clock nets against the rails
+- the port skew is 44.8 ps at SS against 50 ps in `make_signoff_269aa53`
+  (46.0 ps at FF in `signoff_top_10`), with the late leaves already at SLVT
 - the slew stage (`make slew-top`, flow/rdu_top/slew.tcl) has not routed a
   database to its end (DRT-1231, `slew_top_1` to `slew_top_3`); it is not on
   the final stage's path and is no longer needed by the final top
@@ -178,10 +180,12 @@ CI on a clean clone of 52beb3f with an empty HOME: 10 passed, 0 failed,
 21 min 12 s on four cores beside `make signoff` (later commits change the
 Makefile's signoff recipe, records and the README only).
 
-Signed off: the slice (`signoff_slice_5`, SIGNOFF PASS, 27 checks) and the
-top (`signoff_top_10`, SIGNOFF PASS, 29 checks, on `top_route_14` and
-`eco_top_5`, flow of d203784). The top's figures come from that commit's
-flow; the records that report them come from the commits after it.
+Signed off: both levels by `make signoff` on a clean clone of 269aa53
+(`make_signoff_269aa53`): the slice SIGNOFF PASS, 27 checks (byte for byte
+the slice of `signoff_slice_5`), and the top SIGNOFF PASS, 29 checks. The
+figures come from that commit's flow; the records that report them come from
+the commits after it. Before it, the top was signed off on the stage targets
+run one by one (`signoff_top_10`, flow of d203784).
 
 ## Building and testing
 
@@ -205,7 +209,9 @@ runs by itself).
 project's own checks (scripts/rules.mk): first the slice to its GDS, then the
 slice's sign-off (`SIGNOFF_JOBS`, 4 by default) beside the top's flow, then
 the top's sign-off beside the own checks, flat timing after it. About 2 h 40
-min at 10 threads on 14 cores (`make_signoff_7cb6e77`). A sign-off verdict
+min at 10 threads on 14 cores with the machine to itself
+(`make_signoff_7cb6e77`), 3 h 21 min beside two other runs
+(`make_signoff_269aa53`). A sign-off verdict
 other than pass stays in that level's report; a failing own check fails make. Each stage saves its database in build/ and reruns only
 when the content of its inputs changes.
 
