@@ -176,9 +176,9 @@ Open (signoff/pending and runs/):
   width and spacing (doc/spec.rst, Clocking)
 - the requirements' 32 SRAMs: the sizing rule gives 16
 
-CI on a clean clone of 52beb3f with an empty HOME: 10 passed, 0 failed,
-21 min 12 s on four cores beside `make signoff` (later commits change the
-Makefile's signoff recipe, records and the README only).
+CI on a clean clone of 269aa53 with an empty HOME: 10 passed, 0 failed,
+16 min 28 s on eight cores beside a route and a scan shift (later commits
+change records and the README only).
 
 Signed off: both levels by `make signoff` on a clean clone of 269aa53
 (`make_signoff_269aa53`): the slice SIGNOFF PASS, 27 checks (byte for byte
