@@ -381,3 +381,90 @@ So ``make signoff`` from a clean checkout of 269aa53 builds both levels to
 GDS and signs both off, SIGNOFF PASS at each level, with flat timing and every
 own check passing; and since the top's placement no longer changes from run
 to run, the same commit gives the same top.
+
+``make_signoff_06164a8`` (the same flow on another machine)
+-----------------------------------------------------------
+
+06164a8 carries the flow of 269aa53; the commits between them change records
+and the README only. This run repeats ``make_signoff_269aa53`` from a clean
+clone on a machine that had replaced the earlier one (a new build folder, no
+database of an earlier run), at the same thread count. 10 threads, the
+slice's sign-off at 4 jobs, from 03:12:03. For its first 26 minutes the run
+was pinned to cores 0 to 9 while the CI ran on cores 10 to 14; from then on
+it had cores 0 to 13 to itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from
+     - to
+     - result
+   * - slice: synthesis to GDS
+     - 03:12
+     - 03:56
+     - route 0 violations, 175,186 um
+   * - slice sign-off (4 jobs, beside the top)
+     - 03:56
+     - 04:16
+     - **SIGNOFF PASS**, 27 checks
+   * - top: synthesis, views, floorplan, grid, placement
+     - 03:56
+     - 04:08
+     - first initial-placement residual 0.00078344, as in
+       ``make_signoff_269aa53``
+   * - top: clock trees
+     - 04:08
+     - 04:14
+     - 1,844 hold cells, 2.74 % of cell area, as in
+       ``make_signoff_269aa53``
+   * - top: route stage
+     - 04:14
+     - 06:03
+     - global route and repairs to 04:48 (rounds -57.3, -20.4, -1.1,
+       -6.7 ps at SS), detailed route 7 passes to 0 violations (19,411,
+       3,294, 2,711, 97, 15, 15, 0) in 70 min 40 s, 388,627 um
+   * - top: extraction, ECO, final, GDS
+     - 06:03
+     - 06:08
+     - ECO: 266 threshold swaps (260 and 6 in two rounds), SS setup -21.9 to
+       +2.3 ps, FF hold +0.1 ps, no hold buffer
+   * - top sign-off (10 jobs)
+     - 06:08
+     - 06:38
+     - **SIGNOFF PASS**, 29 checks
+   * - own checks of the slice, four-state, the top's shares and floorplan
+     - 06:08
+     - 06:16
+     - all PASS
+   * - flat timing (after the top's sign-off)
+     - 06:38
+     - 06:52
+     - PASS at every corner and mode
+   * - scan shift of the top's final netlist (1 thread)
+     - 06:08
+     - 08:06
+     - PASS, 11 chains, 26,027 scan flops (118 min in Icarus, against 72 in
+       ``make_signoff_269aa53``)
+
+The whole run took 293 min 53 s (03:12:03 to 08:05:56) and make ended with status
+0. The top's detailed route took 70 min 40 s against 53 min 26 s in
+``make_signoff_269aa53``, at the same thread count and with no other run
+beside it: this machine is slower, and the top's scan shift, which sets the run's end,
+took 118 against 72 minutes. The results are the same.
+
+Every figure that both runs report is the same: slice sign-off (setup
++3.1 ps at SS, hold +0.4 ps at FF, wire 175,190 um, power 25.686 mW); the
+repair rounds on the top's global route; the detailed router's violation
+counts pass by pass and its wire length; the ECO's swaps and slack; the top's
+sign-off (setup +6.4 ps at SS, hold +0.1 ps at FF, wire 388,630 um, power
+118.04 mW, 40,681 timed endpoints); flat timing (setup +3.1 ps SS; hold
++13.0, +4.6 and +0.1 ps at SS, TT and FF; shift hold +4.3 ps at FF; skew
+82.4, 76.7 and 73.4 ps; insertion 488.9 ps; tap spread 3.8 ps); hold
+buffers 5.45 % of the top and 2.36 % of all levels; SLVT 9.40 % and 9.81 %;
+top floorplan, four-state and the slice's scan shift PASS. The databases of
+the two runs were not compared byte for byte: the earlier machine's build
+folder is gone.
+
+So one commit gives the same signed-off design on two machines at 10
+threads, and the figures in the README stand for 06164a8 as for 269aa53.

@@ -101,7 +101,7 @@ Closed:
   (threshold swaps: setup at SS from -2.8 to +4.9 ps), late clock leaves to
   SLVT, GDS; `signoff run signoff/rdu_top.toml` is **SIGNOFF PASS**
   (29 checks, `signoff_top_10` on the stage targets run one by one, and
-  `make_signoff_269aa53` from a clean checkout)
+  `make_signoff_269aa53` and `make_signoff_06164a8` from a clean checkout)
 - `make signoff` from a clean checkout (`make_signoff_269aa53`, 201 min 17 s
   at 10 threads): both levels rebuilt from the RTL to GDS and **SIGNOFF
   PASS**, flat timing and every own check PASS. The top's placement is now
@@ -109,6 +109,10 @@ Closed:
   in the order of their database handles, which is the order of their
   addresses (fixed in 269aa53); a second placement at another thread count
   gave a byte-for-byte identical DEF
+- the same flow again from a clean clone of 06164a8 on another machine
+  (`make_signoff_06164a8`, 293 min 53 s at 10 threads): every figure that the two
+  runs report is the same, the slice's and the top's sign-off, the router's
+  violations pass by pass, the ECO, flat timing and the own checks
 - the top's signal slews: with BUFx2 as the only hold cell, 1,141 hold
   buffers crowded the spine's south end and the legaliser stretched repair
   nets to 220 um (16 slews up to 0.909 ns, `signoff_top_6`); the delay cells
@@ -176,14 +180,17 @@ Open (signoff/pending and runs/):
   width and spacing (doc/spec.rst, Clocking)
 - the requirements' 32 SRAMs: the sizing rule gives 16
 
-CI on a clean clone of 269aa53 with an empty HOME: 10 passed, 0 failed,
-16 min 28 s on eight cores beside a route and a scan shift (later commits
-change records and the README only).
+CI on a clean clone of 06164a8 with an empty HOME and a bare environment:
+10 passed, 0 failed, 26 min 17 s on five cores beside `make_signoff_06164a8`
+(later commits change records and the README only); on a clean clone of
+269aa53, 16 min 28 s on eight cores.
 
 Signed off: both levels by `make signoff` on a clean clone of 269aa53
 (`make_signoff_269aa53`): the slice SIGNOFF PASS, 27 checks (byte for byte
-the slice of `signoff_slice_5`), and the top SIGNOFF PASS, 29 checks. The
-figures come from that commit's flow; the records that report them come from
+the slice of `signoff_slice_5`), and the top SIGNOFF PASS, 29 checks; and
+again, with every figure the same, on a clean clone of 06164a8 (the same
+flow) on another machine (`make_signoff_06164a8`). The
+figures come from that flow; the records that report them come from
 the commits after it. Before it, the top was signed off on the stage targets
 run one by one (`signoff_top_10`, flow of d203784).
 
@@ -211,7 +218,9 @@ slice's sign-off (`SIGNOFF_JOBS`, 4 by default) beside the top's flow, then
 the top's sign-off beside the own checks, flat timing after it. About 2 h 40
 min at 10 threads on 14 cores with the machine to itself
 (`make_signoff_7cb6e77`), 3 h 21 min beside two other runs
-(`make_signoff_269aa53`). A sign-off verdict
+(`make_signoff_269aa53`), 4 h 54 min on a slower machine
+(`make_signoff_06164a8`, its top's detailed route 70 min 40 s against
+53 min 26 s). A sign-off verdict
 other than pass stays in that level's report; a failing own check fails make. Each stage saves its database in build/ and reruns only
 when the content of its inputs changes.
 
