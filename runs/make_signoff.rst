@@ -27,7 +27,7 @@ rules pick the views' source from the slice database that exists when make
 starts, and in a clean checkout the final database does not exist yet.
 
 ``make_signoff_7cb6e77`` (views named from the slice's final database)
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 10 threads, the slice's sign-off at 4 jobs. The whole run took
 161 min 35 s (17:21 to 20:03), and make ended with status 0:
