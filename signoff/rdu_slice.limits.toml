@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at the freeze: 70.416 x 146.88 um, the slice's 52 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10343.0

@@ -87,3 +87,9 @@ min = 16.0
 [[goal]]
 figure = "bench_drain_elements_per_cycle"
 min = 16.0
+
+# outline at the freeze: 179.712 x 328.32 um, four slices at 52 % starting
+# utilization, a 30.24 um spine, one-band channels and the pin margins
+[[goal]]
+figure = "die_area_um2"
+max = 59004.0
