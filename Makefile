@@ -19,17 +19,19 @@ COMMON := flow/common/platform.tcl flow/common/load.tcl
 
 # a stage reruns when the content of its inputs changes: it depends on a stamp
 # that holds the hash of its inputs, and the stamp is rewritten only when that
-# hash differs, so a touched but unchanged file triggers nothing
+# hash differs, so a touched but unchanged file triggers nothing. Paths in the
+# build folder are hashed as if it were build/, so that a copy of a build
+# under another BUILD keeps its stamps
 define stamp
 @mkdir -p $(@D)
-@sha256sum $^ | sha256sum > $@.new
+@sha256sum $^ | sed 's|  $(BUILD)/|  build/|' | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 # synthesis reads only the part of a block's setup above its constraints
 define stamp_synth
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out %/setup.tcl,$^); sed '/^# constraints/,$$d' $(filter %/setup.tcl,$^); } | sha256sum > $@.new
+@{ sha256sum $(filter-out %/setup.tcl,$^) | sed 's|  $(BUILD)/|  build/|'; sed '/^# constraints/,$$d' $(filter %/setup.tcl,$^); } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
