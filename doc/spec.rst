@@ -1,15 +1,6 @@
 RDU specification
 =================
 
-RTL freeze: the RTL of commit 6819afb is frozen. From then on a change to
-rtl/ needs a reason from a report, a review or a failing test, given in its
-commit message, and coverage runs in CI. At the freeze the bench covered
-98.91 % of the top's lines and 98.72 % of its branches, and 98.24 % and
-97.83 % of the slice's (``signoff run --only coverage``), with no exclusion;
-mutants were caught at 100 % over all modules and 85 % in control logic at the
-top (17 of 20) and 28 of 30 and 17 of 20 at the slice (*Mutants and coverage
-of the RTL* in runs/).
-
 The reduction unit (RDU) accumulates the top-K gradient entries that eight
 peers send over one scale-up link into a window of 4,096 FP32 sums, adds the
 local dense gradient to the window and drains it as BF16. It is built in ASAP7
@@ -577,8 +568,10 @@ two bands the top's placement routes globally without overflow. The spine runs f
 Both y origins are multiples of 8.64 um (2 and 20 bands). The west margin of
 4.32 um is 80 placement sites and 90 M5 pitches, and the slice width and the
 spine are whole multiples of 0.432 um, so the east origin (243 x 0.432 um)
-also keeps the x grid. The east and west edges carry no pins, and the margin
-there only keeps the slices off the die edge. The channel of one band is well
+also keeps the x grid. The east and west edges carry only scan pins, at the
+height of the channel between the slices: the chains of the four slices whose
+scan pins face that channel, and two of the top's own chains on the east edge
+(see Pins). The margin there keeps the slices off the die edge. The channel of one band is well
 inside the specification's 12 um limit for plain channels.
 
 The slice height is 17 bands. An SRAM column of four abutted SRAMs is
@@ -1041,3 +1034,15 @@ that rests on it is an estimate:
 
 The cell counts and the slice outline are taken from the first synthesis and
 placement, and the top's floorplan follows from the slice outline.
+
+RTL freeze
+----------
+
+The RTL of commit 6819afb is frozen. From then on a change to
+rtl/ needs a reason from a report, a review or a failing test, given in its
+commit message, and coverage runs in CI. At the freeze the bench covered
+98.91 % of the top's lines and 98.72 % of its branches, and 98.24 % and
+97.83 % of the slice's (``signoff run --only coverage``), with no exclusion;
+mutants were caught at 100 % over all modules and 85 % in control logic at the
+top (17 of 20) and 28 of 30 and 17 of 20 at the slice (*Mutants and coverage
+of the RTL* in runs/).

@@ -19,7 +19,7 @@ define run_top_stage
 FLOW_BLOCK=rdu_top FLOW_BUILD=$(TOP) FLOW_SDC=$(FLOW_SDC) $(OPENROAD) flow/rdu_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(1).log
 endef
 
-.PHONY: abstract-slice floorplan-top pdn-top place-top cts-top route-top eco-top slew-top final-top clean-abstract
+.PHONY: abstract-slice floorplan-top pdn-top place-top cts-top route-top eco-top final-top clean-abstract
 
 abstract-slice: $(ABSTRACT_VIEWS)
 floorplan-top: $(TOP)/2_floorplan.odb
@@ -28,7 +28,6 @@ place-top: $(TOP)/4_place.odb $(TOP)/reports/place.png
 cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_route.odb
 eco-top: $(TOP)/6_eco.odb
-slew-top: $(TOP)/6_slew.odb
 final-top: $(TOP)/6_final.gds $(TOP)/reports/route.png
 
 # slice abstract and timing views, one session each
@@ -96,15 +95,6 @@ $(TOP)/eco.stamp: $(TOP)/6_route.odb $(TOP)/6_route.spef $(COMMON) flow/common/e
 
 $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	$(call run_stage,rdu_top,$(TOP),eco)
-
-# slews over the limit after the ECO, mended by buffers on the routed top;
-# not yet on the final stage's path, since it has not routed a database to its end
-$(TOP)/slew.stamp: $(TOP)/6_eco.odb $(TOP)/6_route.spef $(COMMON) $(TOP_SETUP) flow/rdu_top/slew.tcl $(TOP_SDC_ALL) \
-		$(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
-	$(stamp)
-
-$(TOP)/6_slew.odb: $(TOP)/slew.stamp
-	$(call run_top_stage,slew)
 
 # late clock leaves to a faster flavour, fill, final database, DEF and
 # netlist, timing at both corners

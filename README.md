@@ -173,9 +173,6 @@ Open (signoff/pending and runs/):
   it stands on that one case
 - the port skew is 44.8 ps at SS against 50 ps in `make_signoff_269aa53`
   (46.0 ps at FF in `signoff_top_10`), with the late leaves already at SLVT
-- the slew stage (`make slew-top`, flow/rdu_top/slew.tcl) has not routed a
-  database to its end (DRT-1231, `slew_top_1` to `slew_top_3`); it is not on
-  the final stage's path and is no longer needed by the final top
 - clock nets have double spacing at the default width, not the plan's double
   width and spacing (doc/spec.rst, Clocking)
 - the requirements' 32 SRAMs: the sizing rule gives 16
@@ -209,9 +206,7 @@ the placed slice and on the top's synthesized netlist.
 Stages of the slice: `make synth-slice floorplan-slice pdn-slice place-slice
 groute-slice check-floorplan cts-slice route-slice eco-slice final-slice
 signoff-slice`. Stages of the top: `make synth-top abstract-slice
-floorplan-top pdn-top place-top cts-top route-top eco-top final-top`
-(`slew-top`, a stage after the ECO that is not on the final stage's path,
-runs by itself).
+floorplan-top pdn-top place-top cts-top route-top eco-top final-top`.
 `make signoff THREADS=<n>` chains them and runs both sign-offs and the
 project's own checks (scripts/rules.mk): first the slice to its GDS, then the
 slice's sign-off (`SIGNOFF_JOBS`, 4 by default) beside the top's flow, then
