@@ -154,6 +154,24 @@ model-check:
 
 ci: ci-flow early-slice early-top
 
+# the test command: what CI runs, each step a make of its own so that a failing
+# step does not stop the rest
+TEST_STEPS := model-check function-slice function-top coverage-slice coverage-top mutants-slice mutants-top \
+	ci-flow early-slice early-top
+.PHONY: test
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== make $$step"; \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "=== make $$step failed"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 clean-slice:
 	rm -rf $(SLICE)
 

@@ -197,7 +197,8 @@ Tools: the installed `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3
 with numpy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
-The test command is `bash .ci/run`. It checks the model and the generated
+The test command is `make test` (`THREADS=8` in CI, whose .ci/run installs
+numpy and calls it). It checks the model and the generated
 cases, runs the adder's vectors, runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` on both levels, takes the slice through
 global placement with the floorplan check, and runs `signoff run --early` on
@@ -206,7 +207,8 @@ the placed slice and on the top's synthesized netlist.
 Stages of the slice: `make synth-slice floorplan-slice pdn-slice place-slice
 groute-slice check-floorplan cts-slice route-slice eco-slice final-slice
 signoff-slice`. Stages of the top: `make synth-top abstract-slice
-floorplan-top pdn-top place-top cts-top route-top eco-top final-top`.
+floorplan-top pdn-top place-top cts-top groute-top route-top eco-top
+final-top`.
 `make signoff THREADS=<n>` chains them and runs both sign-offs and the
 project's own checks (scripts/rules.mk): first the slice to its GDS, then the
 slice's sign-off (`SIGNOFF_JOBS`, 4 by default) beside the top's flow, then
