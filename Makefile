@@ -161,6 +161,7 @@ clean-top:
 include flow/rdu_top/rules.mk
 include flow/rdu_slice/rules.mk
 include scripts/rules.mk
+include flow/handoff.mk
 
 # the whole build, from a clean checkout to GDS at both levels, then sign-off
 # and the project's own checks; each level's verdict is kept in its report.
