@@ -178,15 +178,20 @@ include flow/handoff.mk
 # slice's outputs by what exists when make starts (the views' source, the
 # slice's GDS in the top's stream), and in a clean checkout nothing does: in
 # one make the views came from the slice's tree (the run at 52beb3f, stopped),
-# and the top's GDS left the slices empty (make_signoff_7cb6e77)
+# and the top's GDS left the slices empty (make_signoff_7cb6e77).
+# Each level's hand-off views are built before its sign-off, which compares
+# the committed ones in views/ with them
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-slice-verdict signoff-top-verdict levels-built flat-timing-signed
 
 signoff:
 	$(MAKE) final-slice
+	$(MAKE) abstract-slice
+	$(MAKE) handoff-slice
 	$(MAKE) -j2 signoff-slice-verdict levels-built
+	$(MAKE) handoff-top handoff-manifest
 	$(MAKE) -k -j4 flat-timing-signed scan-shift-top own-checks-slice fourstate \
-		hold-buffers-top slvt-share-top clock-slew-top top-floorplan
+		hold-buffers-top slvt-share-top clock-slew-top top-floorplan handoff-check
 
 levels-built: final-slice abstract-slice final-top
 

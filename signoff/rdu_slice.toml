@@ -48,3 +48,12 @@ what = "unread_input"
 names = ["ent_data[90]", "ent_data[91]", "ent_data[92]", "ent_data[93]", "ent_data[94]",
          "ent_data[122]", "ent_data[123]", "ent_data[124]", "ent_data[125]", "ent_data[126]"]
 reason = "bits 26 to 30 of sparse entries 2 and 3 are the index's top bit and the zero pad of the entry format; a slice of 1,024 elements never reads them, and in a dense beat they lie above the beat number"
+
+# hand-off views, committed and built again by make handoff from the final database
+[[rebuilt]]
+committed = "views/rdu_slice/rdu_slice.lef"
+built = "build/handoff/rdu_slice/rdu_slice.lef"
+
+[[rebuilt]]
+committed = "views/rdu_slice/*.sdc"
+built = "build/handoff/rdu_slice/*.sdc"

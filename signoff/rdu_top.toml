@@ -90,3 +90,12 @@ names = ["paddr[0]", "paddr[1]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata
          "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
          "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "APB registers are word-addressed (paddr[11:2]) and at most 8 bits wide (the peer mask), so the byte offset and the upper 24 write-data bits are never read"
+
+# hand-off views, committed and built again by make handoff from the final database
+[[rebuilt]]
+committed = "views/rdu_top/rdu_top.lef"
+built = "build/handoff/rdu_top/rdu_top.lef"
+
+[[rebuilt]]
+committed = "views/rdu_top/*.sdc"
+built = "build/handoff/rdu_top/*.sdc"
