@@ -164,8 +164,13 @@ positions are in the block's LEF. The block's internal floorplan is given in
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, and none of them is kept
-in the repository.
+``make handoff`` builds the views of both levels from the final databases
+into ``build/handoff/``, one folder a level, and lists every file with its
+size, SHA-256 and the commit that built it in ``build/handoff/MANIFEST.json``.
+The H-tree script (flow/rdu_top/clock.tcl) and this manual are handed over by
+reference, with their hashes in the manifest. The LEF of both levels and the
+SDC files are also committed in ``views/``, and sign-off compares them with
+the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -176,26 +181,82 @@ in the repository.
      - content
    * - GDS
      - ``rdu_top``, ``rdu_slice``
-     - layout of the routed block, the slices placed in the top. The SRAMs
-       are abstracts with no layout, so the memory's own GDS must be merged
-       in.
+     - layout of the routed block, the slices' layout placed in the top's.
+       The SRAMs are abstracts with no layout, so the memory's own GDS must
+       be merged in.
    * - LEF
      - ``rdu_top``, ``rdu_slice``
-     - abstract with the outline, pins and obstructions
+     - abstract with the outline, pins and obstructions. The top obstructs M1
+       to M7 over the whole block, less a lane as deep as the pins to each
+       signal pin at the edge, and its supply pins are its M8 and M9 straps.
    * - Liberty
-     - ``rdu_top``, one per corner (SS, TT, FF)
-     - timing model of the routed block, written in a session with one corner
-       loaded and from constraints without the ``clk`` port's driving cell,
-       so that its arcs are not slowed by that cell
+     - ``rdu_top``, ``rdu_slice``, one per corner (SS, TT, FF)
+     - timing model of the routed block with its extracted parasitics (the
+       top's from its final stage, with the slices through their own model of
+       the same corner), each written in a session with that corner alone
+       and from constraints without the clock ports' driving cell, so that its
+       arcs are not slowed by that cell
    * - netlist
      - ``rdu_top``, ``rdu_slice``
-     - Verilog of the routed netlists, the top instancing the slice four times
+     - Verilog of the routed netlists with the scan chains. The top's file
+       holds the ``rdu_slice`` module too, instanced four times.
    * - SPEF
-     - ``rdu_top``, ``rdu_slice``, per corner
-     - parasitics extracted from the routed layouts
+     - ``rdu_top``, ``rdu_slice``
+     - parasitics extracted from the routed layouts by their final stage.
+       ASAP7 has one set of extraction rules, so the same file serves every
+       corner.
    * - SDC
-     - ``rdu_top``, functional and scan shift
-     - clocks, uncertainty and the port budgets above
+     - ``rdu_top``, ``rdu_slice``, functional and scan shift, one per corner
+     - clocks, uncertainty, derates, exceptions and the port budgets, the
+       slice's at 300 ps on every port
+
+The budgets in the delivered SDC count from the ``clk`` and ``pclk`` pins.
+The project's own constraints refer them to a register near the mean clock
+arrival, which only a session with the layout and the sign-off helper can
+find. In the delivered files that mean arrival is a number for each corner,
+added to every input delay and taken from every output delay, so a file
+reads in a plain OpenSTA session with its netlist and nothing else. The
+files propagate the clocks, because the numbers hold only with the block's
+own tree. The arrivals are the mean over all registers of a clock, midway
+between the early and the late arrival, measured on the final databases of
+``make_signoff_06164a8`` with the final stages' parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - SS
+     - TT
+     - FF
+   * - ``rdu_top``
+     - ``clk``
+     - 444.1 ps
+     - 334.4 ps
+     - 273.4 ps
+   * - ``rdu_top``
+     - ``pclk``
+     - 91.6 ps
+     - 67.3 ps
+     - 54.1 ps
+   * - ``rdu_slice``
+     - ``clk``
+     - 230.4 ps
+     - 167.9 ps
+     - 133.4 ps
+
+With the kit's Liberty as it is, OpenSTA drops the rising edge of every
+gated clock in the scan shift mode, because the clock gates' clock-to-output
+arcs carry an enable condition that the mode's case analysis leaves open, so
+the registers behind the gates go untimed. The hand-off views were measured
+and checked with the kit's sequential libraries read without that condition
+(scripts/icg_lib_without_condition.py), and a timing run of the shift mode
+should read them the same way.
+
+``make handoff-check`` reads the views back: the manifest against the files,
+the GDS cells, the LEF and Liberty of both levels and their pins against the
+netlists, the netlists linked, and every SDC read on its netlist with no
+unmatched object and no unconstrained port.
 
 A flat timing run reads the routed netlists of both levels, links the top,
 and reads each level's SPEF, the slice's once per instance.

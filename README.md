@@ -229,3 +229,16 @@ it does not measure: flat timing across the levels, tap spread, skew and
 insertion through the hierarchy, hold-buffer and SLVT shares, the top's
 floorplan targets, a scan shift through every chain and a four-state
 simulation after reset.
+
+## Hand-off
+
+`make handoff` (after `final-top`) builds the views of both levels from the
+final databases into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF,
+the netlist with its scan chains, SPEF and the SDC of each mode and corner,
+with `MANIFEST.json` giving each file's size, SHA-256 and commit, and the
+H-tree script and the integration notes by reference. `make handoff-check`
+reads them back and prints PASS or FAIL. The LEF and SDC files are committed
+in `views/`, and each level's sign-off checks that they equal the ones just
+built, so `make signoff` builds each level's views before its sign-off and
+runs the check with the own checks. The *RDU integration* manual, Hand-off views, describes the views and
+how the delivered budgets count from the clock pins.
