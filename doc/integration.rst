@@ -219,7 +219,8 @@ reads in a plain OpenSTA session with its netlist and nothing else. The
 files propagate the clocks, because the numbers hold only with the block's
 own tree. The arrivals are the mean over all registers of a clock, midway
 between the early and the late arrival, measured on the final databases of
-``make_signoff_06164a8`` with the final stages' parasitics.
+``make_signoff_06164a8`` with the final stages' parasitics (run
+``handoff_1``).
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +253,39 @@ the registers behind the gates go untimed. The hand-off views were measured
 and checked with the kit's sequential libraries read without that condition
 (scripts/icg_lib_without_condition.py), and a timing run of the shift mode
 should read them the same way.
+
+The top's Liberty model reads higher port slacks than its routed netlist
+does, because its setup and hold constraints do not carry the 5 % derates
+of the engine's own clock tree, and each output has one clock-to-output arc,
+the latest, which also serves hold. ``make handoff-compare`` times both under
+the delivered SDC. The table gives the largest difference over the port
+groups (model less netlist, run ``handoff_1``). Timing at the engine's ports
+must therefore be signed off on the netlist with its SPEF, as the project's
+own flat timing does, and the model serves placement and early budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - check
+     - SS
+     - FF
+   * - inputs
+     - setup
+     - +39.8 ps
+     - +28.7 ps
+   * - inputs
+     - hold
+     - +33.9 ps
+     - +17.0 ps
+   * - outputs
+     - setup
+     - +7.3 ps
+     - +2.5 ps
+   * - outputs
+     - hold
+     - +31.3 ps
+     - +20.9 ps
 
 ``make handoff-check`` reads the views back: the manifest against the files,
 the GDS cells, the LEF and Liberty of both levels and their pins against the

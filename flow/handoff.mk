@@ -34,7 +34,7 @@ HANDOFF_TOP_FILES := $(HANDOFF_TOP)/rdu_top.gds $(HANDOFF_TOP)/rdu_top.lef \
 	$(HANDOFF_TOP)/rdu_top.v $(HANDOFF_TOP)/rdu_top.spef \
 	$(foreach view,$(mode_corners),$(HANDOFF_TOP)/rdu_top_$(view).sdc)
 
-.PHONY: handoff handoff-slice handoff-top handoff-manifest handoff-check
+.PHONY: handoff handoff-slice handoff-top handoff-manifest handoff-check handoff-compare
 
 handoff:
 	$(MAKE) handoff-slice handoff-top
@@ -126,3 +126,7 @@ $(HANDOFF_TOP)/rdu_top_%.sdc: $(HANDOFF_SEQ_LIBS)
 # and every SDC read on its netlist
 handoff-check:
 	$(call own_check,handoff,$(PYTHON) scripts/handoff_check.py $(HANDOFF) --seq $(HANDOFF_SEQ) --jobs $(HANDOFF_JOBS))
+
+# the top's Liberty against its netlist and SPEF, port slacks under the delivered SDC
+handoff-compare:
+	$(PYTHON) scripts/handoff_model_compare.py $(HANDOFF) --seq $(HANDOFF_SEQ)
