@@ -55,7 +55,7 @@ $(HANDOFF_SEQ)/%.lib: scripts/icg_lib_without_condition.py
 handoff-manifest:
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --references $(HANDOFF_REFERENCES)
 
-# a session that timed one level in one mode at one corner, stem MODE_CORNER
+# a session that times one level in one mode at one corner, stem MODE_CORNER
 define handoff_sdc
 @mkdir -p $(@D) $(HANDOFF_LOGS)
 FLOW_BLOCK=$(1) FLOW_BUILD=$(2) FLOW_SOURCE=$(3) FLOW_SPEF=$(4) FLOW_OUT=$(@D) FLOW_THREADS=1 FLOW_SEQ_DIR=$(HANDOFF_SEQ) \
