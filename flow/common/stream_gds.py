@@ -12,6 +12,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--tech", required=True, help="the platform's KLayout technology, for its layer map")
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
 parser.add_argument("--gds", nargs="+", required=True)
+parser.add_argument("--blocks", nargs="*", default=[], help="GDS of hardened blocks that the DEF places")
 parser.add_argument("--allow-empty", default="", help="cells that may have no layout, as a regular expression")
 args = parser.parse_args()
 
@@ -42,6 +43,51 @@ for cell in layout.each_cell():
         cell.clear()
 for gds in args.gds:
     layout.read(gds)
+
+
+def same_content(cell_a, cell_b):
+    source = cell_b.layout()
+    for index in source.layer_indexes():
+        target_index = cell_a.layout().find_layer(source.get_info(index))
+        shapes_b = sorted(str(shape) for shape in cell_b.shapes(index).each())
+        shapes_a = sorted(str(shape) for shape in cell_a.shapes(target_index).each()) if target_index is not None else []
+        if shapes_a != shapes_b:
+            return False
+    return cell_a.child_instances() == cell_b.child_instances() == 0
+
+
+# a block's GDS goes into its empty cell; the cells that it shares with the
+# kit or the layout by name and content are used as they are, since reading
+# the block's GDS on top of the layout added every kit cell's shapes a second
+# time
+def copy_block(source, source_cell, target_cell, mapping):
+    for index in source.layer_indexes():
+        target_cell.shapes(layout.layer(source.get_info(index))).insert(source_cell.shapes(index))
+    for instance in source_cell.each_inst():
+        child = source.cell(instance.cell_index)
+        if child.cell_index() not in mapping:
+            existing = layout.cell(child.name) if layout.has_cell(child.name) else None
+            if existing is not None and same_content(existing, child):
+                mapping[child.cell_index()] = existing.cell_index()
+            else:
+                created = layout.create_cell(child.name)
+                mapping[child.cell_index()] = created.cell_index()
+                copy_block(source, child, created, mapping)
+        array = instance.cell_inst.dup()
+        array.cell_index = mapping[child.cell_index()]
+        target_cell.insert(array)
+
+
+for gds in args.blocks:
+    block = db.Layout()
+    block.read(gds)
+    tops = block.top_cells()
+    if len(tops) != 1 or not layout.has_cell(tops[0].name):
+        sys.exit(f"stream: {gds} must have one top cell that the DEF places")
+    target = layout.cell(tops[0].name)
+    if not target.is_empty():
+        sys.exit(f"stream: {target.name} already has a layout")
+    copy_block(block, tops[0], target, {})
 
 streamed = db.Layout()
 streamed.dbu = layout.dbu
