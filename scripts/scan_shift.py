@@ -13,6 +13,11 @@ KIT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
+KIT_LIBERTY = ["asap7sc7p5t_AO_{vt}_TT_nldm_211120.lib.gz", "asap7sc7p5t_INVBUF_{vt}_TT_nldm_220122.lib.gz",
+               "asap7sc7p5t_OA_{vt}_TT_nldm_211120.lib.gz", "asap7sc7p5t_SEQ_{vt}_TT_nldm_220123.lib",
+               "asap7sc7p5t_SIMPLE_{vt}_TT_nldm_211120.lib.gz"]
+THRESHOLDS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+CLOCK_GATE_MODEL = "scripts/ICGx1_ASAP7_75t_R.v"
 SRAM_MODEL = "sim/fakeregfile_128x64.sv"
 TOKEN = re.compile(r"""\s*(?:
     (?P<escaped>\\\S+)
@@ -339,6 +344,51 @@ def cell_models(masters, work):
     return files
 
 
+# Verilator turns the kit's sequential UDPs into blocking assignments, which
+# race along a chain, so the cells are written from their Liberty functions by
+# Yosys instead. Liberty gives the clock gate a statetable and no function, so
+# every ICG takes the project's own latch model under its own name.
+def liberty_models(masters, work):
+    kit = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/asap7/lib/NLDM"
+    files = []
+    defined = set()
+    cells = sorted(master for master in masters if KIT_SUFFIX.search(master) and not master.startswith("ICG"))
+    flavours = sorted({KIT_SUFFIX.search(master).group(1) for master in cells})
+    script = []
+    for flavour in flavours:
+        for name in KIT_LIBERTY:
+            source = kit / name.format(vt=THRESHOLDS[flavour])
+            if not source.is_file():
+                fail(f"Liberty file {source} does not exist")
+            script.append(f"read_liberty -ignore_miss_func {source}")
+    target = work / "cells.v"
+    target.unlink(missing_ok=True)
+    if cells:
+        script += ["select " + " ".join(cells), f"write_verilog -noattr -selected {target}"]
+        (work / "cells.ys").write_text("\n".join(script) + "\n")
+        with open(work / "cells.log", "w") as log:
+            status = subprocess.run(["yosys", "-s", str(work / "cells.ys")], stdout=log,
+                                    stderr=subprocess.STDOUT).returncode
+        if status != 0 or not target.is_file():
+            fail(f"the cell models could not be written from Liberty, see {work}/cells.log")
+        files.append(str(target))
+        defined.update(re.findall(r"^module\s+(\S+?)\s*\(", target.read_text(), flags=re.M))
+
+    clock_gate = Path(CLOCK_GATE_MODEL).read_text()
+    for master in sorted(master for master in masters if re.match(r"ICGx\w+_ASAP7_75t_(L|R|SL)$", master)):
+        target = work / f"{master}.v"
+        target.write_text(re.sub(r"\bICGx1_ASAP7_75t_R\b", master, clock_gate))
+        files.append(str(target))
+        defined.add(master)
+    if "fakeregfile_128x64" in masters:
+        files.append(SRAM_MODEL)
+        defined.add("fakeregfile_128x64")
+    missing = sorted(masters - defined)
+    if missing:
+        fail(f"no simulation model for {', '.join(missing[:5])}")
+    return files
+
+
 def bench(module, clocks, chains, cycles, period, work):
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
     connections = []
@@ -397,9 +447,12 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--timeout", type=int, default=14400)
+    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
+    parser.add_argument("--jobs", type=int, default=3, help="compile jobs for Verilator")
     options = parser.parse_args()
 
-    for tool in ("iverilog", "vvp"):
+    tools = ("iverilog", "vvp") if options.simulator == "icarus" else ("verilator", "yosys", "make")
+    for tool in tools:
         if shutil.which(tool) is None:
             fail(f"{tool} is not installed")
     for path in [options.netlist] + options.blocks:
@@ -460,65 +513,108 @@ def main():
                                  for chain in reversed(range(max(chains) + 1))) + "\n")
 
     # simulation
-    models = cell_models(design.masters(), work)
     testbench = bench(top, clocks, chains, cycles, 10, work.resolve())
-    binary = work / "scan_shift.vvp"
-    compile_command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(binary), str(testbench),
-                       options.netlist] + options.blocks + models
-    with open(work / "compile.log", "w") as log:
-        status = subprocess.run(compile_command, stdout=log, stderr=subprocess.STDOUT).returncode
+    if options.simulator == "icarus":
+        models = cell_models(design.masters(), work)
+        binary = work / "scan_shift.vvp"
+        compile_command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(binary), str(testbench),
+                           options.netlist] + options.blocks + models
+        runs = {"": ["vvp", "-n", str(binary)]}
+    else:
+        models = liberty_models(design.masters(), work)
+        build = work / "verilator"
+        (build / "scan_shift").unlink(missing_ok=True)
+
+        # a net with two drivers is x in Icarus but takes one driver's value in
+        # Verilator, so it stops the compile. The model runs for seconds, so its
+        # C++ is compiled unoptimized, in a third of the time that -Os takes.
+        compile_command = ["verilator", "--binary", "--timing", "-j", str(options.jobs), "--Mdir", str(build),
+                           "-o", "scan_shift", "--top-module", "scan_shift_tb", "--timescale", "1ns/1ps",
+                           "-MAKEFLAGS", "OPT_FAST=-O0", "--x-assign", "unique", "--x-initial", "unique",
+                           "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Werror-MULTIDRIVEN",
+                           str(testbench), options.netlist] + options.blocks + models
+        runs = {f" with unset state at {value}": [str(build / "scan_shift"), f"+verilator+rand+reset+{value}"]
+                for value in (0, 1)}
+    try:
+        with open(work / "compile.log", "w") as log:
+            status = subprocess.run(compile_command, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=options.timeout).returncode
+    except subprocess.TimeoutExpired:
+        fail(f"the compilation ran past {options.timeout} s")
     if status != 0:
         print((work / "compile.log").read_text()[-3000:])
         fail(f"compilation failed, see {work}/compile.log")
-    try:
-        with open(work / "run.log", "w") as log:
-            status = subprocess.run(["vvp", "-n", str(binary)], stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=options.timeout).returncode
-    except subprocess.TimeoutExpired:
-        fail(f"the simulation ran past {options.timeout} s")
-    if status != 0:
-        fail(f"the simulation ended with status {status}, see {work}/run.log")
+
+    # Verilator has two states only, so the model runs once with every unset
+    # flop, latch and undriven net at 0 and once at 1, and a chain passes only
+    # if its pattern comes out right in both, as it must through an x in Icarus
+    logs = {label: work / f"run{index if len(runs) > 1 else ''}.log" for index, label in enumerate(runs)}
+    processes = {}
+    for label, command in runs.items():
+        with open(logs[label], "w") as log:
+            try:
+                processes[label] = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
+            except OSError as error:
+                fail(f"the simulation{label} could not start: {error}")
+    for label, process in processes.items():
+        try:
+            status = process.wait(timeout=options.timeout)
+        except subprocess.TimeoutExpired:
+            for other in processes.values():
+                other.kill()
+            fail(f"the simulation ran past {options.timeout} s")
+        if status != 0:
+            fail(f"the simulation{label} ended with status {status}, see {logs[label]}")
 
     samples = {}
-    finished = False
-    for line in (work / "run.log").read_text().splitlines():
-        if line.startswith("out "):
-            cycle, bits = line.split()[1:]
-            samples[int(cycle)] = bits
-        elif line == "done":
-            finished = True
-    if not finished or len(samples) != cycles:
-        fail(f"the simulation gave {len(samples)} of {cycles} samples, see {work}/run.log")
+    for label in runs:
+        samples[label] = {}
+        finished = False
+        for line in logs[label].read_text().splitlines():
+            if line.startswith("out "):
+                cycle, bits = line.split()[1:]
+                samples[label][int(cycle)] = bits
+            elif line == "done":
+                finished = True
+        if not finished or len(samples[label]) != cycles:
+            fail(f"the simulation{label} gave {len(samples[label])} of {cycles} samples, see {logs[label]}")
 
     # the pattern against each scan_out, at the traced length and polarity
     failures = 0
     width = max(chains) + 1
+    pattern_length = cycles - longest - options.margin
     for chain in chains:
-        seen = "".join(samples[cycle][width - 1 - chain] for cycle in range(cycles))
-        pattern = "".join(str(bit) for bit in patterns[chain][:cycles - longest - options.margin])
+        pattern = "".join(str(bit) for bit in patterns[chain][:pattern_length])
         flipped = pattern.translate(str.maketrans("01", "10"))
-        straight_at = seen.find(pattern, 1)
-        inverted_at = seen.find(flipped, 1)
-        if chain not in expected:
-            failures += 1
-            found = f"after {straight_at} cycles" if straight_at > 0 else \
-                f"inverted after {inverted_at} cycles" if inverted_at > 0 else "nowhere"
-            print(f"scan_shift: chain {chain}: FAIL, no traced chain, the pattern emerges {found}")
-            continue
-        length, polarity = expected[chain]
-        at = inverted_at if polarity else straight_at
-        if at == length:
+        verdicts = []
+        for label in runs:
+            seen = "".join(samples[label][cycle][width - 1 - chain] for cycle in range(cycles))
+            straight_at = seen.find(pattern, 1)
+            inverted_at = seen.find(flipped, 1)
+            if chain not in expected:
+                found = f"after {straight_at} cycles" if straight_at > 0 else \
+                    f"inverted after {inverted_at} cycles" if inverted_at > 0 else "nowhere"
+                verdicts.append(f"FAIL{label}, no traced chain, the pattern emerges {found}")
+                continue
+            length, polarity = expected[chain]
+            at = inverted_at if polarity else straight_at
+            if at == length:
+                continue
+            unknown = seen[length:length + len(pattern)].count("x") + seen[length:length + len(pattern)].count("z")
+            if straight_at > 0 or inverted_at > 0:
+                found = f"after {straight_at} cycles" if straight_at > 0 else f"inverted after {inverted_at} cycles"
+            else:
+                found = f"nowhere ({unknown} unknown bits where it was expected)"
+            verdicts.append(f"FAIL{label}, expected after {length} cycles"
+                            f"{' inverted' if polarity else ''}, the pattern emerges {found}")
+        if not verdicts:
+            length, polarity = expected[chain]
             print(f"scan_shift: chain {chain}: PASS, {len(pattern)} bits emerge after exactly {length} cycles"
                   f"{', inverted' if polarity else ''}")
             continue
         failures += 1
-        unknown = seen[length:length + len(pattern)].count("x") + seen[length:length + len(pattern)].count("z")
-        if straight_at > 0 or inverted_at > 0:
-            found = f"after {straight_at} cycles" if straight_at > 0 else f"inverted after {inverted_at} cycles"
-        else:
-            found = f"nowhere ({unknown} unknown bits where it was expected)"
-        print(f"scan_shift: chain {chain}: FAIL, expected after {length} cycles"
-              f"{' inverted' if polarity else ''}, the pattern emerges {found}")
+        for verdict in verdicts:
+            print(f"scan_shift: chain {chain}: {verdict}")
 
     print(f"scan_shift: {options.block}: {len(chains)} chains, {failures} failed")
     print(f"scan_shift: {'PASS' if failures == 0 else 'FAIL'}")
