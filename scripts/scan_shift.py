@@ -5,6 +5,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -535,12 +536,15 @@ def main():
                            str(testbench), options.netlist] + options.blocks + models
         runs = {f" with unset state at {value}": [str(build / "scan_shift"), f"+verilator+rand+reset+{value}"]
                 for value in (0, 1)}
-    try:
-        with open(work / "compile.log", "w") as log:
-            status = subprocess.run(compile_command, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=options.timeout).returncode
-    except subprocess.TimeoutExpired:
-        fail(f"the compilation ran past {options.timeout} s")
+    # each tool in a session of its own, so that a time-out ends its children too
+    with open(work / "compile.log", "w") as log:
+        compiler = subprocess.Popen(compile_command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            status = compiler.wait(timeout=options.timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(compiler.pid, signal.SIGKILL)
+            compiler.wait()
+            fail(f"the compilation ran past {options.timeout} s")
     if status != 0:
         print((work / "compile.log").read_text()[-3000:])
         fail(f"compilation failed, see {work}/compile.log")
@@ -553,7 +557,8 @@ def main():
     for label, command in runs.items():
         with open(logs[label], "w") as log:
             try:
-                processes[label] = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
+                processes[label] = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT,
+                                                    start_new_session=True)
             except OSError as error:
                 fail(f"the simulation{label} could not start: {error}")
     for label, process in processes.items():
@@ -561,7 +566,9 @@ def main():
             status = process.wait(timeout=options.timeout)
         except subprocess.TimeoutExpired:
             for other in processes.values():
-                other.kill()
+                if other.poll() is None:
+                    os.killpg(other.pid, signal.SIGKILL)
+                    other.wait()
             fail(f"the simulation ran past {options.timeout} s")
         if status != 0:
             fail(f"the simulation{label} ended with status {status}, see {logs[label]}")
