@@ -118,4 +118,4 @@ make_signoff_31c16b4,31c16b4,signoff,-13.4,-135.3,2.4,0,319,,"make signoff THREA
 make_signoff_269aa53,269aa53,signoff,6.4,0,0.1,0,0,,"make signoff THREADS=10 (slice sign-off at 4 jobs) on a clean clone with an empty HOME, cores 0 to 13, beside two other runs: 201 min 17 s wall, make status 0; the top's link control registers placed in name order, and a second placement at 3 threads gave a byte-for-byte identical DEF; slice as route_slice_4 (DEF byte for byte), SIGNOFF PASS (27 checks); top: tree SS -2.4 ps, FF hold -2.8 ps, 1,844 hold cells (2.74 %); repair rounds on the global route -57.3, -20.4, -1.1, -6.7 ps at SS, no pin over the slew limit; detailed route 7 passes to 0 violations (53 min 26 s, 388,627 um); ECO 266 swaps (SS -21.9 to +2.3 ps, FF hold +0.1 ps), no hold buffer; top sign-off SIGNOFF PASS (29 checks): setup +6.4 SS, hold +0.1 FF, worst slew 0.2954 ns SS / 0.3158 ns FF, port skew 44.8/43.6/43.2 ps, clock-pin slew 35.7 ps, power 118.04 mW, ir 1.63/1.66 %; flat timing PASS (setup +3.1 SS, hold +0.1 FF, skew 82.4 ps SS, insertion 488.9 ps, tap spread 3.8 ps; balance shift from the global route 14.1 ps); own checks PASS (hold buffers 5.45 % top, 2.36 % all levels; SLVT 9.40 % top, 9.81 % all levels; top floorplan; four-state; slice scan shift; top scan shift of 11 chains, 72 min)"
 make_signoff_06164a8,06164a8,signoff,6.4,0,0.1,0,0,,"make signoff THREADS=10 (slice sign-off at 4 jobs) on a clean clone of 06164a8 (the flow of 269aa53) on another machine, empty HOME, bare environment, cores 0 to 9 for 26 min beside the CI and then 0 to 13: 293 min 53 s wall, make status 0; every figure the same as make_signoff_269aa53: slice route 0 violations, SIGNOFF PASS (27 checks, setup +3.1 SS, hold +0.4 FF); top initial-placement residual 0.00078344; 1,844 hold cells (2.74 %); repair rounds -57.3, -20.4, -1.1, -6.7 ps at SS; detailed route 7 passes (19,411, 3,294, 2,711, 97, 15, 15, 0) in 70 min 40 s, 388,627 um; ECO 266 swaps, SS +2.3 ps, FF hold +0.1 ps, no hold buffer; top SIGNOFF PASS (29 checks: setup +6.4 SS, hold +0.1 FF, power 118.04 mW); flat timing PASS (setup +3.1 SS, hold +0.1 FF, skew 82.4 ps SS, insertion 488.9 ps, tap spread 3.8 ps); own checks PASS (hold buffers 5.45 % top, 2.36 % all levels; SLVT 9.40 %, 9.81 %; top floorplan; four-state; slice scan shift; top scan shift of 11 chains, 118 min)"
 scan_shift_slice_verilator,fb90ca0,checks,,,,,,,"scripts/scan_shift.py in Verilator on the slice's final netlist of make_signoff_06164a8, 3 cores: PASS, 2 chains, every line as in Icarus; 1 min 15 s wall (compile 68 s, two runs 1.4 s), peak RSS 0.58 GB; --simulator icarus on the same netlist, 1 core: PASS, 7 min 21 s; faults on copies: SE on the TIELO net, SE open, SI swapped across chains FAIL; SI swapped between neighbouring flops of one chain passes (runs/scan_shift.rst)"
-scan_shift_top_verilator,fb90ca0,checks,,,,,,,"scripts/scan_shift.py in Verilator on the top's final netlist of make_signoff_06164a8 with the slices' final netlists, 3 cores: PASS, 11 chains, 26,027 scan flops, every line as in Icarus; 5 min 40 s wall (compile 274 s with the C++ at -O0, two runs 48 s), peak RSS 2.1 GB; 9 min 18 s with the C++ at -Os; 118 min in Icarus in make_signoff_06164a8"
+scan_shift_top_verilator,fb90ca0,checks,,,,,,,"scripts/scan_shift.py in Verilator on the top's final netlist of make_signoff_06164a8 with the slices' final netlists, 3 cores: PASS, 11 chains, 26,027 scan flops, every line as in Icarus; 5 min 40 s wall (compile 274 s with the C++ at -O0, two runs 48 s), peak RSS 2.1 GB; 9 min 18 s with the C++ at -Os; 118 min in Icarus in make_signoff_06164a8; again with the script of the time-out fix: PASS, 5 min 4 s (compile 265 s, runs 24 s), peak RSS 2.1 GB"

@@ -62,9 +62,11 @@ cores, the C++ built with 3 jobs (``scan_shift_slice_verilator`` and
      - 5 min 40 s
      - 2.1 GB
 
-The C++ is compiled without optimization. At the default ``-Os`` the top's
-build took 341 s and its runs 7 to 10 s, 9 min 18 s in all. Every
-per-chain line is the same as in the Icarus log::
+A second run of the top, with the script of the time-out fix that followed,
+took 5 min 4 s (compile 265 s, runs 24 s). The C++ is compiled without
+optimization. At the default ``-Os`` the top's build took 341 s and its runs
+7 to 10 s, 9 min 18 s in all. Every per-chain line is the same as in the
+Icarus log::
 
    scan_shift: chain 8: PASS, 4862 bits emerge after exactly 4797 cycles, inverted
    scan_shift: chain 9: PASS, 4862 bits emerge after exactly 4798 cycles

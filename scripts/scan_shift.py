@@ -8,6 +8,7 @@ import shutil
 import signal
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
@@ -536,6 +537,7 @@ def main():
                            str(testbench), options.netlist] + options.blocks + models
         runs = {f" with unset state at {value}": [str(build / "scan_shift"), f"+verilator+rand+reset+{value}"]
                 for value in (0, 1)}
+
     # each tool in a session of its own, so that a time-out ends its children too
     with open(work / "compile.log", "w") as log:
         compiler = subprocess.Popen(compile_command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
@@ -561,17 +563,19 @@ def main():
                                                     start_new_session=True)
             except OSError as error:
                 fail(f"the simulation{label} could not start: {error}")
-    for label, process in processes.items():
+    deadline = time.monotonic() + options.timeout
+    for process in processes.values():
         try:
-            status = process.wait(timeout=options.timeout)
+            process.wait(timeout=max(0.0, deadline - time.monotonic()))
         except subprocess.TimeoutExpired:
             for other in processes.values():
                 if other.poll() is None:
                     os.killpg(other.pid, signal.SIGKILL)
                     other.wait()
             fail(f"the simulation ran past {options.timeout} s")
-        if status != 0:
-            fail(f"the simulation{label} ended with status {status}, see {logs[label]}")
+    for label, process in processes.items():
+        if process.returncode != 0:
+            fail(f"the simulation{label} ended with status {process.returncode}, see {logs[label]}")
 
     samples = {}
     for label in runs:

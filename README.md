@@ -233,6 +233,6 @@ simulation after reset.
 The scan shift simulates the final netlists in Verilator, with cell models
 that Yosys writes from the kit's Liberty at run time
 (`scripts/scan_shift.py --simulator icarus` runs the kit's own Verilog
-models instead). On the top with the four slices it takes 5 min 40 s on
+models instead). On the top with the four slices it takes 5 to 6 min on
 three cores, against 118 min in Icarus in `make_signoff_06164a8`
 (`scan_shift_top_verilator`, runs/scan_shift.rst).
