@@ -528,8 +528,9 @@ def main():
         (build / "scan_shift").unlink(missing_ok=True)
 
         # a net with two drivers is x in Icarus but takes one driver's value in
-        # Verilator, so it stops the compile. The model runs for seconds, so its
-        # C++ is compiled unoptimized, in a third of the time that -Os takes.
+        # Verilator, so it stops the compile. The model runs for under a
+        # minute, so its C++ is compiled unoptimized, in a third of the time
+        # that -Os takes.
         compile_command = ["verilator", "--binary", "--timing", "-j", str(options.jobs), "--Mdir", str(build),
                            "-o", "scan_shift", "--top-module", "scan_shift_tb", "--timescale", "1ns/1ps",
                            "-MAKEFLAGS", "OPT_FAST=-O0", "--x-assign", "unique", "--x-initial", "unique",
