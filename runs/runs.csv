@@ -119,3 +119,5 @@ make_signoff_269aa53,269aa53,signoff,6.4,0,0.1,0,0,,"make signoff THREADS=10 (sl
 make_signoff_06164a8,06164a8,signoff,6.4,0,0.1,0,0,,"make signoff THREADS=10 (slice sign-off at 4 jobs) on a clean clone of 06164a8 (the flow of 269aa53) on another machine, empty HOME, bare environment, cores 0 to 9 for 26 min beside the CI and then 0 to 13: 293 min 53 s wall, make status 0; every figure the same as make_signoff_269aa53: slice route 0 violations, SIGNOFF PASS (27 checks, setup +3.1 SS, hold +0.4 FF); top initial-placement residual 0.00078344; 1,844 hold cells (2.74 %); repair rounds -57.3, -20.4, -1.1, -6.7 ps at SS; detailed route 7 passes (19,411, 3,294, 2,711, 97, 15, 15, 0) in 70 min 40 s, 388,627 um; ECO 266 swaps, SS +2.3 ps, FF hold +0.1 ps, no hold buffer; top SIGNOFF PASS (29 checks: setup +6.4 SS, hold +0.1 FF, power 118.04 mW); flat timing PASS (setup +3.1 SS, hold +0.1 FF, skew 82.4 ps SS, insertion 488.9 ps, tap spread 3.8 ps); own checks PASS (hold buffers 5.45 % top, 2.36 % all levels; SLVT 9.40 %, 9.81 %; top floorplan; four-state; slice scan shift; top scan shift of 11 chains, 118 min)"
 handoff_1,7cf3c3c,handoff,,,,,,,"make handoff THREADS=3 on the final databases of make_signoff_06164a8 (level folders linked), cores 6 to 8: 4 min 27 s, 26 files, 340.3 MB; mean arrival at SS/TT/FF: top clk 444.1/334.4/273.4 ps, pclk 91.6/67.3/54.1 ps, slice clk 230.4/167.9/133.4 ps; make handoff-check PASS, 107 items; rebuilt 7 of 7 at each level; the top's Liberty against its netlist and SPEF (handoff-compare): inputs setup up to +39.8 ps SS, outputs hold up to +31.3 ps SS"
 handoff_2,ac3a06b,handoff,,,,,,,"make handoff THREADS=3 from an empty folder on the same databases: 4 min 34 s, the same 26 files; views/ equal to the built LEF and SDC (rebuilt 7 of 7 at each level); make handoff-check PASS, 107 items, 1 min 16 s"
+scan_shift_slice_verilator,fb90ca0,checks,,,,,,,"scripts/scan_shift.py in Verilator on the slice's final netlist of make_signoff_06164a8, 3 cores: PASS, 2 chains, every line as in Icarus; 1 min 15 s wall (compile 68 s, two runs 1.4 s), peak RSS 0.58 GB; --simulator icarus on the same netlist, 1 core: PASS, 7 min 21 s; faults on copies: SE on the TIELO net, SE open, SI swapped across chains FAIL; SI swapped between neighbouring flops of one chain passes (runs/scan_shift.rst)"
+scan_shift_top_verilator,fb90ca0,checks,,,,,,,"scripts/scan_shift.py in Verilator on the top's final netlist of make_signoff_06164a8 with the slices' final netlists, 3 cores: PASS, 11 chains, 26,027 scan flops, every line as in Icarus; 5 min 40 s wall (compile 274 s with the C++ at -O0, two runs 48 s), peak RSS 2.1 GB; 9 min 18 s with the C++ at -Os; 118 min in Icarus in make_signoff_06164a8; again with the script of the time-out fix: PASS, 5 min 4 s (compile 265 s, runs 24 s), peak RSS 2.1 GB"
