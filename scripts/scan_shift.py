@@ -501,6 +501,11 @@ def main():
     total = design.flops(options.block)
     traced = sum(length for length, polarity in expected.values())
     print(f"scan_shift: {total} scan flops in {options.block}, {traced} on traced chains")
+    # a flop whose scan input loops back to itself drops out of its chain, which
+    # then traces shorter and still shifts
+    untraced = total - traced
+    if untraced:
+        print(f"scan_shift: {untraced} scan flops on no traced chain")
 
     # random pattern of chain length plus margin, then as many fill bits to flush it out
     longest = max([length for length, polarity in expected.values()] + [0])
@@ -629,8 +634,9 @@ def main():
             print(f"scan_shift: chain {chain}: {verdict}")
 
     print(f"scan_shift: {options.block}: {len(chains)} chains, {failures} failed")
-    print(f"scan_shift: {'PASS' if failures == 0 else 'FAIL'}")
-    sys.exit(1 if failures else 0)
+    passed = failures == 0 and untraced == 0
+    print(f"scan_shift: {'PASS' if passed else 'FAIL'}")
+    sys.exit(0 if passed else 1)
 
 
 if __name__ == "__main__":
