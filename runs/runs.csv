@@ -121,3 +121,4 @@ handoff_1,7cf3c3c,handoff,,,,,,,"make handoff THREADS=3 on the final databases o
 handoff_2,ac3a06b,handoff,,,,,,,"make handoff THREADS=3 from an empty folder on the same databases: 4 min 34 s, the same 26 files; views/ equal to the built LEF and SDC (rebuilt 7 of 7 at each level); make handoff-check PASS, 107 items, 1 min 16 s"
 scan_shift_slice_verilator,fb90ca0,checks,,,,,,,"scripts/scan_shift.py in Verilator on the slice's final netlist of make_signoff_06164a8, 3 cores: PASS, 2 chains, every line as in Icarus; 1 min 15 s wall (compile 68 s, two runs 1.4 s), peak RSS 0.58 GB; --simulator icarus on the same netlist, 1 core: PASS, 7 min 21 s; faults on copies: SE on the TIELO net, SE open, SI swapped across chains FAIL; SI swapped between neighbouring flops of one chain passes (runs/scan_shift.rst)"
 scan_shift_top_verilator,fb90ca0,checks,,,,,,,"scripts/scan_shift.py in Verilator on the top's final netlist of make_signoff_06164a8 with the slices' final netlists, 3 cores: PASS, 11 chains, 26,027 scan flops, every line as in Icarus; 5 min 40 s wall (compile 274 s with the C++ at -O0, two runs 48 s), peak RSS 2.1 GB; 9 min 18 s with the C++ at -Os; 118 min in Icarus in make_signoff_06164a8; again with the script of the time-out fix: PASS, 5 min 4 s (compile 265 s, runs 24 s), peak RSS 2.1 GB"
+scan_shift_neighbours,8abbc44,checks,,,,,,,"scripts/scan_shift.py (Verilator, 1 core) on a copy of the slice's final netlist of make_signoff_06164a8 with SI swapped between chain 0's flops 101 and 102: FAIL, as it must: both chains shift (chain 0 after 2,031 cycles), 4,064 of 4,065 scan flops on traced chains, 1 on no traced chain; 2 min 29 s"

@@ -92,17 +92,15 @@ Copies of the slice's final netlist, each with one fault:
    * - SI of a chain 0 flop and a chain 1 flop swapped
      - both chains end at the other's ``scan_out``, no traced chain, both fail
    * - SI of two neighbouring chain 0 flops swapped
-     - **passes**: the first flop is left on a loop of its own, chain 0
-       traces 2,031 flops and shifts them, and 4,064 of 4,065 scan flops are
-       on traced chains
+     - the first flop is left on a loop of its own, and chain 0 traces
+       2,031 flops and shifts them. This passed until the check compared the
+       traced flops with the scan flops; it now fails with "4065 scan flops
+       in rdu_slice, 4064 on traced chains" and "1 scan flops on no traced
+       chain" (``scan_shift_neighbours``)
 
 Not checked
 -----------
 
 The two runs stand in for Icarus's x: an output that depends on two unset
 bits which cancel would pass both. The model comparison ran once on the
-cells of these netlists, not in each run. The pass rule is unchanged, and
-under it a scan flop that no traced chain reaches does not fail the check
-in either simulator: the check prints the count of traced flops but does
-not compare it with the count of scan flops, so the last fault above
-passes.
+cells of these netlists, not in each run.
