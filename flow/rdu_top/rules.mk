@@ -19,13 +19,14 @@ define run_top_stage
 FLOW_BLOCK=rdu_top FLOW_BUILD=$(TOP) FLOW_SDC=$(FLOW_SDC) $(OPENROAD) flow/rdu_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(1).log
 endef
 
-.PHONY: abstract-slice floorplan-top pdn-top place-top cts-top route-top eco-top final-top clean-abstract
+.PHONY: abstract-slice floorplan-top pdn-top place-top cts-top groute-top route-top eco-top final-top clean-abstract
 
 abstract-slice: $(ABSTRACT_VIEWS)
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb $(TOP)/reports/place.png
 cts-top: $(TOP)/5_cts.odb
+groute-top: $(TOP)/6_groute.odb
 route-top: $(TOP)/6_route.odb
 eco-top: $(TOP)/6_eco.odb
 final-top: $(TOP)/6_final.gds $(TOP)/reports/route.png
@@ -74,9 +75,17 @@ $(TOP)/cts.stamp: $(TOP)/4_place.odb $(COMMON) $(TOP_SETUP) flow/rdu_top/cts.tcl
 $(TOP)/5_cts.odb: $(TOP)/cts.stamp
 	$(call run_top_stage,cts)
 
-# global and detailed route, signals over the slices on M7 and in their open M6 bands
-$(TOP)/route.stamp: $(TOP)/5_cts.odb $(COMMON) flow/rdu_top/route.tcl flow/rdu_top/hold.tcl flow/rdu_top/clock_balance.tcl flow/rdu_top/slice_view.tcl $(TOP_SETUP) \
-		$(TOP_SDC_ALL) $(ABSTRACT)/rdu_slice.lef $(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
+# global route with the balance and the repair rounds, the best round kept
+$(TOP)/groute.stamp: $(TOP)/5_cts.odb $(COMMON) flow/rdu_top/groute.tcl flow/rdu_top/hold.tcl flow/rdu_top/clock_balance.tcl \
+		flow/rdu_top/slice_view.tcl $(TOP_SETUP) $(TOP_SDC_ALL) $(ABSTRACT)/rdu_slice.lef \
+		$(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
+	$(stamp)
+
+$(TOP)/6_groute.odb: $(TOP)/groute.stamp
+	$(call run_top_stage,groute)
+
+# detailed route, signals over the slices on M7 and in their open M6 bands
+$(TOP)/route.stamp: $(TOP)/6_groute.odb $(COMMON) flow/rdu_top/route.tcl $(TOP_SETUP)
 	$(stamp)
 
 $(TOP)/6_route.odb: $(TOP)/route.stamp
@@ -113,7 +122,7 @@ TOP_EMPTY_CELLS := $(if $(SLICE_GDS),fakeregfile_.*,fakeregfile_.*|rdu_slice)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb flow/common/stream_gds.py $(SLICE_GDS)
 	$(PYTHON) flow/common/stream_gds.py --def $(TOP)/6_final.def --out $@ --top rdu_top \
-		--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(TOP_GDS_FILES) $(SLICE_GDS) \
+		--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(TOP_GDS_FILES) --blocks $(SLICE_GDS) \
 		--allow-empty '$(TOP_EMPTY_CELLS)' 2>&1 | tee $(TOP)/logs/stream.log
 
 $(TOP)/reports/route.png: $(TOP)/6_final.odb flow/common/picture.py
