@@ -137,3 +137,59 @@ clean-abstract:
 .PHONY: bumps-top
 bumps-top: $(TOP)/3_pdn.odb flow/rdu_top/bumps.tcl
 	FLOW_BLOCK=rdu_top FLOW_BUILD=$(TOP) $(OPENROAD) flow/rdu_top/bumps.tcl
+
+# the global route's parasitics against the routed top's extraction, off the
+# sign-off path: the estimate on 6_groute.odb with the platform's layer
+# values and with the project's (route_parasitics.tcl), 6_route.spef on
+# 6_route.odb, and a table of each against the extraction
+PARASITICS := $(TOP)/parasitics
+PARASITICS_INPUTS := $(TOP)/6_groute.odb $(TOP)/6_route.odb $(TOP)/6_route.spef flow/rdu_top/parasitics.tcl \
+	flow/rdu_top/slice_view.tcl $(COMMON) $(TOP_SETUP) $(TOP_SDC_ALL) $(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
+LAYER_RC := flow/rdu_top/route_parasitics.tcl flow/rdu_top/layer_rc_signal.tcl flow/rdu_top/layer_rc_clock.tcl
+SET_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl
+LAYER_RC_SOURCE ?= the routed top in $(TOP)
+
+define parasitics_session
+@mkdir -p $(PARASITICS)
+FLOW_BLOCK=rdu_top FLOW_BUILD=$(TOP) PARASITICS_SOURCE=$(1) PARASITICS_OUT=$(PARASITICS)/$(2) PARASITICS_METHOD=$(3) \
+	$(OPENROAD) flow/rdu_top/parasitics.tcl > $(PARASITICS)/$(2).log 2>&1
+endef
+
+.PHONY: parasitics-top layer-rc-top
+parasitics-top: $(PARASITICS)/table_platform.txt $(PARASITICS)/table_project.txt
+
+$(PARASITICS)/extracted/extracted_summary.txt: $(PARASITICS_INPUTS)
+	$(call parasitics_session,extracted,extracted,platform)
+
+$(PARASITICS)/platform/estimate_summary.txt: $(PARASITICS_INPUTS)
+	$(call parasitics_session,estimate,platform,platform)
+
+$(PARASITICS)/project/estimate_summary.txt: $(PARASITICS_INPUTS) $(LAYER_RC)
+	$(call parasitics_session,estimate,project,project)
+
+$(PARASITICS)/lengths/lengths_M7_SS.spef: $(PARASITICS_INPUTS)
+	$(call parasitics_session,lengths,lengths,platform)
+
+$(PARASITICS)/geometry.txt: $(TOP)/6_route.odb scripts/parasitics_geometry.py
+	@mkdir -p $(@D)
+	PARASITICS_BUILD=$(TOP) PARASITICS_GEOMETRY=$@ $(OPENROAD) -python scripts/parasitics_geometry.py
+
+$(PARASITICS)/table_platform.txt: $(PARASITICS)/platform/estimate_summary.txt $(PARASITICS)/extracted/extracted_summary.txt \
+		$(PARASITICS)/geometry.txt scripts/parasitics_table.py
+	$(PYTHON) scripts/parasitics_table.py --estimate $(PARASITICS)/platform --extracted $(PARASITICS)/extracted \
+		--spef $(TOP)/6_route.spef --geometry $(PARASITICS)/geometry.txt --guides $(TOP)/6_groute.guide \
+		--layer-rc $(SET_RC) > $@
+	@cat $@
+
+$(PARASITICS)/table_project.txt: $(PARASITICS)/project/estimate_summary.txt $(PARASITICS)/extracted/extracted_summary.txt \
+		$(PARASITICS)/geometry.txt scripts/parasitics_table.py
+	$(PYTHON) scripts/parasitics_table.py --estimate $(PARASITICS)/project --extracted $(PARASITICS)/extracted \
+		--spef $(TOP)/6_route.spef --geometry $(PARASITICS)/geometry.txt --guides $(TOP)/6_groute.guide \
+		--layer-rc $(SET_RC) flow/rdu_top/layer_rc_signal.tcl --layer-rc-clock $(SET_RC) flow/rdu_top/layer_rc_clock.tcl > $@
+	@cat $@
+
+# the project's layer values, written into the flow from a routed top and
+# its extraction; run by hand, and the files committed
+layer-rc-top: $(PARASITICS)/lengths/lengths_M7_SS.spef $(PARASITICS)/geometry.txt scripts/layer_rc.py
+	$(PYTHON) scripts/layer_rc.py --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --spef $(TOP)/6_route.spef \
+		--lengths $(PARASITICS)/lengths --geometry $(PARASITICS)/geometry.txt --source "$(LAYER_RC_SOURCE)" --out flow/rdu_top
