@@ -84,10 +84,9 @@ def main():
     signal = [net for net in usable if geometry[net]["type"] != "CLOCK"]
     if len(clock) < 50 or len(signal) < 1000:
         raise SystemExit("layer rc: %d clock and %d signal nets to fit, too few" % (len(clock), len(signal)))
-    # a clock layer with too little wire to fit (standard error above a tenth
-    # of the value) takes the signal nets' value; M1 carries only the pin
-    # access that the estimator adds, and keeps next to nothing unless the fit
-    # finds it
+    # a clock layer with too little wire to fit (under 100 um, or a standard
+    # error above a tenth of the value) takes the signal nets' value; M1
+    # carries no estimated wire and keeps next to nothing
     signal_capacitance, signal_errors, signal_lengths = fitted_capacitance(signal, lengths, extracted)
     for layer in LAYERS[1:]:
         if signal_capacitance[layer] <= 0 or signal_errors[layer] > 0.1 * signal_capacitance[layer]:
@@ -101,7 +100,7 @@ def main():
         chosen = {}
         for layer, length in zip(LAYERS, layer_lengths):
             value, error = capacitance[layer], errors[layer]
-            if value <= 0 or error > 0.1 * value:
+            if length < 100.0 or value <= 0 or error > 0.1 * value:
                 fallback = 1e-10 if layer == "M1" or name == "signal" else chosen_signal[layer]
                 notes.append("%s: %.0f um, fit %.4f +- %.4f fF/um, %.4g taken" % (layer, length, value, error, fallback))
                 value = fallback

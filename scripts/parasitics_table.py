@@ -276,6 +276,7 @@ def main():
     parser.add_argument("--spef", required=True, help="extraction of the routed top")
     parser.add_argument("--geometry", required=True)
     parser.add_argument("--guides", required=True)
+    parser.add_argument("--lengths", help="folder of the lengths session (the estimator's length by layer)")
     parser.add_argument("--layer-rc", nargs="+", default=[], help="set_layer_rc files of the signal estimate, in order")
     parser.add_argument("--layer-rc-clock", nargs="+", help="set_layer_rc files of the clock estimate, if it has its own")
     arguments = parser.parse_args()
@@ -310,6 +311,26 @@ def main():
             guide = sum(guides.get(net, {}).get(layer, 0.0) for net in members)
             cells.append("%7.0f/%-7.0f" % (guide, routed))
         print("%-16s %s" % (name, " ".join(cells)))
+    if arguments.lengths:
+        lengths = {}
+        for layer in ROUTING:
+            with open(os.path.join(arguments.lengths, "lengths_%s_SS.spef" % layer)) as spef:
+                for line in spef:
+                    if line.startswith("*D_NET"):
+                        fields = line.split()
+                        lengths.setdefault(plain(fields[1]), {})[layer] = float(fields[2])
+        print()
+        print("Estimator length by layer, guide wire and pin access, against the guides (um)")
+        print("%-16s %s" % ("class", " ".join("%15s" % layer for layer in ROUTING[1:])))
+        for name in CLASSES:
+            members = [net for net, cls in classes.items() if cls == name]
+            cells = []
+            for layer in ROUTING[1:]:
+                seen = sum(lengths.get(net, {}).get(layer, 0.0) for net in members)
+                guide = sum(guides.get(net, {}).get(layer, 0.0) for net in members)
+                cells.append("%7.0f/%-7.0f" % (seen, guide))
+            print("%-16s %s" % (name, " ".join(cells)))
+        print()
     print("%-16s %s" % ("vias", " ".join("%15s" % cut for cut in CUTS)))
     for name in CLASSES:
         members = [net for net, cls in classes.items() if cls == name]

@@ -2,14 +2,14 @@
 # clock nets: resistance from the extraction rules, capacitance fitted to the extraction over the
 # length by layer that the estimator gives each net (um of wire and pin access)
 # 470 nets
-# M1: 0 um, 0.0000 +- 0.0000 fF/um
+# M1: 0 um, fit 0.0000 +- 0.0000 fF/um, 1e-10 taken
 # M2: 6670 um, 0.1119 +- 0.0028 fF/um
 # M3: 6224 um, 0.1713 +- 0.0027 fF/um
 # M4: 1594 um, 0.1291 +- 0.0032 fF/um
 # M5: 2723 um, 0.1261 +- 0.0017 fF/um
 # M6: 19 um, fit 0.0294 +- 0.0537 fF/um, 0.1806 taken
 # M7: 250 um, 0.1583 +- 0.0048 fF/um
-set_layer_rc -layer M1 -resistance 0.031287 -capacitance 7.2608e-11
+set_layer_rc -layer M1 -resistance 0.031287 -capacitance 1e-10
 set_layer_rc -layer M2 -resistance 0.0297125 -capacitance 0.11187
 set_layer_rc -layer M3 -resistance 0.031287 -capacitance 0.17128
 set_layer_rc -layer M4 -resistance 0.0180365 -capacitance 0.12915

@@ -2,14 +2,14 @@
 # signal nets: resistance from the extraction rules, capacitance fitted to the extraction over the
 # length by layer that the estimator gives each net (um of wire and pin access)
 # 44890 nets
-# M1: 0 um, 0.0000 +- 0.0000 fF/um
+# M1: 0 um, fit 0.0000 +- 0.0000 fF/um, 1e-10 taken
 # M2: 99821 um, 0.1230 +- 0.0007 fF/um
 # M3: 144853 um, 0.1694 +- 0.0004 fF/um
 # M4: 27364 um, 0.1833 +- 0.0011 fF/um
 # M5: 94509 um, 0.1976 +- 0.0003 fF/um
 # M6: 5180 um, 0.1806 +- 0.0027 fF/um
 # M7: 43160 um, 0.2020 +- 0.0004 fF/um
-set_layer_rc -layer M1 -resistance 0.031287 -capacitance 1.0559e-10
+set_layer_rc -layer M1 -resistance 0.031287 -capacitance 1e-10
 set_layer_rc -layer M2 -resistance 0.0297125 -capacitance 0.12305
 set_layer_rc -layer M3 -resistance 0.031287 -capacitance 0.1694
 set_layer_rc -layer M4 -resistance 0.0180365 -capacitance 0.18332

@@ -7,7 +7,7 @@
 # from the clock estimate is read back. read_spef drops every parasitic that
 # it does not read, so the merged file holds every net.
 
-set route_parasitics_dir [expr {[info exists route_parasitics_dir] ? $route_parasitics_dir : "$build_dir/parasitics"}]
+set route_parasitics_dir [expr {[info exists route_parasitics_dir] ? $route_parasitics_dir : "$build_dir/route_parasitics"}]
 
 # one D_NET section a net, keyed by the name without escapes
 proc spef_sections {file_name} {
@@ -71,6 +71,6 @@ proc estimate_route_parasitics {} {
   foreach scene {SS FF} {
     merge_clock_nets $route_parasitics_dir/signal_$scene.spef $route_parasitics_dir/clock_$scene.spef \
       $route_parasitics_dir/estimate_$scene.spef
-    read_spef -corner $scene $route_parasitics_dir/estimate_$scene.spef
+    read_spef -reduce -corner $scene $route_parasitics_dir/estimate_$scene.spef
   }
 }

@@ -175,17 +175,17 @@ $(PARASITICS)/geometry.txt: $(TOP)/6_route.odb scripts/parasitics_geometry.py
 	PARASITICS_BUILD=$(TOP) PARASITICS_GEOMETRY=$@ $(OPENROAD) -python scripts/parasitics_geometry.py
 
 $(PARASITICS)/table_platform.txt: $(PARASITICS)/platform/estimate_summary.txt $(PARASITICS)/extracted/extracted_summary.txt \
-		$(PARASITICS)/geometry.txt scripts/parasitics_table.py
+		$(PARASITICS)/lengths/lengths_M7_SS.spef $(PARASITICS)/geometry.txt scripts/parasitics_table.py
 	$(PYTHON) scripts/parasitics_table.py --estimate $(PARASITICS)/platform --extracted $(PARASITICS)/extracted \
 		--spef $(TOP)/6_route.spef --geometry $(PARASITICS)/geometry.txt --guides $(TOP)/6_groute.guide \
-		--layer-rc $(SET_RC) > $@
+		--lengths $(PARASITICS)/lengths --layer-rc $(SET_RC) > $@
 	@cat $@
 
 $(PARASITICS)/table_project.txt: $(PARASITICS)/project/estimate_summary.txt $(PARASITICS)/extracted/extracted_summary.txt \
-		$(PARASITICS)/geometry.txt scripts/parasitics_table.py
+		$(PARASITICS)/lengths/lengths_M7_SS.spef $(PARASITICS)/geometry.txt scripts/parasitics_table.py
 	$(PYTHON) scripts/parasitics_table.py --estimate $(PARASITICS)/project --extracted $(PARASITICS)/extracted \
 		--spef $(TOP)/6_route.spef --geometry $(PARASITICS)/geometry.txt --guides $(TOP)/6_groute.guide \
-		--layer-rc $(SET_RC) flow/rdu_top/layer_rc_signal.tcl --layer-rc-clock $(SET_RC) flow/rdu_top/layer_rc_clock.tcl > $@
+		--lengths $(PARASITICS)/lengths --layer-rc $(SET_RC) flow/rdu_top/layer_rc_signal.tcl --layer-rc-clock $(SET_RC) flow/rdu_top/layer_rc_clock.tcl > $@
 	@cat $@
 
 # the project's layer values, written into the flow from a routed top and
