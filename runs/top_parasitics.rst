@@ -168,8 +168,11 @@ Open
 ----
 
 The values are fitted to the extraction of the same top that they are
-compared with, so the 0.1 ps is an in-sample figure. The clock values lie within
-7 % of the rules' entries at double spacing, which do not depend on the fit. The route stage itself has not been rerun with them.
+compared with, so the 0.1 ps is an in-sample figure. Fitted on a random half
+of the nets, they give the other half's capacitance within 1 % for the clock
+nets and within 2.3 % for the signal nets (three draws each), and the clock
+values lie within 7 % of the rules' entries at double spacing, which do not
+depend on the fit. Another routed top has not been compared. The route stage itself has not been rerun with them.
 
 No layer value follows a net's neighbours. Isolated wires at the die edge
 extract at 0.06 to 0.13 fF/um and wires in the M7 buses at 0.28 fF/um, so the
