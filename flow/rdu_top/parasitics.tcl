@@ -69,7 +69,27 @@ foreach scene {SS FF} {
     [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
 close $summary
-report_parasitic_annotation > $out_dir/${source}_annotation.txt
+
+# every driver with a load has parasitics, or the comparison stops
+report_parasitic_annotation -report_unannotated > $out_dir/${source}_annotation.txt
+set annotation [exec cat $out_dir/${source}_annotation.txt]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]} {
+  error "parasitics: no annotation summary in $out_dir/${source}_annotation.txt"
+}
+set loaded {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  if {[llength $net] == 0} continue
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend loaded $name
+  }
+}
+if {[llength $loaded] > 0} {
+  error "parasitics: [llength $loaded] drivers with loads and no parasitics, first [lindex $loaded 0]"
+}
 
 # clock arrival at every pin of the clock nets, both corners
 set block [ord::get_db_block]

@@ -72,5 +72,6 @@ proc estimate_route_parasitics {} {
     merge_clock_nets $route_parasitics_dir/signal_$scene.spef $route_parasitics_dir/clock_$scene.spef \
       $route_parasitics_dir/estimate_$scene.spef
     read_spef -reduce -corner $scene $route_parasitics_dir/estimate_$scene.spef
+    file delete $route_parasitics_dir/signal_$scene.spef $route_parasitics_dir/clock_$scene.spef
   }
 }
