@@ -118,3 +118,4 @@ make_signoff_31c16b4,31c16b4,signoff,-13.4,-135.3,2.4,0,319,,"make signoff THREA
 make_signoff_269aa53,269aa53,signoff,6.4,0,0.1,0,0,,"make signoff THREADS=10 (slice sign-off at 4 jobs) on a clean clone with an empty HOME, cores 0 to 13, beside two other runs: 201 min 17 s wall, make status 0; the top's link control registers placed in name order, and a second placement at 3 threads gave a byte-for-byte identical DEF; slice as route_slice_4 (DEF byte for byte), SIGNOFF PASS (27 checks); top: tree SS -2.4 ps, FF hold -2.8 ps, 1,844 hold cells (2.74 %); repair rounds on the global route -57.3, -20.4, -1.1, -6.7 ps at SS, no pin over the slew limit; detailed route 7 passes to 0 violations (53 min 26 s, 388,627 um); ECO 266 swaps (SS -21.9 to +2.3 ps, FF hold +0.1 ps), no hold buffer; top sign-off SIGNOFF PASS (29 checks): setup +6.4 SS, hold +0.1 FF, worst slew 0.2954 ns SS / 0.3158 ns FF, port skew 44.8/43.6/43.2 ps, clock-pin slew 35.7 ps, power 118.04 mW, ir 1.63/1.66 %; flat timing PASS (setup +3.1 SS, hold +0.1 FF, skew 82.4 ps SS, insertion 488.9 ps, tap spread 3.8 ps; balance shift from the global route 14.1 ps); own checks PASS (hold buffers 5.45 % top, 2.36 % all levels; SLVT 9.40 % top, 9.81 % all levels; top floorplan; four-state; slice scan shift; top scan shift of 11 chains, 72 min)"
 make_signoff_06164a8,06164a8,signoff,6.4,0,0.1,0,0,,"make signoff THREADS=10 (slice sign-off at 4 jobs) on a clean clone of 06164a8 (the flow of 269aa53) on another machine, empty HOME, bare environment, cores 0 to 9 for 26 min beside the CI and then 0 to 13: 293 min 53 s wall, make status 0; every figure the same as make_signoff_269aa53: slice route 0 violations, SIGNOFF PASS (27 checks, setup +3.1 SS, hold +0.4 FF); top initial-placement residual 0.00078344; 1,844 hold cells (2.74 %); repair rounds -57.3, -20.4, -1.1, -6.7 ps at SS; detailed route 7 passes (19,411, 3,294, 2,711, 97, 15, 15, 0) in 70 min 40 s, 388,627 um; ECO 266 swaps, SS +2.3 ps, FF hold +0.1 ps, no hold buffer; top SIGNOFF PASS (29 checks: setup +6.4 SS, hold +0.1 FF, power 118.04 mW); flat timing PASS (setup +3.1 SS, hold +0.1 FF, skew 82.4 ps SS, insertion 488.9 ps, tap spread 3.8 ps); own checks PASS (hold buffers 5.45 % top, 2.36 % all levels; SLVT 9.40 %, 9.81 %; top floorplan; four-state; slice scan shift; top scan shift of 11 chains, 118 min)"
 parasitics_top_1,4962c22,parasitics,,,,,,,"make parasitics-top on the routed top of make_signoff_06164a8 (6_groute.odb estimated as the route stage does, 6_route.spef on 6_route.odb), 1 thread: clock nets C 1.22 to 1.39 times the extraction with the platform's layer values, short signal nets 1.19, long 0.92; top registers 37.4 ps and slices 22.0 ps faster extracted at SS, a shift of 15.4 ps (9.0 ps FF); with the project's layer values (clock and signal sets) C 0.995 to 1.16 by class and the shift 0.1 ps at SS and FF; FF hold worst 11.03 ps platform, 3.79 ps project, 0.12 ps extracted"
+top_route_parasitics_1,4e32499,groute,13.6,0,5.8,0,,,"route.tcl with estimate_route_parasitics in place of every global-route estimate and balance_bias 0, from the signed-off 5_cts.odb of make_signoff_06164a8, 2 threads, stopped before the detailed route: the same global route; balance offset 4.4 ps at SS, no delay buffer; estimated SS setup -39.7 ps after the global route (-57.3 with the platform's values), -5.1 after the repair, +13.6 after round 2; FF hold 11.3 after the repair and 5.8 after round 2, which repairs hold only below zero; 1,903 cells added; 51 s per estimate"

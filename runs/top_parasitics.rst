@@ -164,6 +164,29 @@ case read the same here: ``scan_in[9]``, 75 um of M2 along the die edge,
 13.97 fF with the platform's values, 9.40 fF with the project's, 5.18 fF
 extracted.
 
+Route stage with the project's values
+-------------------------------------
+
+The route stage was run up to the end of its repair rounds (``6_groute.odb``,
+no detailed route) from the signed-off ``5_cts.odb``, with
+``estimate_route_parasitics`` in place of every ``estimate_parasitics
+-global_routing`` (four in route.tcl, two in clock_balance.tcl) and the
+balance aimed at the slices' mean (run
+``top_route_parasitics_1``, 2 threads). The global route was the same as in
+``make_signoff_06164a8``, and the balance read the figures above (target
+4.4 ps after the top's registers at SS, within its 10 ps threshold, no delay
+buffer). Each estimate took 51 s. ``route_repair.txt``::
+
+   global route: SS setup -39.7 ps (TNS -788.4 ps), hold -4.1 ps; FF setup 174.4 ps (TNS 0.0 ps), hold -5.9 ps; pins over the slew limit 0
+   after repair: SS setup -5.1 ps (TNS -31.4 ps), hold 15.1 ps; FF setup 182.2 ps (TNS 0.0 ps), hold 11.3 ps; pins over the slew limit 520
+   after round 2: SS setup 13.6 ps (TNS 0.0 ps), hold 15.1 ps; FF setup 182.2 ps (TNS 0.0 ps), hold 5.8 ps; pins over the slew limit 0
+   cells added 1903, global route overflow 0 (database gcells)
+
+The second round's setup repair took FF hold from 11.3 to 5.8 ps, under the
+12 ps margin, and the round repairs hold only below zero, so the top went to
+the router with 5.8 ps of estimated hold. With the platform's values the
+same step had ended at 11.0 ps, which extraction turned into 0.1 ps.
+
 Open
 ----
 
