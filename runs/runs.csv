@@ -122,3 +122,5 @@ handoff_2,ac3a06b,handoff,,,,,,,"make handoff THREADS=3 from an empty folder on 
 scan_shift_slice_verilator,fb90ca0,checks,,,,,,,"scripts/scan_shift.py in Verilator on the slice's final netlist of make_signoff_06164a8, 3 cores: PASS, 2 chains, every line as in Icarus; 1 min 15 s wall (compile 68 s, two runs 1.4 s), peak RSS 0.58 GB; --simulator icarus on the same netlist, 1 core: PASS, 7 min 21 s; faults on copies: SE on the TIELO net, SE open, SI swapped across chains FAIL; SI swapped between neighbouring flops of one chain passes (runs/scan_shift.rst)"
 scan_shift_top_verilator,fb90ca0,checks,,,,,,,"scripts/scan_shift.py in Verilator on the top's final netlist of make_signoff_06164a8 with the slices' final netlists, 3 cores: PASS, 11 chains, 26,027 scan flops, every line as in Icarus; 5 min 40 s wall (compile 274 s with the C++ at -O0, two runs 48 s), peak RSS 2.1 GB; 9 min 18 s with the C++ at -Os; 118 min in Icarus in make_signoff_06164a8; again with the script of the time-out fix: PASS, 5 min 4 s (compile 265 s, runs 24 s), peak RSS 2.1 GB"
 scan_shift_neighbours,8abbc44,checks,,,,,,,"scripts/scan_shift.py (Verilator, 1 core) on a copy of the slice's final netlist of make_signoff_06164a8 with SI swapped between chain 0's flops 101 and 102: FAIL, as it must: both chains shift (chain 0 after 2,031 cycles), 4,064 of 4,065 scan flops on traced chains, 1 on no traced chain; 2 min 29 s"
+parasitics_top_1,4962c22,parasitics,,,,,,,"make parasitics-top on the routed top of make_signoff_06164a8 (6_groute.odb estimated as the route stage does, 6_route.spef on 6_route.odb), 1 thread: clock nets C 1.22 to 1.39 times the extraction with the platform's layer values, short signal nets 1.19, long 0.92; top registers 37.4 ps and slices 22.0 ps faster extracted at SS, a shift of 15.4 ps (9.0 ps FF); with the project's layer values (clock and signal sets) C 0.995 to 1.16 by class and the shift 0.1 ps at SS and FF; FF hold worst 11.03 ps platform, 3.79 ps project, 0.12 ps extracted"
+top_route_parasitics_1,4e32499,groute,13.6,0,5.8,0,,,"route.tcl with estimate_route_parasitics in place of every global-route estimate and balance_bias 0, from the signed-off 5_cts.odb of make_signoff_06164a8, 2 threads, stopped before the detailed route: the same global route; balance offset 4.4 ps at SS, no delay buffer; estimated SS setup -39.7 ps after the global route (-57.3 with the platform's values), -5.1 after the repair, +13.6 after round 2; FF hold 11.3 after the repair and 5.8 after round 2, which repairs hold only below zero; 1,903 cells added; 51 s per estimate"
