@@ -12,21 +12,19 @@
 # when the top is early, and ahead of both branches when it is late, until
 # the two lie within half a buffer's delay. FF is reported beside it.
 #
-# The global route's parasitics are not the extracted ones: top_route_10 was
-# balanced with the top's registers at a mean of 474.4 ps and the slices' at
-# 477.0 ps at SS, and extracted, flat, they came out at 440.8 and 460.6 ps
-# (flat_timing_3): the top's own tree 33.6 ps faster and the slices' 16.4 ps
-# faster, so the top's registers lay 19.8 ps early and the gradient inputs,
-# whose delay is set against the mean arrival, missed setup by 4.9 ps flat.
-# The target is therefore the slices' mean plus balance_bias, the 17.2 ps by
-# which the difference moved.
+# The parasitics come from the project's layer values (route_parasitics.tcl),
+# which give the clock nets their own capacitance: with the platform's
+# values, extraction moved the top's registers against the slices' by 12.2
+# to 19.1 ps in five runs, and the target was the slices' mean plus a bias;
+# with the project's it moved them by 0.1 ps on the top of
+# make_signoff_06164a8 (parasitics_top_1), so the target is the slices' mean.
 #
-# Sourced by route.tcl after the global route, with both corners loaded.
+# Sourced by groute.tcl after the global route, with both corners loaded.
 
 set balance_buffer BUFx4_ASAP7_75t_$vt_primary
 set balance_added 0
 set balance_threshold 10.0
-set balance_bias 17.2
+set balance_bias 0.0
 
 proc balance_arrival {pin_name corner} {
   sta::worst_slack -max
@@ -130,7 +128,7 @@ if {abs($offset) > $balance_threshold} {
   balance_step $side
   detailed_placement
   global_route -end_incremental
-  estimate_parasitics -global_routing
+  estimate_route_parasitics
   set after [balance_offset]
   set step [expr {abs($offset - $after)}]
   puts $balance_report [format "one step ahead of the %s: %.1f ps" $side $step]
@@ -151,7 +149,7 @@ if {abs($offset) > $balance_threshold} {
     }
     detailed_placement
     global_route -end_incremental
-    estimate_parasitics -global_routing
+    estimate_route_parasitics
   }
 }
 puts $balance_report [format "delay buffers %d ahead of the %s" $balance_added $side]

@@ -20,6 +20,7 @@ set_layers
 set_routing_adjustment
 set_dont_use $dont_use_cells
 source flow/rdu_top/hold.tcl
+source flow/rdu_top/route_parasitics.tcl
 set block [ord::get_db_block]
 
 # global route with the clock nets; the slices leave M7 and the upper part of
@@ -35,7 +36,7 @@ if {$overflow > 0} {
 
 # the top's registers balanced against the slices' on the global route's
 # parasitics, and the port budgets taken again against the balanced tree
-estimate_parasitics -global_routing
+estimate_route_parasitics
 source flow/rdu_top/clock_balance.tcl
 read_constraints
 
@@ -91,7 +92,7 @@ proc gcell_overflow {} {
   return $overflow
 }
 
-estimate_parasitics -global_routing
+estimate_route_parasitics
 set repair_report [open $report_dir/route_repair.txt w]
 puts $repair_report [timing_line "global route"]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/route_setup_before.txt
@@ -110,7 +111,7 @@ set repair_overflow [gcell_overflow]
 if {$repair_overflow > 0} {
   error "route: global route overflow $repair_overflow after the repair"
 }
-estimate_parasitics -global_routing
+estimate_route_parasitics
 puts $repair_report [timing_line "round 1"]
 
 # after the repair, legalisation moved cells by up to 38 um, and with the
@@ -174,7 +175,7 @@ while {$round < 4 && ($last_setup < 0 || $last_slews > 0)} {
   if {$repair_overflow > 0} {
     error "route: global route overflow $repair_overflow after round $round"
   }
-  estimate_parasitics -global_routing
+  estimate_route_parasitics
   puts $repair_report [timing_line "round $round"]
   save_round $round
   set setup [sta::worst_slack -max -scene SS]

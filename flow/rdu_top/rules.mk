@@ -77,7 +77,8 @@ $(TOP)/5_cts.odb: $(TOP)/cts.stamp
 
 # global route with the balance and the repair rounds, the best round kept
 $(TOP)/groute.stamp: $(TOP)/5_cts.odb $(COMMON) flow/rdu_top/groute.tcl flow/rdu_top/hold.tcl flow/rdu_top/clock_balance.tcl \
-		flow/rdu_top/slice_view.tcl $(TOP_SETUP) $(TOP_SDC_ALL) $(ABSTRACT)/rdu_slice.lef \
+		flow/rdu_top/slice_view.tcl flow/rdu_top/route_parasitics.tcl flow/rdu_top/layer_rc_signal.tcl flow/rdu_top/layer_rc_clock.tcl \
+		$(TOP_SETUP) $(TOP_SDC_ALL) $(ABSTRACT)/rdu_slice.lef \
 		$(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
 	$(stamp)
 
