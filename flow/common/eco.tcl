@@ -162,13 +162,19 @@ puts $report "threshold swaps $swaps, taken back $taken_back, rounds [expr {$rou
 
 # hold: a buffer ahead of each endpoint that misses hold at SS or FF, where
 # the endpoint's setup slack at SS leaves room for it, in rounds until hold
-# is met; then the new cells are placed with every other cell locked, the
-# nets that they cut are routed again, and the router runs on the changed
-# nets alone. The routed top missed hold by 10.1 ps at FF on the gradient
-# inputs (signoff_top_3) while the stages before held it on estimated
-# parasitics. The buffers are named hold_eco_<N>, so that the hold-buffer
-# share counts them.
+# is met; then the new cells are placed with every other cell locked, and the
+# nets that they cut are routed in a session of their own (eco_route.tcl).
+# The routed top missed hold by 10.1 ps at FF on the gradient inputs
+# (signoff_top_3) while the stages before held it on estimated parasitics.
+# The buffers are named hold_eco_<N>, so that the hold-buffer share counts
+# them.
 set eco_hold_buffer BUFx2_ASAP7_75t_R
+# hold target of the buffers; a trial of the stage (make eco-hold-trial)
+# raises it so that a routed database that meets hold takes buffers too
+set eco_hold_target 0.0
+if {[info exists ::env(ECO_HOLD_TARGET)] && $::env(ECO_HOLD_TARGET) ne ""} {
+  set eco_hold_target $::env(ECO_HOLD_TARGET)
+}
 set eco_hold_setup_room 30.0
 set eco_hold_rounds 3
 set eco_hold_limit 2000
@@ -177,7 +183,7 @@ proc hold_misses {} {
   set ends [dict create]
   foreach scene {SS FF} {
     foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count $::eco_hold_limit \
-        -endpoint_path_count 1 -slack_max 0] {
+        -endpoint_path_count 1 -slack_max $::eco_hold_target] {
       dict set ends [get_full_name [$path_end pin]] 1
     }
   }
@@ -205,7 +211,6 @@ if {[llength [hold_misses]] > 0} {
       lappend unlocked $inst
     }
   }
-  global_route -start_incremental
   detailed_placement
   set dbu [$block getDbUnitsPerMicron]
   for {set hold_round 1} {$hold_round <= $eco_hold_rounds} {incr hold_round} {
@@ -253,55 +258,75 @@ if {[llength [hold_misses]] > 0} {
   }
   check_placement -verbose
   global_connect
-  # the cut nets lose their old wires and go back to the routers
+  # the cut nets lose their wires, and the router in its own session routes
+  # them alone against every other net's wires held as they are
+  set net_list [open $build_dir/6_eco_nets.txt w]
   dict for {name net} $cut_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    puts $net_list $name
   }
-  global_route -end_incremental
+  close $net_list
+  write_def $build_dir/6_eco_patch.def
+  set route_log $build_dir/logs/eco_route.log
+  set route_start [clock seconds]
+  if {[catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/common/eco_route.tcl >& $route_log} message]} {
+    error "eco: the router's session stopped, see $route_log: [lindex [split [exec tail -n 5 $route_log] \n] end]"
+  }
+  set route_seconds [expr {[clock seconds] - $route_start}]
   set drc_report $report_dir/eco_drc.rpt
-  file delete $drc_report
-  set detail_args [list -output_drc $drc_report -verbose 1]
-  if {[info exists route_passes]} {
-    lappend detail_args -droute_end_iter $route_passes
+
+  # the router's wires spliced into the cut nets
+  set tech [$db getTech]
+  set routes [open $build_dir/6_eco_routes.txt r]
+  set spliced 0
+  set encoder ""
+  foreach line [split [read $routes] "\n"] {
+    if {$line eq ""} continue
+    set fields [lrange $line 1 end]
+    switch [lindex $line 0] {
+      net {
+        if {$encoder ne ""} {
+          $encoder end
+        }
+        set name [lindex $fields 0]
+        if {![dict exists $cut_nets $name]} {
+          error "eco: the router wrote wires for $name, which the ECO did not cut"
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create [dict get $cut_nets $name]]
+        incr spliced
+      }
+      path { $encoder newPath [$tech findLayer [lindex $fields 0]] [lindex $fields 1] }
+      point { $encoder addPoint {*}$fields }
+      techvia { $encoder addTechVia [$tech findVia [lindex $fields 0]] }
+      via {
+        set via [$block findVia [lindex $fields 0]]
+        if {$via eq "NULL"} {
+          error "eco: via [lindex $fields 0] of the router's wires is not in the database"
+        }
+        $encoder addVia $via
+      }
+      rect { $encoder addRect {*}$fields }
+      default { error "eco: [lindex $line 0] in the router's wires is not understood" }
+    }
   }
-  # the router can stop on a pin that lost its access point beside a new
-  # buffer, on a net that was not cut (DRT-1231): that net loses its wire too
-  # and the router runs again
-  set eco_route_attempts 4
-  for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-    if {![catch {tee -variable eco_route_log [list detailed_route {*}$detail_args]} message]} {
-      break
-    }
-    set lost [regexp -all -inline {Pin (\S+) does not have access point} $eco_route_log]
-    if {[llength $lost] == 0 || $attempt == $eco_route_attempts} {
-      error "eco: detailed route stopped: $message"
-    }
-    foreach {match pin_name} $lost {
-      set slash [string last / $pin_name]
-      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "eco: the router names $pin_name, which is not in the design"
-      }
-      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-      puts $report "router attempt $attempt stopped on $pin_name (DRT-1231): net [$net getName] routed again"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -start_incremental
-    global_route -end_incremental
+  if {$encoder ne ""} {
+    $encoder end
+  }
+  close $routes
+  if {$spliced != [dict size $cut_nets]} {
+    error "eco: the router's wires cover $spliced of [dict size $cut_nets] cut nets"
   }
   if {![file exists $drc_report]} {
     error "eco: the router wrote no violation report"
   }
   set eco_violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+  set passes [regexp -all -inline {Number of violations = (\d+)} [exec cat $route_log]]
   puts $report "hold buffers [llength $hold_added], endpoints left [dict size $hold_skipped], router violations $eco_violations"
+  puts $report [format "nets routed %d, router violations by pass %s, route session %d s" [dict size $cut_nets] \
+    [join [lmap {match count} $passes {set count}] ", "] $route_seconds]
   dict for {pin_name reason} $hold_skipped {
     puts $report "  left: $pin_name, $reason"
   }
