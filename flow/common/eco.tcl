@@ -259,23 +259,50 @@ if {[llength [hold_misses]] > 0} {
   check_placement -verbose
   global_connect
   # the cut nets lose their wires, and the router in its own session routes
-  # them alone against every other net's wires held as they are
-  set net_list [open $build_dir/6_eco_nets.txt w]
-  dict for {name net} $cut_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts $net_list $name
-  }
-  close $net_list
-  write_def $build_dir/6_eco_patch.def
+  # them alone against every other net's wires held as they are. A held
+  # signal net that a violation names after the router's last pass (a held
+  # wire over the only access point of a new buffer's pin, for one) loses its
+  # wires too, and the router runs again.
+  set eco_route_attempts 3
+  set released {}
   set route_log $build_dir/logs/eco_route.log
+  set drc_report $report_dir/eco_drc.rpt
   set route_start [clock seconds]
-  if {[catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/common/eco_route.tcl >& $route_log} message]} {
-    error "eco: the router's session stopped, see $route_log: [lindex [split [exec tail -n 5 $route_log] \n] end]"
+  for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+    set net_list [open $build_dir/6_eco_nets.txt w]
+    dict for {name net} $cut_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts $net_list $name
+    }
+    close $net_list
+    write_def $build_dir/6_eco_patch.def
+    if {[catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/common/eco_route.tcl >& $route_log} message]} {
+      error "eco: the router's session stopped, see $route_log: [lindex [split [exec tail -n 5 $route_log] \n] end]"
+    }
+    exec cp $route_log $build_dir/logs/eco_route_$attempt.log
+    set passes [regexp -all -inline {Number of violations = (\d+)} [exec cat $route_log]]
+    puts $report [format "router attempt %d: %d nets, violations by pass %s" $attempt [dict size $cut_nets] \
+      [join [lmap {match count} $passes {set count}] ", "]]
+    set held {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $drc_report]] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net ne "NULL" && ![dict exists $cut_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+        dict set held [$net getName] $net
+      }
+    }
+    if {[dict size $held] == 0 || $attempt == $eco_route_attempts} break
+    dict for {name net} $held {
+      dict set cut_nets $name $net
+      lappend released $name
+    }
+    puts $report "  held nets released: [join [dict keys $held] {, }]"
   }
   set route_seconds [expr {[clock seconds] - $route_start}]
-  set drc_report $report_dir/eco_drc.rpt
 
   # the router's wires spliced into the cut nets
   set tech [$db getTech]
@@ -323,10 +350,8 @@ if {[llength [hold_misses]] > 0} {
     error "eco: the router wrote no violation report"
   }
   set eco_violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
-  set passes [regexp -all -inline {Number of violations = (\d+)} [exec cat $route_log]]
   puts $report "hold buffers [llength $hold_added], endpoints left [dict size $hold_skipped], router violations $eco_violations"
-  puts $report [format "nets routed %d, router violations by pass %s, route session %d s" [dict size $cut_nets] \
-    [join [lmap {match count} $passes {set count}] ", "] $route_seconds]
+  puts $report "nets routed [dict size $cut_nets] ([llength $released] held nets released), router sessions $route_seconds s"
   dict for {pin_name reason} $hold_skipped {
     puts $report "  left: $pin_name, $reason"
   }

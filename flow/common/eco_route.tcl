@@ -1,13 +1,8 @@
-# Routes the nets that an ECO cut, and nothing else, in a scratch session
-# from the ECO's DEF. Every other net is held: its wires become special wires
-# of the same net, so that the router takes them as fixed shapes, gives their
-# pins no access points, and can neither rip them up nor move them. The
-# router's wires of the cut nets are written as wire paths, which the ECO
-# session splices into its own database.
-#
-# In a session that reads the routed database, the router reads every wire as
-# its own: its repair passes rip up old nets near a violation, and a pin of
-# such a net whose access point a new cell took stops it (DRT-1231).
+# Scratch session of the ECO stage: the nets that the ECO cut are routed
+# alone, from the ECO's DEF, while every other net's wires are held as special
+# wires, which the router neither rips up nor moves, and whose pins it leaves
+# without access points. A session that read the routed database took every
+# wire as its own and routed the whole top again (make_signoff_31c16b4).
 source flow/common/platform.tcl
 set block_name $::env(FLOW_BLOCK)
 set build_dir $::env(FLOW_BUILD)
@@ -22,7 +17,6 @@ foreach lef $cell_lefs {
 read_lef $sram_lef
 read_def $build_dir/6_eco_patch.def
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 
 set routed [dict create]
 set names [open $build_dir/6_eco_nets.txt r]
@@ -120,17 +114,21 @@ dict for {name net} $routed {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    switch $op {
-      0 { puts $out [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
-      4 { puts $out [list point {*}[$decoder getPoint]] }
-      5 { puts $out [list point {*}[$decoder getPoint_ext]] }
-      6 { puts $out [list via [[$decoder getVia] getName]] }
-      7 { puts $out [list techvia [[$decoder getTechVia] getName]] }
-      8 {
-        set id [$decoder getJunctionId]
-        puts $out [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}]]
-      }
-      default { error "eco route: wire operation $op on $name is not carried over" }
+    if {$op == $odb::dbWireDecoder_PATH} {
+      puts $out [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      puts $out [list point {*}[$decoder getPoint]]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      puts $out [list point {*}[$decoder getPoint_ext]]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      puts $out [list via [[$decoder getVia] getName]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      puts $out [list techvia [[$decoder getTechVia] getName]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      set id [$decoder getJunctionId]
+      puts $out [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}]]
+    } else {
+      error "eco route: wire operation $op on $name is not carried over"
     }
   }
 }

@@ -97,6 +97,28 @@ $(TOP)/eco.stamp: $(TOP)/6_route.odb $(TOP)/6_route.spef $(COMMON) flow/common/e
 $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	$(call run_stage,rdu_top,$(TOP),eco)
 
+# trial of the ECO stage's hold buffers on the routed top that exists, in a
+# folder of its own: the hold target is raised so that a top that meets hold
+# takes buffers, and the routed paths of every net that the ECO did not cut
+# are compared before and after. It builds nothing of the top and writes
+# nothing into it.
+ECO_TRIAL := $(BUILD)/eco_hold_trial
+ECO_HOLD_TARGET ?= 5
+.PHONY: eco-hold-trial
+eco-hold-trial:
+	@test -f $(TOP)/6_route.odb -a -f $(TOP)/6_route.spef || { echo "eco-hold-trial: no routed top in $(TOP)"; exit 1; }
+	rm -rf $(ECO_TRIAL)
+	mkdir -p $(ECO_TRIAL)/logs
+	cp $(TOP)/6_route.odb $(TOP)/6_route.spef $(ECO_TRIAL)/
+	ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) FLOW_BLOCK=rdu_top FLOW_BUILD=$(ECO_TRIAL) \
+		$(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(ECO_TRIAL)/logs/eco.log
+	CHECK_DB=$(ECO_TRIAL)/6_route.odb CHECK_DEF=$(ECO_TRIAL)/6_route.def $(OPENROAD) scripts/write_def.tcl > $(ECO_TRIAL)/logs/def.log 2>&1
+	CHECK_DB=$(ECO_TRIAL)/6_eco.odb CHECK_DEF=$(ECO_TRIAL)/6_eco.def $(OPENROAD) scripts/write_def.tcl >> $(ECO_TRIAL)/logs/def.log 2>&1
+	$(PYTHON) scripts/untouched_wires.py $(ECO_TRIAL)/6_route.def $(ECO_TRIAL)/6_eco.def \
+		--touched $(ECO_TRIAL)/6_eco_nets.txt 2>&1 | tee $(ECO_TRIAL)/logs/untouched_wires.log
+	@grep -q '^hold buffers [1-9].* router violations 0$$' $(ECO_TRIAL)/reports/eco_summary.txt || \
+		{ echo "eco-hold-trial: no hold buffer, or router violations left (reports/eco_summary.txt)"; exit 1; }
+
 # slews over the limit after the ECO, mended by buffers on the routed top;
 # not yet on the final stage's path, since it has not routed a database to its end
 $(TOP)/slew.stamp: $(TOP)/6_eco.odb $(TOP)/6_route.spef $(COMMON) $(TOP_SETUP) flow/rdu_top/slew.tcl $(TOP_SDC_ALL) \

@@ -224,6 +224,18 @@ min at 10 threads on 14 cores with the machine to itself
 other than pass stays in that level's report; a failing own check fails make. Each stage saves its database in build/ and reruns only
 when the content of its inputs changes.
 
+The ECO stage routes only the nets that it cuts. When it adds hold buffers,
+a scratch session routes the cut nets from the ECO's DEF while every other
+net's wires are held as special wires, and the stage splices the new wires
+into its database (*Incremental ECO route* in runs/). `make eco-hold-trial
+ECO_HOLD_TARGET=<ps>` exercises that path on the routed top in
+`$(BUILD)/eco_hold_trial`, away from the sign-off databases: it raises the
+hold target of the buffers (0.0 ps on the sign-off path, 5 ps by default
+here) so that a top that meets hold takes buffers, and
+scripts/untouched_wires.py then checks, from the DEFs before and after, that
+every net that the ECO did not touch keeps its routed paths and every cell
+its place.
+
 Sign-off is the `signoff` command alone. The project's own scripts cover what
 it does not measure: flat timing across the levels, tap spread, skew and
 insertion through the hierarchy, hold-buffer and SLVT shares, the top's
