@@ -117,3 +117,6 @@ make_signoff_7cb6e77,7cb6e77,signoff,6.4,0,1.3,0,0,,"make signoff THREADS=10 (sl
 make_signoff_31c16b4,31c16b4,signoff,-13.4,-135.3,2.4,0,319,,"make signoff THREADS=10 on a clean clone with an empty HOME, cores 0 to 13, from 19:34: slice the same as in make_signoff_7cb6e77 (DEF byte for byte), SIGNOFF PASS (27 checks); the top's placement differs (first initial-placement residual 0.00054710 against 0.00043701); top: tree SS -1.3 ps, 2,172 hold cells (3.23 %); repair rounds -56.7, -17.8, +2.3, +3.2 ps at SS, 4 pins over the slew limit left; detailed route 8 passes to 0 violations (45 min 36 s, 434,508 um); ECO: 151 swaps, SS +2.1 ps, FF hold -11.4 ps on one endpoint, 2 hold buffers, router stopped on DRT-1231, the retry re-routed the whole top and ended with 319 violations (clock nets against the rails on M1 and M2); final SS setup -5.9 ps; the top's GDS holds the slices (226 cells); top sign-off SIGNOFF FAIL, 26 passed: slack (-13.4 ps SS, grad_valid port, 21 endpoints), electrical (3 pins over 0.32 ns, worst 0.3246 ns), record (wire 434,470 um against 387,040); drc, lvs, routing, clocks (port skew 33.4 ps FF), ir 1.57/1.74 %, power 118.1 mW pass; own checks done before the record: hold buffers 2.58 %, SLVT 9.92 % all levels, top floorplan, four-state, slice scan shift, all PASS; flat timing FAIL (setup -4.1 ps SS, hold -1.2 ps FF, shift hold -0.9 ps FF; skew 62.3 ps SS; balance shift from the global route 12.2 ps); the top's scan shift still running when recorded, so no wall time"
 make_signoff_269aa53,269aa53,signoff,6.4,0,0.1,0,0,,"make signoff THREADS=10 (slice sign-off at 4 jobs) on a clean clone with an empty HOME, cores 0 to 13, beside two other runs: 201 min 17 s wall, make status 0; the top's link control registers placed in name order, and a second placement at 3 threads gave a byte-for-byte identical DEF; slice as route_slice_4 (DEF byte for byte), SIGNOFF PASS (27 checks); top: tree SS -2.4 ps, FF hold -2.8 ps, 1,844 hold cells (2.74 %); repair rounds on the global route -57.3, -20.4, -1.1, -6.7 ps at SS, no pin over the slew limit; detailed route 7 passes to 0 violations (53 min 26 s, 388,627 um); ECO 266 swaps (SS -21.9 to +2.3 ps, FF hold +0.1 ps), no hold buffer; top sign-off SIGNOFF PASS (29 checks): setup +6.4 SS, hold +0.1 FF, worst slew 0.2954 ns SS / 0.3158 ns FF, port skew 44.8/43.6/43.2 ps, clock-pin slew 35.7 ps, power 118.04 mW, ir 1.63/1.66 %; flat timing PASS (setup +3.1 SS, hold +0.1 FF, skew 82.4 ps SS, insertion 488.9 ps, tap spread 3.8 ps; balance shift from the global route 14.1 ps); own checks PASS (hold buffers 5.45 % top, 2.36 % all levels; SLVT 9.40 % top, 9.81 % all levels; top floorplan; four-state; slice scan shift; top scan shift of 11 chains, 72 min)"
 make_signoff_06164a8,06164a8,signoff,6.4,0,0.1,0,0,,"make signoff THREADS=10 (slice sign-off at 4 jobs) on a clean clone of 06164a8 (the flow of 269aa53) on another machine, empty HOME, bare environment, cores 0 to 9 for 26 min beside the CI and then 0 to 13: 293 min 53 s wall, make status 0; every figure the same as make_signoff_269aa53: slice route 0 violations, SIGNOFF PASS (27 checks, setup +3.1 SS, hold +0.4 FF); top initial-placement residual 0.00078344; 1,844 hold cells (2.74 %); repair rounds -57.3, -20.4, -1.1, -6.7 ps at SS; detailed route 7 passes (19,411, 3,294, 2,711, 97, 15, 15, 0) in 70 min 40 s, 388,627 um; ECO 266 swaps, SS +2.3 ps, FF hold +0.1 ps, no hold buffer; top SIGNOFF PASS (29 checks: setup +6.4 SS, hold +0.1 FF, power 118.04 mW); flat timing PASS (setup +3.1 SS, hold +0.1 FF, skew 82.4 ps SS, insertion 488.9 ps, tap spread 3.8 ps); own checks PASS (hold buffers 5.45 % top, 2.36 % all levels; SLVT 9.40 %, 9.81 %; top floorplan; four-state; slice scan shift; top scan shift of 11 chains, 118 min)"
+eco_route_session_1,a26e17b,route,,,,,,,"detailed_route (one pass) in a session of its own on the unchanged routed top of make_signoff_269aa53, 5 threads, cores 0 to 4 beside other runs: pin access on all 159,263 pins (7 min 19 s), 458,698 guides and track assignment of 212,874 + 159,587 wires as in the full route, first pass 406 violations at 80 % (15.1 GB), stopped after 36 min on DRT-1231 (SE pin of u_drain_unit.u_return_fifo.storage[1][11]) with nothing changed; the cause of the ECO's whole-top re-route"
+eco_signoff_path_1,3f8e1bc,eco,2.3,0,0.1,,,,"ECO stage of this flow with no hold target from the signed-off 6_route.odb, 1 thread: 266 threshold swaps, no hold buffer, 6_eco.odb byte for byte the same as the signed-off one, summary the same"
+eco_hold_trial_1,3f8e1bc,eco,2.3,0,5.0,,0,,"make eco-hold-trial ECO_HOLD_TARGET=5 THREADS=6 on the routed top of make_signoff_269aa53, cores 0 to 5: 266 swaps, 14 BUFx2 hold buffers (14 nets cut into 28), scratch router session 1: 28 nets, violations 16, 2, then 1 for seven passes (M2 short against held net _24142_), _24142_ released; session 2: 29 nets, 15, 1, 0; router sessions 196 + 114 s, stage 6 min 34 s, make 6 min 50 s; FF hold +5.0 ps without parasitics on the new nets; untouched_wires PASS: 45,374 of 45,374 untouched nets with the same routed paths, 47,655 cells in place, 14 new; the check FAILs on the same DEF with one M3 segment of _00000_ moved 36 nm"

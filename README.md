@@ -144,6 +144,13 @@ Closed:
   slices' final netlists (26,027 scan flops; also on `eco_top_3`'s and
   `eco_top_5`'s netlists, `scan_shift_top_final_2` and `_3`)
 - R7, R8 and R12 (doc/design_review.rst)
+- the ECO stage's hold buffers re-routed the whole top (`make_signoff_31c16b4`,
+  319 violations left): a router that reads the routed database in a session
+  of its own takes every net, reads 406 violations in the unchanged top and
+  stops on DRT-1231 (`eco_route_session_1`). The cut nets are now routed alone
+  in a scratch session with every other net's wires held; at a 5 ps hold
+  target, 14 buffers routed to 0 violations with every other net's routed
+  paths and every cell's place unchanged (`eco_hold_trial_1`)
 
 Open (signoff/pending and runs/):
 - the balance bias of 17.2 ps: extraction moved the difference between the
@@ -158,11 +165,10 @@ Open (signoff/pending and runs/):
   `make_signoff_31c16b4` one scan input's 75 um wire to its input buffer
   read 14.3 fF on the global route and 5.2 fF extracted, and its path went
   from +11.6 ps of hold at FF to -11.4 ps once routed
-- the ECO stage's hold buffers (flow/common/eco.tcl) do not close a route:
-  in a session of its own the router takes the routed top in whole (its own
-  check reads violations in a routed top that its route left clean), and in
-  `make_signoff_31c16b4` it re-routed the top to 319 violations on clock
-  nets against the rails; `make_signoff_269aa53` needed no hold buffer
+- the ECO stage's route of hold buffers has been tried on the signed-off
+  top only, at a raised hold target (`eco_hold_trial_1`); a held net whose
+  wire covers a new buffer's pin is routed again (one such net there), and
+  the database of a hold ECO has not been through sign-off
 - the repair rounds on the global route stop when a round gains neither
   1 ps of setup nor a pin under the slew limit, and keep that round's result:
   in `make_signoff_269aa53` round 3 took SS setup from -1.1 to -6.7 ps, and
@@ -174,8 +180,9 @@ Open (signoff/pending and runs/):
 - the port skew is 44.8 ps at SS against 50 ps in `make_signoff_269aa53`
   (46.0 ps at FF in `signoff_top_10`), with the late leaves already at SLVT
 - the slew stage (`make slew-top`, flow/rdu_top/slew.tcl) has not routed a
-  database to its end (DRT-1231, `slew_top_1` to `slew_top_3`); it is not on
-  the final stage's path and is no longer needed by the final top
+  database to its end (DRT-1231, `slew_top_1` to `slew_top_3`); it still
+  routes in its own session, not through the ECO stage's scratch session; it
+  is not on the final stage's path and is no longer needed by the final top
 - clock nets have double spacing at the default width, not the plan's double
   width and spacing (doc/spec.rst, Clocking)
 - the requirements' 32 SRAMs: the sizing rule gives 16
