@@ -89,10 +89,12 @@ The hold target of the buffers is ``ECO_HOLD_TARGET`` (ps at SS and FF,
 0.0 on the sign-off path). ``make eco-hold-trial`` runs the stage on the
 routed top in a folder of its own with the target raised, writes the DEFs
 before and after, and compares them with scripts/untouched_wires.py, which
-fails when any net outside the ECO's list differs in its routed paths or
-connections, when a special net's wiring differs, or when a cell moved. The
-check was seen to fail on a DEF with one M3 segment of net ``_00000_`` moved
-by 36 nm (``1 routed paths lost, 1 gained``) and on an empty DEF.
+fails when any net outside the ECO's list differs in its routed paths,
+connections or other properties, when a special net's wiring differs, when a
+cell moved, or when a DEF cannot be read. The check was seen to fail on the
+trial's DEF with one M3 segment of net ``_00000_`` moved by 36 nm
+(``net _00000_: 1 routed paths lost, 1 gained``), with one inverter moved by
+54 nm, and on an empty DEF.
 
 Trial on the signed-off top
 ---------------------------

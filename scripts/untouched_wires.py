@@ -41,37 +41,37 @@ def name_of(statement):
 
 
 def net_record(statement):
-    """Connections and the multiset of routed paths of one regular net."""
+    """Connections, other properties and the multiset of routed paths of one
+    regular net."""
     connections = set()
-    paths = collections.Counter()
     index = 2
     while index < len(statement) and statement[index] == "(":
         end = statement.index(")", index)
         connections.add(" ".join(statement[index + 1:end]).replace("\\", ""))
         index = end + 1
+    paths = collections.Counter()
+    properties = collections.Counter()
     wiring = None
-    path = []
-    for position in range(index, len(statement)):
-        token = statement[position]
-        following = statement[position + 1] if position + 1 < len(statement) else ""
-        if token == "+" and following in WIRING:
-            if path:
-                paths[" ".join(path)] += 1
-            wiring, path = following, []
-        elif token == "+" or token == ";":
-            if path:
-                paths[" ".join(path)] += 1
-            wiring, path = None, []
-        elif wiring is not None and token == "NEW":
-            if path:
-                paths[" ".join(path)] += 1
-            path = [wiring]
-        elif wiring is not None:
-            if not path:
-                path = [wiring]
-            if token != wiring or len(path) > 1:
-                path.append(token)
-    return connections, paths
+    chunk = []
+
+    def close():
+        if chunk:
+            (paths if wiring else properties)[" ".join(chunk)] += 1
+
+    for token in statement[index:]:
+        if token in {"+", ";"}:
+            close()
+            chunk = []
+            wiring = None
+        elif token == "NEW" and wiring:
+            close()
+            chunk = [wiring]
+        elif not chunk and token in WIRING:
+            wiring = token
+            chunk = [token]
+        else:
+            chunk.append(token)
+    return connections, paths, properties
 
 
 def components(path):
@@ -107,7 +107,7 @@ def main():
         return 1
 
     failures = []
-    routed_before = sum(1 for _, paths in nets_before.values() if paths)
+    routed_before = sum(1 for record in nets_before.values() if record[1])
     if routed_before == 0:
         failures.append("the DEF before the ECO has no routed net")
     unknown = sorted(touched - set(nets_after))
@@ -115,15 +115,17 @@ def main():
         failures.append(f"{len(unknown)} touched nets are not in the DEF after the ECO, first {unknown[0]}")
 
     same = 0
-    for name, (connections, paths) in nets_before.items():
+    for name, (connections, paths, properties) in nets_before.items():
         if name in touched:
             continue
         if name not in nets_after:
             failures.append(f"net {name} is gone")
             continue
-        connections_after, paths_after = nets_after[name]
+        connections_after, paths_after, properties_after = nets_after[name]
         if connections_after != connections:
             failures.append(f"net {name}: connections differ")
+        elif properties_after != properties:
+            failures.append(f"net {name}: properties differ")
         elif paths_after != paths:
             lost = sum((paths - paths_after).values())
             gained = sum((paths_after - paths).values())
@@ -148,10 +150,11 @@ def main():
     untouched = len(nets_before) - len(touched & set(nets_before))
     print(f"untouched wires: {untouched} untouched nets, {same} with the same routed paths "
           f"({routed_before} routed nets before); {len(touched)} nets touched; "
-          f"{len(special_before)} special nets; {len(cells_before)} cells kept in place, {new_cells} new")
+          f"{len(special_before)} special nets; {len(cells_before) - len(moved)} of {len(cells_before)} cells in place, "
+          f"{new_cells} new")
     for name in sorted(touched & set(nets_after)):
-        print(f"  touched {name}: {sum(nets_before.get(name, (set(), collections.Counter()))[1].values())} "
-              f"routed paths before, {sum(nets_after[name][1].values())} after")
+        before = sum(nets_before[name][1].values()) if name in nets_before else 0
+        print(f"  touched {name}: {before} routed paths before, {sum(nets_after[name][1].values())} after")
     if failures:
         for line in failures[:40]:
             print(f"  {line}")

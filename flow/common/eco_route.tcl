@@ -89,7 +89,13 @@ puts "eco route: [dict size $routed] nets to route, $held nets held"
 
 # guides for the cut nets alone, then the router
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+if {[llength $routing_adjustment] == 1} {
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+} else {
+  foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -allow_congestion -verbose
 
 set drc_report $report_dir/eco_drc.rpt
