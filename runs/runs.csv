@@ -124,3 +124,6 @@ scan_shift_top_verilator,fb90ca0,checks,,,,,,,"scripts/scan_shift.py in Verilato
 scan_shift_neighbours,8abbc44,checks,,,,,,,"scripts/scan_shift.py (Verilator, 1 core) on a copy of the slice's final netlist of make_signoff_06164a8 with SI swapped between chain 0's flops 101 and 102: FAIL, as it must: both chains shift (chain 0 after 2,031 cycles), 4,064 of 4,065 scan flops on traced chains, 1 on no traced chain; 2 min 29 s"
 parasitics_top_1,4962c22,parasitics,,,,,,,"make parasitics-top on the routed top of make_signoff_06164a8 (6_groute.odb estimated as the route stage does, 6_route.spef on 6_route.odb), 1 thread: clock nets C 1.22 to 1.39 times the extraction with the platform's layer values, short signal nets 1.19, long 0.92; top registers 37.4 ps and slices 22.0 ps faster extracted at SS, a shift of 15.4 ps (9.0 ps FF); with the project's layer values (clock and signal sets) C 0.995 to 1.16 by class and the shift 0.1 ps at SS and FF; FF hold worst 11.03 ps platform, 3.79 ps project, 0.12 ps extracted"
 top_route_parasitics_1,4e32499,groute,13.6,0,5.8,0,,,"route.tcl with estimate_route_parasitics in place of every global-route estimate and balance_bias 0, from the signed-off 5_cts.odb of make_signoff_06164a8, 2 threads, stopped before the detailed route: the same global route; balance offset 4.4 ps at SS, no delay buffer; estimated SS setup -39.7 ps after the global route (-57.3 with the platform's values), -5.1 after the repair, +13.6 after round 2; FF hold 11.3 after the repair and 5.8 after round 2, which repairs hold only below zero; 1,903 cells added; 51 s per estimate"
+eco_route_session_1,a26e17b,route,,,,,,,"detailed_route (one pass) in a session of its own on the unchanged routed top of make_signoff_269aa53, 5 threads, cores 0 to 4 beside other runs: pin access on all 159,263 pins (7 min 19 s), 458,698 guides and track assignment of 212,874 + 159,587 wires as in the full route, first pass 406 violations at 80 % (15.1 GB), stopped after 36 min on DRT-1231 (SE pin of u_drain_unit.u_return_fifo.storage[1][11]) with nothing changed; the cause of the ECO's whole-top re-route"
+eco_signoff_path_1,3f8e1bc,eco,2.3,0,0.1,,,,"ECO stage of this flow with no hold target from the signed-off 6_route.odb, 1 thread: 266 threshold swaps, no hold buffer, 6_eco.odb byte for byte the same as the signed-off one, summary the same"
+eco_hold_trial_1,3f8e1bc,eco,2.3,0,5.0,,0,,"make eco-hold-trial ECO_HOLD_TARGET=5 THREADS=6 on the routed top of make_signoff_269aa53, cores 0 to 5: 266 swaps, 14 BUFx2 hold buffers (14 nets cut into 28), scratch router session 1: 28 nets, violations 16, 2, then 1 for seven passes (M2 short against held net _24142_), _24142_ released; session 2: 29 nets, 15, 1, 0; router sessions 196 + 114 s, stage 6 min 34 s, make 6 min 50 s; FF hold +5.0 ps without parasitics on the new nets; untouched_wires PASS: 45,374 of 45,374 untouched nets with the same routed paths, 47,655 cells in place, 14 new; the check FAILs on the same DEF with one M3 segment of _00000_ moved 36 nm"

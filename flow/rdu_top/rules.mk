@@ -99,12 +99,34 @@ $(TOP)/extract.stamp: $(TOP)/6_route.odb $(COMMON) flow/common/extract.tcl $(TOP
 $(TOP)/6_route.spef: $(TOP)/extract.stamp
 	$(call run_stage,rdu_top,$(TOP),extract)
 
-$(TOP)/eco.stamp: $(TOP)/6_route.odb $(TOP)/6_route.spef $(COMMON) flow/common/eco.tcl $(TOP_SETUP) $(TOP_SDC_ALL) \
+$(TOP)/eco.stamp: $(TOP)/6_route.odb $(TOP)/6_route.spef $(COMMON) flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_SETUP) $(TOP_SDC_ALL) \
 		$(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
 	$(stamp)
 
 $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	$(call run_stage,rdu_top,$(TOP),eco)
+
+# trial of the ECO stage's hold buffers on the routed top that exists, in a
+# folder of its own: the hold target is raised so that a top that meets hold
+# takes buffers, and the routed paths of every net that the ECO did not cut
+# are compared before and after. It builds nothing of the top and writes
+# nothing into it.
+ECO_TRIAL := $(BUILD)/eco_hold_trial
+ECO_HOLD_TARGET ?= 5
+.PHONY: eco-hold-trial
+eco-hold-trial:
+	@test -f $(TOP)/6_route.odb -a -f $(TOP)/6_route.spef || { echo "eco-hold-trial: no routed top in $(TOP)"; exit 1; }
+	rm -rf $(ECO_TRIAL)
+	mkdir -p $(ECO_TRIAL)/logs
+	cp $(TOP)/6_route.odb $(TOP)/6_route.spef $(ECO_TRIAL)/
+	ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) FLOW_BLOCK=rdu_top FLOW_BUILD=$(ECO_TRIAL) \
+		$(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(ECO_TRIAL)/logs/eco.log
+	CHECK_DB=$(ECO_TRIAL)/6_route.odb CHECK_DEF=$(ECO_TRIAL)/6_route.def $(OPENROAD) scripts/write_def.tcl > $(ECO_TRIAL)/logs/def.log 2>&1
+	CHECK_DB=$(ECO_TRIAL)/6_eco.odb CHECK_DEF=$(ECO_TRIAL)/6_eco.def $(OPENROAD) scripts/write_def.tcl >> $(ECO_TRIAL)/logs/def.log 2>&1
+	$(PYTHON) scripts/untouched_wires.py $(ECO_TRIAL)/6_route.def $(ECO_TRIAL)/6_eco.def \
+		--touched $(ECO_TRIAL)/6_eco_nets.txt 2>&1 | tee $(ECO_TRIAL)/logs/untouched_wires.log
+	@grep -q '^hold buffers [1-9].* router violations 0$$' $(ECO_TRIAL)/reports/eco_summary.txt || \
+		{ echo "eco-hold-trial: no hold buffer, or router violations left (reports/eco_summary.txt)"; exit 1; }
 
 # late clock leaves to a faster flavour, fill, final database, DEF and
 # netlist, timing at both corners

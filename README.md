@@ -144,6 +144,13 @@ Closed:
   slices' final netlists (26,027 scan flops; also on `eco_top_3`'s and
   `eco_top_5`'s netlists, `scan_shift_top_final_2` and `_3`)
 - R7, R8 and R12 (doc/design_review.rst)
+- the ECO stage's hold buffers re-routed the whole top (`make_signoff_31c16b4`,
+  319 violations left): a router that reads the routed database in a session
+  of its own takes every net, reads 406 violations in the unchanged top and
+  stops on DRT-1231 (`eco_route_session_1`). The cut nets are now routed alone
+  in a scratch session with every other net's wires held; at a 5 ps hold
+  target, 14 buffers routed to 0 violations with every other net's routed
+  paths and every cell's place unchanged (`eco_hold_trial_1`)
 
 Open (signoff/pending and runs/):
 - the balance bias of 17.2 ps: extraction moved the difference between the
@@ -158,11 +165,10 @@ Open (signoff/pending and runs/):
   `make_signoff_31c16b4` one scan input's 75 um wire to its input buffer
   read 14.3 fF on the global route and 5.2 fF extracted, and its path went
   from +11.6 ps of hold at FF to -11.4 ps once routed
-- the ECO stage's hold buffers (flow/common/eco.tcl) do not close a route:
-  in a session of its own the router takes the routed top in whole (its own
-  check reads violations in a routed top that its route left clean), and in
-  `make_signoff_31c16b4` it re-routed the top to 319 violations on clock
-  nets against the rails; `make_signoff_269aa53` needed no hold buffer
+- the ECO stage's route of hold buffers has been tried on the signed-off
+  top only, at a raised hold target (`eco_hold_trial_1`); a held net whose
+  wire covers a new buffer's pin is routed again (one such net there), and
+  the database of a hold ECO has not been through sign-off
 - the repair rounds on the global route stop when a round gains neither
   1 ps of setup nor a pin under the slew limit, and keep that round's result:
   in `make_signoff_269aa53` round 3 took SS setup from -1.1 to -6.7 ps, and
@@ -220,6 +226,18 @@ min at 10 threads on 14 cores with the machine to itself
 53 min 26 s). A sign-off verdict
 other than pass stays in that level's report; a failing own check fails make. Each stage saves its database in build/ and reruns only
 when the content of its inputs changes.
+
+The ECO stage routes only the nets that it cuts. When it adds hold buffers,
+a scratch session routes the cut nets from the ECO's DEF while every other
+net's wires are held as special wires, and the stage splices the new wires
+into its database (*Incremental ECO route* in runs/). `make eco-hold-trial
+ECO_HOLD_TARGET=<ps>` exercises that path on the routed top in
+`$(BUILD)/eco_hold_trial`, away from the sign-off databases: it raises the
+hold target of the buffers (0.0 ps on the sign-off path, 5 ps by default
+here) so that a top that meets hold takes buffers, and
+scripts/untouched_wires.py then checks, from the DEFs before and after, that
+every net that the ECO did not touch keeps its routed paths and every cell
+its place.
 
 Sign-off is the `signoff` command alone. The project's own scripts cover what
 it does not measure: flat timing across the levels, tap spread, skew and
