@@ -15,6 +15,9 @@ if {[info exists ::env(CHECK_SESSION)]} {
   lassign $::env(CHECK_SESSION) mode corner
   suppress_msg 1212
   foreach lib [concat $libs($corner) [list $sram_lib]] {
+    if {[regexp {/(asap7sc7p5t_SEQ_[A-Z]+_[A-Z]+_nldm_\d+\.lib)$} $lib -> name]} {
+      set lib [check_env CHECK_LIBERTY_DIR]/$name
+    }
     read_liberty $lib
   }
   read_verilog [check_env CHECK_TOP_NETLIST]
@@ -76,6 +79,61 @@ if {[info exists ::env(CHECK_SESSION)]} {
   # view by 10 %; the top's constraints never see them, so the derate is repeated here
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set unconstrained_report [sta::redirect_string_end]
+  set unconstrained 0
+  if {[string trim $unconstrained_report] ne "" &&
+      ![regexp {There (?:is|are) (\d+) unconstrained endpoints?} $unconstrained_report -> unconstrained]} {
+    error "unparsed check_setup report: [lindex [split [string trim $unconstrained_report] \n] 0]"
+  }
+
+  # the reset synchronizers' first stages are reached only from the reset
+  # ports, whose bound is the constraints' set_max_delay, which needs no
+  # input delay and leaves those endpoints without a clocked check here
+  proc fanin_starts {pin_name depth} {
+    if {$depth > 8} {
+      return [list deep]
+    }
+    set starts {}
+    set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
+      lappend starts port:[get_full_name $port]
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[regexp {^TIE(HI|LO)} $master]} {
+        continue
+      }
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+        lappend starts register
+        continue
+      }
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        lappend starts {*}[fanin_starts [get_full_name $input] [expr {$depth + 1}]]
+      }
+    }
+    return [lsort -unique $starts]
+  }
+  set reset_ports {port:rst_n port:presetn}
+  set counted {}
+  foreach line [lrange [split [string trim $unconstrained_report] "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [llength [get_pins -quiet $name]] != 1} {
+      lappend counted $name
+      continue
+    }
+    set starts [fanin_starts $name 0]
+    if {[llength $starts] == 0 || [llength [lmap start $starts {expr {$start in $reset_ports ? [continue] : $start}}]] > 0} {
+      lappend counted $name
+    }
+  }
+  if {[llength [lrange [split [string trim $unconstrained_report] "\n"] 1 end]] != $unconstrained} {
+    error "check_setup listed a different number of endpoints than it counted"
+  }
+  puts "result unconstrained [llength $counted] [lrange $counted 0 2]"
 
   foreach side {max min} {
     puts [format "result %s_wns %.1f" $side [sta::worst_slack -$side]]
@@ -220,6 +278,23 @@ if {[llength $missing] > 0} {
   check_fail "[llength $missing] inputs missing; the routed levels and their extracted parasitics are needed (CHECK_TRIAL=1 runs on placed databases)"
 }
 
+# the kit's clock gates pass a rising edge only under an enable condition,
+# which the shift mode's case analysis turns off, so every register behind a
+# gate went untimed in that mode; the sessions read copies of the sequential
+# libraries without the condition, as the hand-off's sessions do
+set liberty_dir $work/liberty
+file mkdir $liberty_dir
+set ::env(CHECK_LIBERTY_DIR) $liberty_dir
+foreach corner $corners {
+  foreach lib $libs($corner) {
+    if {[regexp {/(asap7sc7p5t_SEQ_[A-Z]+_[A-Z]+_nldm_\d+\.lib)$} $lib -> name]} {
+      if {[catch {exec python3 scripts/icg_lib_without_condition.py $lib $liberty_dir/$name} message]} {
+        check_fail "no copy of $name without the clock gates' condition: $message"
+      }
+    }
+  }
+}
+
 # sessions, a few at a time
 set jobs [check_env CHECK_JOBS 3]
 set pending {}
@@ -275,6 +350,9 @@ foreach mode $modes {
     } elseif {$unannotated > 0} {
       puts "flat_timing: $mode $corner: $detail, in the trial"
     }
+    set names [lassign [dict get $values unconstrained] unconstrained]
+    verdict "$mode $corner constrained" [expr {$unconstrained == 0}] \
+      "$unconstrained unconstrained endpoints[expr {$unconstrained > 0 ? ", such as [join $names]" : ""}]"
     foreach {side name} {max setup min hold} {
       set wns [dict get $values ${side}_wns]
       set tns [dict get $values ${side}_tns]
