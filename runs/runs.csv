@@ -127,3 +127,5 @@ top_route_parasitics_1,4e32499,groute,13.6,0,5.8,0,,,"route.tcl with estimate_ro
 eco_route_session_1,a26e17b,route,,,,,,,"detailed_route (one pass) in a session of its own on the unchanged routed top of make_signoff_269aa53, 5 threads, cores 0 to 4 beside other runs: pin access on all 159,263 pins (7 min 19 s), 458,698 guides and track assignment of 212,874 + 159,587 wires as in the full route, first pass 406 violations at 80 % (15.1 GB), stopped after 36 min on DRT-1231 (SE pin of u_drain_unit.u_return_fifo.storage[1][11]) with nothing changed; the cause of the ECO's whole-top re-route"
 eco_signoff_path_1,3f8e1bc,eco,2.3,0,0.1,,,,"ECO stage of this flow with no hold target from the signed-off 6_route.odb, 1 thread: 266 threshold swaps, no hold buffer, 6_eco.odb byte for byte the same as the signed-off one, summary the same"
 eco_hold_trial_1,3f8e1bc,eco,2.3,0,5.0,,0,,"make eco-hold-trial ECO_HOLD_TARGET=5 THREADS=6 on the routed top of make_signoff_269aa53, cores 0 to 5: 266 swaps, 14 BUFx2 hold buffers (14 nets cut into 28), scratch router session 1: 28 nets, violations 16, 2, then 1 for seven passes (M2 short against held net _24142_), _24142_ released; session 2: 29 nets, 15, 1, 0; router sessions 196 + 114 s, stage 6 min 34 s, make 6 min 50 s; FF hold +5.0 ps without parasitics on the new nets; untouched_wires PASS: 45,374 of 45,374 untouched nets with the same routed paths, 47,655 cells in place, 14 new; the check FAILs on the same DEF with one M3 segment of _00000_ moved 36 nm"
+flat_timing_gated,4e8cdd9,checks,3.1,0,0.1,,,,"make flat-timing's script on the levels of make_signoff_06164a8, three sessions at a time on cores 1 to 3: PASS; every mode and corner 0 unconstrained endpoints (the five reset synchronizer inputs, reached from rst_n and presetn alone, not counted); func setup +3.1 ps SS, hold +13.0/+4.6/+0.1 ps SS/TT/FF; shift hold +13.0/+4.6/+0.1 ps (+4.3 ps at FF before, with the registers behind clock gates untimed); insertion 488.9/377.9/316.7 ps, skew 82.4/76.7/73.4 ps, tap spread 3.8 ps"
+flat_timing_clock_tied,4e8cdd9,checks,,,,,,,"the same script, func at SS, on a copy of the top's netlist with beat_data[0]'s clock pin on a tie-low net: FAIL, as it must: 4 unconstrained endpoints and 1 loaded driver without parasitics (the tie cell's new load)"
