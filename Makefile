@@ -216,10 +216,23 @@ signoff:
 levels-built: final-slice abstract-slice final-top
 
 signoff-slice-verdict: $(SLICE)/6_final.gds $(SLICE_SRAM_LIB)
-	-signoff run signoff/rdu_slice.toml --out $(SLICE_SIGNOFF) -j $(SIGNOFF_JOBS)
+	-signoff run signoff/rdu_slice.toml --out $(SLICE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top-verdict:
-	-signoff run signoff/rdu_top.toml -j $(THREADS) --out $(BUILD)/signoff/rdu_top
+	-signoff run signoff/rdu_top.toml -j $(THREADS) --out $(BUILD)/signoff/rdu_top $(SIGNOFF_FLAGS)
+
+# the release: the whole build with both sign-offs under the release bars,
+# where nothing may be open, and the hand-off views with their check; here a
+# verdict other than pass fails make
+.PHONY: release
+release:
+	$(MAKE) -k signoff SIGNOFF_FLAGS=--release
+	@for level in rdu_slice rdu_top; do \
+	  verdict=$$($(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print(r["verdict"], "release" if r["release"] else "")' \
+	    $(BUILD)/signoff/$$level/report.json) || exit 1; \
+	  echo "release: $$level $$verdict"; \
+	  [ "$$verdict" = "PASS release" ] || exit 1; \
+	done
 
 flat-timing-signed: signoff-top-verdict
 	$(MAKE) flat-timing

@@ -109,14 +109,44 @@ Clocks and resets
 
 The two clocks have no phase relation, and every crossing between them is a
 toggle handshake inside the block, so the chip constrains them as asynchronous
-groups. The block's own tree adds up to 595 ps of insertion delay from the
-``clk`` pin to its registers, which the chip's clock tree must allow for when
-it balances the block against the link layer and the other neighbours on
-``clk``.
+groups. The block's own tree, the H-tree and the slices' trees included,
+delays ``clk`` from the pin to the registers as the table gives (flat timing
+of both routed levels, run ``make_signoff_06164a8``; the specification's
+limit is 595 ps). The chip's clock tree must deliver ``clk`` to the pin
+earlier by the mean arrival, so that the engine's port registers see the
+chip's clock edge, and must allow for the spread when it balances the block
+against the link layer and the other neighbours on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest register
+     - mean of the top's registers
+     - latest register
+     - skew
+   * - SS
+     - 406.6 ps
+     - 444.1 ps
+     - 488.9 ps
+     - 82.4 ps
+   * - TT
+     - 301.3 ps
+     - 334.4 ps
+     - 377.9 ps
+     - 76.7 ps
+   * - FF
+     - 243.3 ps
+     - 273.4 ps
+     - 316.7 ps
+     - 73.4 ps
 
 Both resets may be asserted and released at any time, since each is
-synchronized inside. Their effects and minimum length are given in *RDU
-interface*, Resets. A reset of the link path alone should use ``rst_n``, which
+synchronized inside. Each must stay low for at least 40 ns and for at least
+four cycles of each running clock, which four ``pclk`` cycles at 100 MHz
+cover. After the release the core leaves reset within four ``clk`` cycles
+and the slices then clear the window for 128 cycles. Their effects are given
+in *RDU interface*, Resets. A reset of the link path alone should use ``rst_n``, which
 keeps the software configuration, while ``presetn`` returns the engine to
 CLEAR with ``CTRL.ENABLE`` at 0. No port takes a transfer while the logic
 behind it is in reset.
@@ -157,9 +187,47 @@ Floorplan and pins
      - scan chains of the slices on that side, in the channel between them
 
 The link layer should therefore sit north of the block, and the local gradient
-source, the output consumer and the APB south of it. The pin layers and exact
-positions are in the block's LEF. The block's internal floorplan is given in
-*RDU specification*, Floorplan.
+source, the output consumer and the APB south of it. The block's internal
+floorplan is given in *RDU specification*, Floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - layer
+     - count
+   * - signal pins on the north and south edges, ``clk`` excepted
+     - M5
+     - 878
+   * - scan pins at the channel on the east and west edges
+     - M4
+     - 10
+   * - ``clk``
+     - M7
+     - 1
+   * - ``VDD``, ``VSS``
+     - M8 and M9 straps
+     - 2
+
+The exact pin positions are in the block's LEF. The LEF obstructs M1 to M7
+over the whole block, less a lane to each edge pin, so the chip routes
+nothing over the engine below M8, and M8 and M9 carry the engine's own
+supply straps.
+
+Placing the engines
+-------------------
+
+Each of the eight engines is one instance of ``rdu_top``, with an outline
+of 179.712 x 328.32 um (59,003 um2). The block is built in R0. Any
+orientation keeps it correct, since its pins, straps and bump sites turn with
+it, but R0 and MY keep the link pins on the north edge and the gradient,
+output and APB pins on the south edge, which matches one link layer above a
+row of engines. The origin must lie on the placement grid of the kit
+(0.054 um in x, 0.27 um in y), so that the engine's rows and tracks stay on
+the chip's. The pins are only on the four edges, so the space between two
+engines needs no more than the chip's own routing to those pins, and the
+scan pins at the east and west channel need a route to the chip's scan
+controller.
 
 Hand-off views
 --------------
@@ -324,16 +392,24 @@ top's tree is balanced to it at the slew of its taps.
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M9
-straps, which must be fed by bumps on a 50 um pitch over the block (about four
-by six sites). The block's share of the static IR drop, 3 % per rail, is
-measured from those bumps to every cell. The drop in the package and bumps is
-the chip's.
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M8
+and M9 straps, 1.6 um wide on a 10.8 um pitch (M8 horizontal at an offset
+of 9.8 um, M9 vertical at 2.7 um). The chip feeds them from bumps of 16 um
+on a 50 um pitch for each rail, with the VSS array offset by half a pitch in
+x and y from the VDD array and both arrays centred on the block, so that
+each bump lands on one or two M9 straps of its own net. The bump
+positions that sign-off's drop analysis assumes are in
+signoff/rdu_top_bumps.toml (generated by flow/rdu_top/bumps.tcl). The
+block's share of the static IR drop, 3 % per rail, is measured from those
+bumps to every cell, and the drop in the package and bumps is the chip's.
 
-The 16 SRAMs are counted at 3 mW each, 48 mW in all. This figure is an
-estimate on an abstract SRAM model and stands in for the real memory's power
-until its views are available. With the flops' clock power the block draws
-about 74 mW, 1.3 W/mm2 (*RDU specification*, Power).
+The block's power on the sustained workload is 118.04 mW, with each slice
+at its own run's 25.69 mW (run ``make_signoff_269aa53``). This is an
+estimate, because the 16 SRAMs are counted at the specification's 3 mW
+each (48 mW in all) on an abstract model, and stands until the real
+memory's views are available. The static drop at that power is 1.63 % on
+VDD and 1.66 % on VSS for the top and 1.87 % and 2.13 % with the slice's
+own drop added, again an estimate for the same reason.
 
 Estimates
 ---------
@@ -368,7 +444,47 @@ Scan
      - both 100 MHz
 
 The block has eleven chains, mapped to ``scan_in[10:0]`` and
-``scan_out[10:0]`` as given in *RDU interface*, Scan. ``test_mode`` opens every
+``scan_out[10:0]`` as given in *RDU interface*, Scan. Their lengths are
+those of the final netlist (26,027 scan flops in all, run
+``make_signoff_06164a8``), and a full load or unload at 100 MHz takes as
+many shift cycles as the longest chain, 4,798 cycles or 47.98 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - registers
+     - flops
+     - inverting
+     - shift time at 100 MHz
+   * - 0, 2, 4, 6
+     - chain 0 of slices 0 to 3
+     - 2,032 each
+     - no
+     - 20.32 us
+   * - 1, 3, 5, 7
+     - chain 1 of slices 0 to 3
+     - 2,033 each
+     - yes
+     - 20.33 us
+   * - 8
+     - the top's ``clk`` registers, southern half
+     - 4,797
+     - yes
+     - 47.97 us
+   * - 9
+     - the top's ``clk`` registers, northern half
+     - 4,798
+     - no
+     - 47.98 us
+   * - 10
+     - the top's ``pclk`` registers
+     - 172
+     - no
+     - 1.72 us
+
+An inverting chain delivers the complement of what was shifted in, because
+the kit's scan flop has only an inverted output. ``test_mode`` opens every
 clock gate, so a capture cycle clocks every register. ``rst_n`` and ``presetn``
 are held high in both scan modes, because the reset synchronizers are on no
 chain. The SRAMs are neither read nor written while ``scan_en`` is 1.
