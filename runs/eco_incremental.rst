@@ -127,40 +127,57 @@ the new nets. The check of the DEFs::
    untouched wires: 45374 untouched nets, 45374 with the same routed paths (45360 routed nets before); 29 nets touched; 2 special nets; 47655 cells kept in place, 14 new
    untouched wires: PASS
 
+The flow before a9274d5 was also run on the signed-off top with the same 14
+buffers (``eco_old_flow_1``, a copy of its eco.tcl with the 5 ps target, 6
+threads beside the trial at 8 ps). Its router again analysed every pin
+(10 min 26 s), read 458,781 guides and assigned 212,913 and 159,607 wires,
+and its first pass read 205 violations at 30 % and 312 at 60 % with 17.3 GB,
+as the unchanged top did. It was stopped there after 22 min of that pass, to
+give the cores to the trial.
+
 .. list-table:: Hold buffers routed by the ECO stage, before and after
    :header-rows: 1
 
    * - 
      - ``make_signoff_31c16b4`` (flow before a9274d5)
+     - ``eco_old_flow_1`` (flow before a9274d5)
      - ``eco_route_session_1`` (no change)
      - ``eco_hold_trial_1``
    * - top
      - its own placement
      - signed-off top
      - signed-off top
+     - signed-off top
    * - hold buffers
      - 2
+     - 14
      - 0
      - 14
    * - nets given to the router
-     - every net (access of 159,263 pins, 458,698 guides)
-     - every net (the same)
+     - every net
+     - every net (159,263 pins, 458,781 guides)
+     - every net (159,263 pins, 458,698 guides)
      - 28 cut nets, then 29 with one released
    * - violations by pass
      - stopped on DRT-1231, then 20,262, 3,780, 2,641, 396 and 319 in each
        pass to the 16th
+     - 312 at 60 % of the first pass (stopped by hand)
      - 406 at 80 % of the first pass, stopped on DRT-1231
      - 16, 2, 1 (seven passes), then 15, 1, 0
    * - violations left
      - 319
      - (stopped)
+     - (stopped)
      - 0
    * - router time
      - 43 min 58 s for the retry, 10 threads
+     - 10 min 26 s of pin access and 22 min in the first pass, 6 threads
+       shared
      - 7 min 19 s of pin access and 36 min in the first pass, 5 threads
      - 196 s and 114 s, 6 threads
    * - wires of the other nets
      - routed again over the whole top
+     - (stopped)
      - (stopped)
      - 45,374 of 45,374 unchanged
 
@@ -177,6 +194,6 @@ What failed or went unchecked
 - The slew stage (flow/rdu_top/slew.tcl) still routes in its own session
   with the old retry, and no metal-only ECO script exists yet. Either would
   route through the scratch session by adding its nets to the ECO's list.
-- The old flow was not run again on the signed-off top with hold buffers.
-  Its figures come from ``make_signoff_31c16b4`` (another placement, 10
-  threads) and the unchanged top of ``eco_route_session_1``.
+- The old flow was not run to its end on the signed-off top
+  (``eco_old_flow_1`` was stopped in its first pass), so the 319 violations
+  of ``make_signoff_31c16b4`` were not reproduced there.

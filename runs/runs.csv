@@ -120,3 +120,4 @@ make_signoff_06164a8,06164a8,signoff,6.4,0,0.1,0,0,,"make signoff THREADS=10 (sl
 eco_route_session_1,a26e17b,route,,,,,,,"detailed_route (one pass) in a session of its own on the unchanged routed top of make_signoff_269aa53, 5 threads, cores 0 to 4 beside other runs: pin access on all 159,263 pins (7 min 19 s), 458,698 guides and track assignment of 212,874 + 159,587 wires as in the full route, first pass 406 violations at 80 % (15.1 GB), stopped after 36 min on DRT-1231 (SE pin of u_drain_unit.u_return_fifo.storage[1][11]) with nothing changed; the cause of the ECO's whole-top re-route"
 eco_signoff_path_1,3f8e1bc,eco,2.3,0,0.1,,,,"ECO stage of this flow with no hold target from the signed-off 6_route.odb, 1 thread: 266 threshold swaps, no hold buffer, 6_eco.odb byte for byte the same as the signed-off one, summary the same"
 eco_hold_trial_1,3f8e1bc,eco,2.3,0,5.0,,0,,"make eco-hold-trial ECO_HOLD_TARGET=5 THREADS=6 on the routed top of make_signoff_269aa53, cores 0 to 5: 266 swaps, 14 BUFx2 hold buffers (14 nets cut into 28), scratch router session 1: 28 nets, violations 16, 2, then 1 for seven passes (M2 short against held net _24142_), _24142_ released; session 2: 29 nets, 15, 1, 0; router sessions 196 + 114 s, stage 6 min 34 s, make 6 min 50 s; FF hold +5.0 ps without parasitics on the new nets; untouched_wires PASS: 45,374 of 45,374 untouched nets with the same routed paths, 47,655 cells in place, 14 new; the check FAILs on the same DEF with one M3 segment of _00000_ moved 36 nm"
+eco_old_flow_1,a26e17b,eco,2.3,0,,,,,"ECO stage of the flow before a9274d5 (a copy of its eco.tcl with a 5 ps hold target) on the routed top of make_signoff_269aa53, 6 threads on cores 0 to 5 beside the 8 ps trial: 266 swaps, 14 hold buffers; global_route -end_incremental then detailed_route on the whole top: pin access on all 159,263 pins (10 min 26 s), 458,781 guides, track assignment of 212,913 + 159,607 wires, first pass 205 violations at 30 % and 312 at 60 % (17.3 GB); stopped by hand after 22 min of the first pass"
