@@ -76,10 +76,14 @@ The cut nets are now routed in a scratch session of their own
 4. The scratch session writes the cut nets' wires as wire paths (points,
    vias and patches), and the ECO session encodes them into its own database.
 
-When a violation after the last pass names a held signal net, that net loses
-its wires too and the scratch session runs again (three sessions at most).
-This covers a held wire over the only access point of a new buffer's pin.
-Clock and supply nets are never released. A released net counts as touched.
+A violation against a held net after the last pass is a held wire over the
+only access point of a pin. When a new buffer lies under the violation, the
+buffer moves out of that spot (a placement blockage over it and 0.5 um on
+either side, every other cell locked), and the scratch session runs again.
+Otherwise a held signal net named by the violation loses its wires and is
+routed with the cut nets, and counts as touched. Clock nets are never routed
+again, since that would move the clock arrivals that the buffers were sized
+against. The stage runs the scratch session four times at most.
 
 With no hold buffer the stage runs as before. From the signed-off
 ``6_route.odb``, the stage of this flow wrote a ``6_eco.odb`` byte for byte

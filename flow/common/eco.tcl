@@ -259,12 +259,16 @@ if {[llength [hold_misses]] > 0} {
   check_placement -verbose
   global_connect
   # the cut nets lose their wires, and the router in its own session routes
-  # them alone against every other net's wires held as they are. A held
-  # signal net that a violation names after the router's last pass (a held
-  # wire over the only access point of a new buffer's pin, for one) loses its
-  # wires too, and the router runs again.
-  set eco_route_attempts 3
+  # them alone against every other net's wires held as they are. A violation
+  # against a held net after the router's last pass is a held wire over the
+  # only access point of a pin: a new buffer under it moves out of that spot,
+  # else the held net, a signal net only, loses its wires too, and the router
+  # runs again. Clock nets are not routed again, since that would move the
+  # clock arrivals that the hold buffers were sized against.
+  set eco_route_attempts 4
   set released {}
+  set moved {}
+  set spots [dict create]
   set route_log $build_dir/logs/eco_route.log
   set drc_report $report_dir/eco_drc.rpt
   set route_start [clock seconds]
@@ -282,25 +286,81 @@ if {[llength [hold_misses]] > 0} {
       error "eco: the router's session stopped, see $route_log: [lindex [split [exec tail -n 5 $route_log] \n] end]"
     }
     exec cp $route_log $build_dir/logs/eco_route_$attempt.log
+    exec cp $drc_report $report_dir/eco_drc_$attempt.rpt
     set passes [regexp -all -inline {Number of violations = (\d+)} [exec cat $route_log]]
     puts $report [format "router attempt %d: %d nets, violations by pass %s" $attempt [dict size $cut_nets] \
       [join [lmap {match count} $passes {set count}] ", "]]
     set held {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $drc_report]] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
+    set buffers {}
+    set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
+      [exec cat $drc_report]]
+    foreach {match sources x1 y1 x2 y2} $markers {
+      set held_here {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net ne "NULL" && ![dict exists $cut_nets [$net getName]]} {
+          lappend held_here $net
+        }
       }
-      if {$net ne "NULL" && ![dict exists $cut_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} {
-        dict set held [$net getName] $net
+      if {[llength $held_here] == 0} continue
+      set buffer ""
+      foreach inst $hold_added {
+        set box [$inst getBBox]
+        if {$x2 * $dbu >= [$box xMin] && $x1 * $dbu <= [$box xMax] && $y2 * $dbu >= [$box yMin] && $y1 * $dbu <= [$box yMax]} {
+          set buffer $inst
+        }
+      }
+      if {$buffer ne ""} {
+        dict set buffers [$buffer getName] $buffer
+      } else {
+        foreach net $held_here {
+          if {[$net getSigType] eq "SIGNAL"} {
+            dict set held [$net getName] $net
+          }
+        }
       }
     }
-    if {[dict size $held] == 0 || $attempt == $eco_route_attempts} break
+    if {([dict size $held] == 0 && [dict size $buffers] == 0) || $attempt == $eco_route_attempts} break
     dict for {name net} $held {
       dict set cut_nets $name $net
       lappend released $name
     }
-    puts $report "  held nets released: [join [dict keys $held] {, }]"
+    if {[dict size $held] > 0} {
+      puts $report "  held nets released: [join [dict keys $held] {, }]"
+    }
+
+    # a buffer moves out of blockages over this spot and its earlier ones,
+    # the other cells locked
+    if {[dict size $buffers] > 0} {
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $buffers [$inst getName]]} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      set blockages {}
+      dict for {name buffer} $buffers {
+        set box [$buffer getBBox]
+        dict lappend spots $name [list [expr {[$box xMin] - $dbu / 2}] [$box yMin] [expr {[$box xMax] + $dbu / 2}] [$box yMax]]
+        foreach spot [dict get $spots $name] {
+          lappend blockages [odb::dbBlockage_create $block {*}$spot]
+        }
+        lappend moved $name
+      }
+      detailed_placement
+      foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+      }
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      check_placement -verbose
+      puts $report "  buffers moved: [join [dict keys $buffers] {, }]"
+    }
   }
   set route_seconds [expr {[clock seconds] - $route_start}]
 
@@ -351,7 +411,7 @@ if {[llength [hold_misses]] > 0} {
   }
   set eco_violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
   puts $report "hold buffers [llength $hold_added], endpoints left [dict size $hold_skipped], router violations $eco_violations"
-  puts $report "nets routed [dict size $cut_nets] ([llength $released] held nets released), router sessions $route_seconds s"
+  puts $report "nets routed [dict size $cut_nets] ([llength $released] held nets released, [llength $moved] buffer moves), router sessions $route_seconds s"
   dict for {pin_name reason} $hold_skipped {
     puts $report "  left: $pin_name, $reason"
   }
