@@ -86,8 +86,9 @@ again, since that would move the clock arrivals that the buffers were sized
 against. The stage runs the scratch session four times at most.
 
 With no hold buffer the stage runs as before. From the signed-off
-``6_route.odb``, the stage of this flow wrote a ``6_eco.odb`` byte for byte
-the same as the signed-off one (266 threshold swaps, the same summary).
+``6_route.odb``, the stage of 47154fc wrote a ``6_eco.odb`` byte for byte
+the same as the signed-off one, with the same summary (266 threshold swaps,
+``eco_signoff_path_2``, 1 thread).
 
 The hold target of the buffers is ``ECO_HOLD_TARGET`` (ps at SS and FF,
 0.0 on the sign-off path). ``make eco-hold-trial`` runs the stage on the
@@ -95,16 +96,14 @@ routed top in a folder of its own with the target raised, writes the DEFs
 before and after, and compares them with scripts/untouched_wires.py, which
 fails when any net outside the ECO's list differs in its routed paths,
 connections or other properties, when a special net's wiring differs, when a
-cell moved, or when a DEF cannot be read. The check was seen to fail on the
-trial's DEF with one M3 segment of net ``_00000_`` moved by 36 nm
-(``net _00000_: 1 routed paths lost, 1 gained``), with one inverter moved by
-54 nm, and on an empty DEF.
+cell moved, or when a DEF cannot be read. It was seen to fail on bad
+inputs (below).
 
 Trial on the signed-off top
 ---------------------------
 
-``eco_hold_trial_1``: ``make eco-hold-trial ECO_HOLD_TARGET=5`` at 6
-threads on the routed top of ``make_signoff_269aa53``.
+``eco_hold_trial_4``: ``make eco-hold-trial ECO_HOLD_TARGET=5`` at 6
+threads on the routed top of ``make_signoff_269aa53``, flow of 47154fc.
 
 The threshold swaps were those of the sign-off run (266, SS setup -21.9 to
 +2.3 ps, FF hold +0.1 ps). At the 5 ps target, 14 endpoints missed hold at
@@ -114,26 +113,50 @@ a largest move of 1.3 um in legalisation. They cut 14 nets into 28.
 The first scratch session routed the 28 nets to 16, 2 and then 1 violation
 in each of its remaining passes: an M2 short between the access via of
 ``hold_eco_1111488``'s output and the held net ``_24142_``, whose M2 wire
-runs over that pin. The stage released ``_24142_`` and the second session
-routed 29 nets to 0::
+runs over that pin. The buffer moved by 0.4 um, and the second session
+routed the same 28 nets to 0::
 
    router attempt 1: 28 nets, violations by pass 16, 2, 1, 1, 1, 1, 1, 1, 1
-     held nets released: _24142_
-   router attempt 2: 29 nets, violations by pass 15, 1, 0
+     buffers moved: hold_eco_1111488
+   router attempt 2: 28 nets, violations by pass 14, 1, 0
    hold buffers 14, endpoints left 0, router violations 0
-   nets routed 29 (1 held nets released), router sessions 310 s
+   nets routed 28 (0 held nets released, 1 buffer moves), router sessions 307 s
 
-The second session's detailed route took 1 min 11 s (46 um of wire, 139
-vias). The stage took 6 min 34 s and the make target 6 min 50 s, with the
+The second session's detailed route took 1 min 13 s (41 um of wire, 129
+vias). The stage took 6 min 44 s and the make target 7 min 0 s, with the
 DEFs and the check. FF hold rose from +0.1 to +5.0 ps, without parasitics on
 the new nets. The check of the DEFs::
 
-   untouched wires: 45374 untouched nets, 45374 with the same routed paths (45360 routed nets before); 29 nets touched; 2 special nets; 47655 cells kept in place, 14 new
+   untouched wires: 45375 untouched nets, 45375 with the same routed paths (45360 routed nets before); 28 nets touched; 2 special nets; 47655 of 47655 cells in place, 14 new
    untouched wires: PASS
+
+On the same DEF with one M3 segment of ``_00000_`` moved by 36 nm it read
+``net _00000_: 1 routed paths lost, 1 gained`` and FAIL, with the inverter
+``_33444_`` moved by 54 nm ``cell _33444_: PLACED ( 75384 182250 ) became
+PLACED ( 75438 182250 )`` and FAIL, and on an empty DEF ``no NETS section``
+and FAIL.
+
+Earlier trials led to the buffer moves. In ``eco_hold_trial_1`` (flow of
+3f8e1bc, 5 ps) the stage released ``_24142_`` instead, and the second
+session routed 29 nets to 0 (15, 1, 0), with every other net unchanged. In
+``eco_hold_trial_2`` (3f8e1bc, 8 ps) 60 buffers cut 120 nets, and 3 more
+endpoints had no setup room. The first session ended at 5 violations, four
+held signal nets were released, and the second ended at 1: a short between
+``hold_eco_2611503``'s output and the clock net
+``clknet_leaf_94_clock_top_regs``, whose M2 jog to a flop's clock pin runs
+over the buffer. Clock nets are not released, so the trial failed with one
+violation, while its other 45,325 nets kept their routed paths. In
+``eco_hold_trial_3`` (8 ps, a draft of 47154fc) buffers moved out of their
+last spot only: 5
+moved after the first session, and one after each of the second (60, 14, 3,
+2, 2, then 1) and third (57, 16, 5, 2, 2, then 1). Which buffers moved in
+those sessions was not recorded. Since a buffer may move back to a spot that
+it left, the blockages of a buffer's earlier spots now stay, and the run was
+stopped in its fourth session.
 
 The flow before a9274d5 was also run on the signed-off top with the same 14
 buffers (``eco_old_flow_1``, a copy of its eco.tcl with the 5 ps target, 6
-threads beside the trial at 8 ps). Its router again analysed every pin
+threads beside ``eco_hold_trial_2``). Its router again analysed every pin
 (10 min 26 s), read 458,781 guides and assigned 212,913 and 159,607 wires,
 and its first pass read 205 violations at 30 % and 312 at 60 % with 17.3 GB,
 as the unchanged top did. It was stopped there after 22 min of that pass, to
@@ -146,7 +169,7 @@ give the cores to the trial.
      - ``make_signoff_31c16b4`` (flow before a9274d5)
      - ``eco_old_flow_1`` (flow before a9274d5)
      - ``eco_route_session_1`` (no change)
-     - ``eco_hold_trial_1``
+     - ``eco_hold_trial_4``
    * - top
      - its own placement
      - signed-off top
@@ -161,13 +184,13 @@ give the cores to the trial.
      - every net
      - every net (159,263 pins, 458,781 guides)
      - every net (159,263 pins, 458,698 guides)
-     - 28 cut nets, then 29 with one released
+     - 28 cut nets
    * - violations by pass
      - stopped on DRT-1231, then 20,262, 3,780, 2,641, 396 and 319 in each
        pass to the 16th
      - 312 at 60 % of the first pass (stopped by hand)
      - 406 at 80 % of the first pass, stopped on DRT-1231
-     - 16, 2, 1 (seven passes), then 15, 1, 0
+     - 16, 2, 1 (seven passes), then 14, 1, 0 after one buffer moved
    * - violations left
      - 319
      - (stopped)
@@ -178,12 +201,12 @@ give the cores to the trial.
      - 10 min 26 s of pin access and 22 min in the first pass, 6 threads
        shared
      - 7 min 19 s of pin access and 36 min in the first pass, 5 threads
-     - 196 s and 114 s, 6 threads
+     - 189 s and 118 s, 6 threads
    * - wires of the other nets
      - routed again over the whole top
      - (stopped)
      - (stopped)
-     - 45,374 of 45,374 unchanged
+     - 45,375 of 45,375 unchanged
 
 What failed or went unchecked
 -----------------------------

@@ -149,8 +149,9 @@ Closed:
   of its own takes every net, reads 406 violations in the unchanged top and
   stops on DRT-1231 (`eco_route_session_1`). The cut nets are now routed alone
   in a scratch session with every other net's wires held; at a 5 ps hold
-  target, 14 buffers routed to 0 violations with every other net's routed
-  paths and every cell's place unchanged (`eco_hold_trial_1`)
+  target, 14 buffers routed to 0 violations, one of them moved by 0.4 um off
+  a held wire, with every other net's routed paths and every cell's place
+  unchanged (`eco_hold_trial_4`)
 
 Open (signoff/pending and runs/):
 - the balance bias of 17.2 ps: extraction moved the difference between the
@@ -166,8 +167,7 @@ Open (signoff/pending and runs/):
   read 14.3 fF on the global route and 5.2 fF extracted, and its path went
   from +11.6 ps of hold at FF to -11.4 ps once routed
 - the ECO stage's route of hold buffers has been tried on the signed-off
-  top only, at a raised hold target (`eco_hold_trial_1`); a held net whose
-  wire covers a new buffer's pin is routed again (one such net there), and
+  top only, at raised hold targets (`eco_hold_trial_4`, 5 ps; TRIAL8), and
   the database of a hold ECO has not been through sign-off
 - the repair rounds on the global route stop when a round gains neither
   1 ps of setup nor a pin under the slew limit, and keep that round's result:
