@@ -136,6 +136,23 @@ On the same DEF with one M3 segment of ``_00000_`` moved by 36 nm it read
 PLACED ( 75438 182250 )`` and FAIL, and on an empty DEF ``no NETS section``
 and FAIL.
 
+``eco_hold_trial_5`` ran the same flow at 8 ps. 63 endpoints missed hold at
+FF, 60 BUFx2 buffers went in (3 endpoints had less than 30 ps of setup
+slack) and cut 120 nets. Five buffers moved after the first session, one of
+them again after the second, and the third session routed the 120 nets to
+0, with no held net touched::
+
+   router attempt 1: 120 nets, violations by pass 61, 20, 18, 15, 15, 6, 6, 5, 5, 5, 5, 5, 5, 5
+     buffers moved: hold_eco_5111528, hold_eco_5711534, hold_eco_6011537, hold_eco_2611503, hold_eco_3711514
+   router attempt 2: 120 nets, violations by pass 60, 14, 3, 2, 2, 1, 1, 1, 1, 1, 1, 1
+     buffers moved: hold_eco_3711514
+   router attempt 3: 120 nets, violations by pass 56, 13, 2, 1, 1, 0
+   hold buffers 60, endpoints left 3, router violations 0
+   untouched wires: 45329 untouched nets, 45329 with the same routed paths (45360 routed nets before); 120 nets touched; 2 special nets; 47655 of 47655 cells in place, 60 new
+
+The moves were 1.2 um at most, the router sessions took 1,733 s and the make
+target 30 min 48 s, with another run's router on the machine.
+
 Earlier trials led to the buffer moves. In ``eco_hold_trial_1`` (flow of
 3f8e1bc, 5 ps) the stage released ``_24142_`` instead, and the second
 session routed 29 nets to 0 (15, 1, 0), with every other net unchanged. In
@@ -211,6 +228,10 @@ give the cores to the trial.
 What failed or went unchecked
 -----------------------------
 
+- Each router session sweeps the whole die in every pass, so a pass takes
+  about a minute even for 28 nets, and a session that ends on a held wire
+  spends its last passes on one violation: 307 s for 28 nets, 1,733 s for
+  120.
 - The trial's database was not signed off. Timing after the buffers is
   without parasitics on the new nets; sign-off extracts them.
 - The router checks the new wires against the held ones as fixed shapes.

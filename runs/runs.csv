@@ -125,3 +125,4 @@ eco_hold_trial_2,3f8e1bc,eco,2.3,0,5.0,,1,,"make eco-hold-trial ECO_HOLD_TARGET=
 eco_hold_trial_3,8f79d5f,eco,,,,,,,"make eco-hold-trial ECO_HOLD_TARGET=8 THREADS=6 on 8f79d5f with an uncommitted draft of 47154fc in which a buffer left only its last spot: session 1 as eco_hold_trial_2, 5 buffers moved; session 2: 60, 14, 3, 2, 2, then 1, 1 buffer moved; session 3: 57, 16, 5, 2, 2, then 1, 1 buffer moved; stopped by hand in session 4; the blockages of a buffer's earlier spots now stay"
 eco_hold_trial_4,47154fc,eco,2.3,0,5.0,,0,,"make eco-hold-trial ECO_HOLD_TARGET=5 THREADS=6 on the routed top of make_signoff_269aa53, cores 0 to 5: 266 swaps, 14 BUFx2 hold buffers (14 nets cut into 28), router session 1: 28 nets, 16, 2, then 1 for seven passes (M2 short between hold_eco_1111488's output and held net _24142_), the buffer moved 0.4 um; session 2: 28 nets, 14, 1, 0 (1 min 13 s of detailed route, 41 um, 129 vias); router sessions 189 + 118 s, stage 6 min 44 s, make 7 min 0 s; FF hold +5.0 ps without parasitics on the new nets; untouched_wires PASS: 45,375 of 45,375 untouched nets with the same routed paths, 47,655 of 47,655 cells in place, 14 new; the check FAILs on the same DEF with one M3 segment of _00000_ moved 36 nm, with cell _33444_ moved 54 nm, and on an empty DEF"
 eco_signoff_path_2,47154fc,eco,2.3,0,0.1,,,,"ECO stage of 47154fc with no hold target from the signed-off 6_route.odb, 1 thread: 266 threshold swaps, no hold buffer, 6_eco.odb byte for byte the same as the signed-off one (cmp), summary the same"
+eco_hold_trial_5,e67304e,eco,2.3,0,5.0,,0,,"make eco-hold-trial ECO_HOLD_TARGET=8 THREADS=6 (eco.tcl of 47154fc) on the routed top of make_signoff_269aa53, cores 0 to 5 beside another helper's router: 63 endpoints under 8 ps, 60 BUFx2 hold buffers, 3 endpoints without 30 ps of setup room; 120 cut nets; router session 1: 61, 20, 18, 15, 15, 6, 6, then 5, 5 buffers moved; session 2: 60, 14, 3, 2, 2, then 1, 1 buffer moved again; session 3: 56, 13, 2, 1, 1, 0; moves at most 1.2 um; no held net touched; router sessions 1,733 s, make 30 min 48 s; untouched_wires PASS: 45,329 of 45,329 untouched nets with the same routed paths, 47,655 cells in place, 60 new"

@@ -167,8 +167,11 @@ Open (signoff/pending and runs/):
   read 14.3 fF on the global route and 5.2 fF extracted, and its path went
   from +11.6 ps of hold at FF to -11.4 ps once routed
 - the ECO stage's route of hold buffers has been tried on the signed-off
-  top only, at raised hold targets (`eco_hold_trial_4`, 5 ps; TRIAL8), and
-  the database of a hold ECO has not been through sign-off
+  top only, at raised hold targets (`eco_hold_trial_4`, 14 buffers at 5 ps;
+  `eco_hold_trial_5`, 60 buffers at 8 ps, 0 violations after three router
+  sessions and six buffer moves); the database of a hold ECO has not been
+  through sign-off, and each router session sweeps the whole die (307 s for
+  28 nets, 1,733 s for 120)
 - the repair rounds on the global route stop when a round gains neither
   1 ps of setup nor a pin under the slew limit, and keep that round's result:
   in `make_signoff_269aa53` round 3 took SS setup from -1.1 to -6.7 ps, and
