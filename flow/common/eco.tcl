@@ -169,9 +169,12 @@ puts $report "threshold swaps $swaps, taken back $taken_back, rounds [expr {$rou
 # The buffers are named hold_eco_<N>, so that the hold-buffer share counts
 # them.
 set eco_hold_buffer BUFx2_ASAP7_75t_R
-# hold target of the buffers; a trial of the stage (make eco-hold-trial)
-# raises it so that a routed database that meets hold takes buffers too
-set eco_hold_target 0.0
+# hold target of the buffers. The top's is 5 ps: its ECO read +1.1 ps at FF
+# through the slices' views on the gradient inputs, which flat timing of
+# both levels read at -1.2 ps (trial_46a4589). A trial of the stage (make
+# eco-hold-trial) raises the target so that a routed database that meets
+# hold takes buffers too
+set eco_hold_target [expr {$block_name eq "rdu_top" ? 5.0 : 0.0}]
 if {[info exists ::env(ECO_HOLD_TARGET)] && $::env(ECO_HOLD_TARGET) ne ""} {
   set eco_hold_target $::env(ECO_HOLD_TARGET)
 }

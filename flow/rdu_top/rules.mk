@@ -112,7 +112,7 @@ $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 # are compared before and after. It builds nothing of the top and writes
 # nothing into it.
 ECO_TRIAL := $(BUILD)/eco_hold_trial
-ECO_HOLD_TARGET ?= 5
+ECO_HOLD_TARGET ?= 8
 .PHONY: eco-hold-trial
 eco-hold-trial:
 	@test -f $(TOP)/6_route.odb -a -f $(TOP)/6_route.spef || { echo "eco-hold-trial: no routed top in $(TOP)"; exit 1; }

@@ -236,8 +236,8 @@ net's wires are held as special wires, and the stage splices the new wires
 into its database (*Incremental ECO route* in runs/). `make eco-hold-trial
 ECO_HOLD_TARGET=<ps>` exercises that path on the routed top in
 `$(BUILD)/eco_hold_trial`, away from the sign-off databases: it raises the
-hold target of the buffers (0.0 ps on the sign-off path, 5 ps by default
-here) so that a top that meets hold takes buffers, and
+hold target of the buffers (5 ps for the top and 0.0 ps for the slice on
+the sign-off path, 8 ps by default here) so that a top that meets hold takes buffers, and
 scripts/untouched_wires.py then checks, from the DEFs before and after, that
 every net that the ECO did not touch keeps its routed paths and every cell
 its place.
