@@ -468,3 +468,96 @@ folder is gone.
 
 So one commit gives the same signed-off design on two machines at 10
 threads, and the figures in the README stand for 06164a8 as for 269aa53.
+
+The new closure flow on the tree of ``make_signoff_06164a8`` (``trial_46a4589``)
+--------------------------------------------------------------------------------
+
+Commit 46a4589 changes the top from its global route on: the global route
+stage estimates with the project's layer values and balances with no bias,
+keeps the best repair round and hands it to a detailed route of its own; the
+ECO routes only the nets that its hold buffers cut; the GDS takes the slice's
+layout as a block; the hand-off views are built before each level's
+sign-off. The stages before the top's global route are the same as in
+06164a8, so this run started from a copy of the build folder of
+``make_signoff_06164a8`` and ran ``make signoff THREADS=10`` from there
+(cores 4 to 14, empty HOME, bare environment), with the flat timing script of
+4e8cdd9 and the ECO script of the merged incremental route. The top's
+sign-off also wrote runs/signoff.csv (``--record``). It is not a clean
+checkout: the slice, the views and the top up to its clock trees were taken
+as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from
+     - to
+     - result
+   * - slice ECO, final, GDS, views
+     - 10:38
+     - 10:39
+     - ECO unchanged (no hold buffer); the slice's GDS streamed again
+   * - slice sign-off (4 jobs, beside the top)
+     - 10:39
+     - 11:01
+     - **SIGNOFF PASS**, 29 checks (goals and rebuilt now among them)
+   * - top: global route, balance, repair rounds
+     - 10:39
+     - 11:10
+     - balance offset 4.4 ps at SS, no delay buffer; rounds -39.7,
+       -5.1 (520 pins over the slew limit), +13.6 ps at SS, round 2 kept
+   * - top: detailed route (new session)
+     - 11:10
+     - 12:21
+     - 6 passes to 0 violations (19,322, 3,500, 2,389, 122, 7, 0) in
+       65 min 58 s, 387,206 um, 491,756 vias
+   * - top: extraction, ECO, final, GDS, views
+     - 12:21
+     - 12:28
+     - ECO: SS setup -39.8 ps extracted, 920 threshold swaps to -12.2 ps;
+       FF hold +1.1 ps, no hold buffer
+   * - own checks and the hand-off check
+     - 12:28
+     - 12:33
+     - all PASS; the top's scan shift in Verilator took 5 minutes
+   * - top sign-off (10 jobs, ``--record``)
+     - 12:28
+     - 12:51
+     - **SIGNOFF FAIL**, 28 passed, failed only rebuilt: the committed top
+       SDC views held the mean clock arrival of 06164a8's tree
+   * - flat timing
+     - 12:51
+     - 13:02
+     - **FAIL**: hold -1.2 ps at FF on ``grad_data[246]``, everything else
+       PASS
+
+The run took 144 min 11 s and make ended with status 2 on flat timing.
+
+Sign-off of the top: setup +2.6 ps at SS, hold +0.4 ps at FF (+9.2 ps TT,
++15.5 ps SS), port skew 44.8 ps, clock-pin slew 34.6 ps, power 118.08 mW,
+ir 1.66 %, wire 387,207 um, DRC and LVS pass on the GDS that takes the
+slice's layout as a block, die area 59,003 um2 within its goal of
+59,004 um2. With the views of this run committed, ``signoff run --only
+rebuilt`` passes 7 of 7.
+
+The shift that extraction brings to the balance is now under a picosecond:
+the global route put the top's registers 4.4 ps before the slices' mean at
+SS and 2.3 ps after it at FF; flat, once both levels are extracted, they lie
+3.8 ps before at SS (444.9 against 448.7 ps) and 2.9 ps after at FF (274.1
+against 271.2 ps). ``make parasitics-top`` on this run's routed top gives
+-0.7 ps at SS and -0.5 ps at FF as the route stage measures it, against
+-16.0 and -9.4 ps with the platform's values on the same database
+(*Top parasitics*).
+
+The hold miss is an input port path: flat, the gradient input's delay counts
+from the mean arrival over all 25,863 registers of both levels, and the
+path reads -1.2 ps; the ECO, timing the slices through their views, read
++1.1 ps at FF and added no buffer. Sign-off read +0.4 ps. The ECO's hold
+target for the top is now 5 ps (fe0d0ee), which the incremental route of
+its buffers allows.
+
+The estimate is optimistic for setup: the best round read +13.6 ps at SS
+and the routed top -39.8 ps, 214 endpoints below zero, on long M5 and M7
+buses whose extracted capacitance per um is above the fitted mean (*Top
+parasitics*). With the platform's values the same routed top reads -31.3 ps
+on the global route. The ECO's swaps closed it for sign-off.

@@ -135,3 +135,5 @@ eco_hold_trial_3,8f79d5f,eco,,,,,,,"make eco-hold-trial ECO_HOLD_TARGET=8 THREAD
 eco_hold_trial_4,47154fc,eco,2.3,0,5.0,,0,,"make eco-hold-trial ECO_HOLD_TARGET=5 THREADS=6 on the routed top of make_signoff_269aa53, cores 0 to 5: 266 swaps, 14 BUFx2 hold buffers (14 nets cut into 28), router session 1: 28 nets, 16, 2, then 1 for seven passes (M2 short between hold_eco_1111488's output and held net _24142_), the buffer moved 0.4 um; session 2: 28 nets, 14, 1, 0 (1 min 13 s of detailed route, 41 um, 129 vias); router sessions 189 + 118 s, stage 6 min 44 s, make 7 min 0 s; FF hold +5.0 ps without parasitics on the new nets; untouched_wires PASS: 45,375 of 45,375 untouched nets with the same routed paths, 47,655 of 47,655 cells in place, 14 new; the check FAILs on the same DEF with one M3 segment of _00000_ moved 36 nm, with cell _33444_ moved 54 nm, and on an empty DEF"
 eco_signoff_path_2,47154fc,eco,2.3,0,0.1,,,,"ECO stage of 47154fc with no hold target from the signed-off 6_route.odb, 1 thread: 266 threshold swaps, no hold buffer, 6_eco.odb byte for byte the same as the signed-off one (cmp), summary the same"
 eco_hold_trial_5,e67304e,eco,2.3,0,5.0,,0,,"make eco-hold-trial ECO_HOLD_TARGET=8 THREADS=6 (eco.tcl of 47154fc) on the routed top of make_signoff_269aa53, cores 0 to 5 beside another helper's router: 63 endpoints under 8 ps, 60 BUFx2 hold buffers, 3 endpoints without 30 ps of setup room; 120 cut nets; router session 1: 61, 20, 18, 15, 15, 6, 6, then 5, 5 buffers moved; session 2: 60, 14, 3, 2, 2, then 1, 1 buffer moved again; session 3: 56, 13, 2, 1, 1, 0; moves at most 1.2 um; no held net touched; router sessions 1,733 s, make 30 min 48 s; untouched_wires PASS: 45,329 of 45,329 untouched nets with the same routed paths, 47,655 cells in place, 60 new"
+trial_46a4589,46a4589,signoff,2.6,0,-1.2,0,0,6957.3,"make signoff THREADS=10 from a copy of make_signoff_06164a8's build (the top from its global route on), cores 4 to 14, empty HOME, bare environment: 144 min 11 s, make status 2 (flat timing); slice SIGNOFF PASS, 29 checks; top: balance offset 4.4 ps, no delay buffer; repair rounds -39.7, -5.1, +13.6 ps at SS, round 2 kept; detailed route in a session of its own, 6 passes to 0 violations (19,322 ... 0) in 65 min 58 s, 387,206 um; ECO 920 swaps, SS -39.8 to -12.2 ps, FF hold +1.1 ps, no hold buffer; top SIGNOFF FAIL, 28 passed, rebuilt failed on the committed SDC views (setup +2.6 ps SS, hold +0.4 ps FF, port skew 44.8 ps, clock-pin slew 34.6 ps, power 118.08 mW, ir 1.66 %, die 59,003 um2 within its goal); own checks and hand-off check PASS (top scan shift 5 min in Verilator); flat timing FAIL, hold -1.2 ps at FF on grad_data[246], setup +2.6 ps SS; balance after extraction 3.8 ps before the slices at SS, 2.9 ps after at FF"
+parasitics_top_2,46a4589,parasitics,,,,,,,"make parasitics-top THREADS=2 on trial_46a4589's routed top (out of the fitting sample): balance shift from global route to extraction -0.7 ps SS, -0.5 ps FF with the project's values, -16.0 and -9.4 ps with the platform's on the same routes; hold FF worst 5.80 estimated, 1.60 extracted (platform 2.36); setup SS +13.58 estimated, -39.84 extracted (platform -31.33); capacitance within 1.4 % for the clock classes, ports and spine 20 % high"

@@ -187,6 +187,89 @@ The second round's setup repair took FF hold from 11.3 to 5.8 ps, under the
 the router with 5.8 ps of estimated hold. With the platform's values the
 same step had ended at 11.0 ps, which extraction turned into 0.1 ps.
 
+A top routed on the project's values (``parasitics_top_2``)
+-----------------------------------------------------------
+
+The route stage ran with these values in ``trial_46a4589`` (*Make signoff
+from a clean checkout*), and ``make parasitics-top`` then compared its own
+global route with its own extraction, out of the sample that the values were
+fitted on. The balance, as the route stage measures it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - values
+     - top less slices, estimate
+     - extracted
+     - shift
+   * - project's, SS
+     - -4.4 ps
+     - -5.1 ps
+     - -0.7 ps
+   * - project's, FF
+     - +2.3 ps
+     - +1.9 ps
+     - -0.5 ps
+   * - platform's on the same routes, SS
+     - +10.9 ps
+     - -5.1 ps
+     - -16.0 ps
+   * - platform's on the same routes, FF
+     - +11.3 ps
+     - +1.9 ps
+     - -9.4 ps
+
+Worst slack by path class, estimate on the global route against the
+extracted routed top (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - check
+     - project's estimate
+     - platform's estimate
+     - extracted
+   * - all
+     - hold FF
+     - 5.80
+     - 2.36
+     - 1.60
+   * - from the input ports
+     - hold FF
+     - 5.80
+     - 2.36
+     - 1.60
+   * - stations into the slices
+     - hold FF
+     - 25.15
+     - 29.79
+     - 20.70
+   * - slices into the stations
+     - hold FF
+     - 12.55
+     - 2.84
+     - 12.57
+   * - all
+     - setup SS
+     - +13.58
+     - -31.33
+     - -39.84
+   * - from the input ports
+     - setup SS
+     - +14.85
+     - -25.76
+     - -5.58
+
+Capacitance by class stays within 1.4 % for the H-tree, the register tree
+and the leaves, and within 0.4 % for long signal nets; the ports and spine
+class reads 20 % high and short signal nets 5.6 % high. The shift of the
+balance is now under a picosecond, so the balance aims at the slices' mean
+with no bias. Setup is the weak side: the worst path reads +13.6 ps on the
+estimate and -39.8 ps extracted, 214 endpoints below zero, where the
+platform's values read -31.3 ps; the ECO's threshold swaps took it to
+-12.2 ps in the flow's report and sign-off read +2.6 ps.
+
 Open
 ----
 
@@ -195,7 +278,7 @@ compared with, so the 0.1 ps is an in-sample figure. Fitted on a random half
 of the nets, they give the other half's capacitance within 1 % for the clock
 nets and within 2.3 % for the signal nets (three draws each), and the clock
 values lie within 7 % of the rules' entries at double spacing, which do not
-depend on the fit. Another routed top has not been compared. The route stage itself has not been rerun with them.
+depend on the fit.
 
 No layer value follows a net's neighbours. Isolated wires at the die edge
 extract at 0.06 to 0.13 fF/um and wires in the M7 buses at 0.28 fF/um, so the
