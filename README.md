@@ -257,8 +257,15 @@ min at 10 threads on 14 cores with the machine to itself
 (`make_signoff_269aa53`), 4 h 54 min on a slower machine
 (`make_signoff_06164a8`, its top's detailed route 70 min 40 s against
 53 min 26 s). A sign-off verdict
-other than pass stays in that level's report; a failing own check fails make. Each stage saves its database in build/ and reruns only
-when the content of its inputs changes.
+other than pass stays in that level's report; a failing own check fails make.
+The top scan shift of those runs took 72 to 118 min in Icarus and now takes
+about 5 min in Verilator. Each stage saves its database in build/ and reruns
+only when the content of its inputs changes, and a copy of a build folder
+under another `BUILD` keeps its stamps.
+
+`make release THREADS=<n>` is `make signoff` with both sign-offs under
+`--release` (nothing may be open), the hand-off views and their check among
+the own checks, and it fails unless both levels read SIGNOFF PASS.
 
 The ECO stage routes only the nets that it cuts. When it adds hold buffers,
 a scratch session routes the cut nets from the ECO's DEF while every other
