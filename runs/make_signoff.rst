@@ -561,3 +561,23 @@ and the routed top -39.8 ps, 214 endpoints below zero, on long M5 and M7
 buses whose extracted capacitance per um is above the fitted mean (*Top
 parasitics*). With the platform's values the same routed top reads -31.3 ps
 on the global route. The ECO's swaps closed it for sign-off.
+
+A second run of the same tree with the top's ECO aiming hold at 5 ps
+(``trial_fe0d0ee``, 53 min 45 s from the ECO on) added 3 hold buffers: the
+scratch router took 6 nets to 0 violations in three passes (6, 2, 0) in 93 s,
+and no held net was touched. The slice stayed **SIGNOFF PASS** (29 checks)
+and the top's sign-off is now **SIGNOFF PASS**, 29 checks, rebuilt 7 of 7:
+setup +2.6 ps at SS, hold +0.4 ps at FF (+11.8 ps TT, +15.5 ps SS), port skew
+44.8 ps, clock-pin slew 34.6 ps, power 118.08 mW, ir 1.66 %, wire
+387,213 um, and the top's sign-off wrote runs/signoff.csv. Own checks and the
+hand-off check pass (hold buffers 5.40 % of the top, 2.34 % of all levels;
+SLVT 9.65 % and 9.88 %).
+
+Flat timing still fails hold at FF, now by 2.1 ps on the same gradient
+input (``grad_data[246]``, TNS -2.4 ps, one more endpoint at -0.2 ps on
+``grad_valid``). None of the three buffers went on that path: the ECO, which
+times the slices through their views, read it above its 5 ps target. Flat,
+the input delay counts from a mean arrival of 253.8 ps at FF, while the
+top's registers average 274.1 ps there, so the ECO and flat timing do not
+agree on where the budget starts. That is the next cause to settle; make
+ended with status 2.

@@ -17,7 +17,7 @@ rdu_slice,wire_length_um,175186
 rdu_top,bench_drain_elements_per_cycle,16
 rdu_top,bench_merge_elements_per_cycle,16
 rdu_top,bench_sparse_entries_per_cycle,7.977
-rdu_top,cell_area_um2,6957.33
+rdu_top,cell_area_um2,6957.55
 rdu_top,core_area_um2,58906
 rdu_top,die_area_um2,59003
 rdu_top,excepted_endpoints,520
@@ -29,4 +29,4 @@ rdu_top,power_mw,118.082
 rdu_top,setup_slack_ns,0.002597
 rdu_top,synth_cells,38589
 rdu_top,timed_endpoints,40681
-rdu_top,wire_length_um,387207
+rdu_top,wire_length_um,387213

@@ -183,13 +183,17 @@ but not yet in a clean `make signoff` of the current flow:
 
 Open (signoff/pending and runs/):
 - the current flow has not been signed off from a clean checkout, and
-  `make release` has not run: `trial_46a4589` ran it from the tree of
-  `make_signoff_06164a8` and ended with the top SIGNOFF FAIL on the
-  committed SDC views alone (now updated, rebuilt 7 of 7) and flat hold at
-  FF -1.2 ps on a gradient input, which the ECO read at +1.1 ps through the
-  slices' views; the ECO's hold target for the top is now 5 ps
+  `make release` has not run. From the tree of `make_signoff_06164a8`,
+  `trial_46a4589` ended with the top SIGNOFF FAIL on the committed SDC views
+  alone (since updated), and `trial_fe0d0ee`, with the ECO aiming hold at
+  5 ps, gives both levels **SIGNOFF PASS** (slice 29 checks, top 29 checks)
+  and every own check PASS but flat timing: hold at FF fails by 2.1 ps on
+  `grad_data[246]` (TNS -2.4 ps). Flat, that input's delay counts from a
+  mean arrival of 253.8 ps at FF, where the top's registers average
+  274.1 ps, so the ECO, which times the slices through their views, read
+  the path above its target and left it
 - hold margin at FF: the signed-off top of `make_signoff_269aa53` has
-  +0.1 ps, and `trial_46a4589` +0.4 ps at sign-off and -1.2 ps flat
+  +0.1 ps, and `trial_fe0d0ee` +0.4 ps at sign-off and -2.1 ps flat
 - the estimate is optimistic for setup on long M5 and M7 buses, whose
   extracted capacitance per um lies above the fitted mean: the best repair
   round read +13.6 ps at SS and the routed top -39.8 ps, 214 endpoints below
@@ -214,9 +218,9 @@ Open (signoff/pending and runs/):
   width and spacing (doc/spec.rst, Clocking)
 - the requirements' 32 SRAMs: the sizing rule gives 16
 
-CI (`make test` through .ci/run) on a clean clone of a323384 with an empty
-HOME and a bare environment: 10 passed, 0 failed, 26 min 39 s on four cores
-beside `trial_46a4589`; on 06164a8, 26 min 17 s.
+CI (`make test` through .ci/run) on a clean clone of b240511 with an empty
+HOME and a bare environment: 10 passed, 0 failed, 26 min 16 s on four cores
+beside `trial_fe0d0ee`; the later commits change records and the README only.
 
 Signed off: both levels by `make signoff` on a clean clone of 269aa53
 (`make_signoff_269aa53`): the slice SIGNOFF PASS, 27 checks (byte for byte
@@ -227,8 +231,9 @@ figures come from that flow; the records that report them come from
 the commits after it. Before it, the top was signed off on the stage targets
 run one by one (`signoff_top_10`, flow of d203784). The flow on main since
 then (the closure and hand-off changes listed above) is not signed off: its
-only run, `trial_46a4589`, started from the tree of `make_signoff_06164a8`
-and failed flat hold at FF by 1.2 ps (runs/make_signoff.rst).
+runs `trial_46a4589` and `trial_fe0d0ee` started from the tree of
+`make_signoff_06164a8`; the second gives SIGNOFF PASS at both levels and
+fails flat hold at FF by 2.1 ps (runs/make_signoff.rst).
 
 ## Building and testing
 
