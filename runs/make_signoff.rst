@@ -579,5 +579,12 @@ input (``grad_data[246]``, TNS -2.4 ps, one more endpoint at -0.2 ps on
 times the slices through their views, read it above its 5 ps target. Flat,
 the input delay counts from a mean arrival of 253.8 ps at FF, while the
 top's registers average 274.1 ps there, so the ECO and flat timing do not
-agree on where the budget starts. That is the next cause to settle; make
-ended with status 2.
+agree on where the budget starts. The constraints take the budget's
+reference from sign-off's helper (``at_mean_arrival``), which picks the
+register nearest the mean arrival of all registers it sees and leaves hard
+macros out when it runs in OpenROAD. In the ECO and in the top's sign-off
+the slices are macros, so the reference is one of the top's registers; in
+flat timing, in plain OpenSTA, the 16,255 slice registers join the mean and
+another register becomes the reference, whose early arrival at FF is
+253.8 ps. Which reference the flat check should take, or how far the ECO
+must aim above it, is the next thing to settle; make ended with status 2.
