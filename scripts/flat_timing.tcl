@@ -71,9 +71,57 @@ if {[info exists ::env(CHECK_SESSION)]} {
   }
   puts "result unannotated [llength $unannotated] [lrange $unannotated 0 3]"
 
+  # the top's port budgets count from the mean clock arrival at the top's own
+  # registers, as in the top's sign-off, where the slices are hard macros, and in
+  # the delivered constraints; flat, the slices' registers would join that mean
+  # and move the reference, so they are hidden from the helper while the
+  # constraints are read (CHECK_REFERENCE=all keeps them, for comparison)
+  set reference_level [check_env CHECK_REFERENCE top]
+  if {$reference_level eq "top"} {
+    set ::slice_prefixes [lmap slice $slices {string cat $slice /}]
+    set ::hidden_registers 0
+    rename ::sta::all_registers ::sta::all_registers_of_both_levels
+    proc ::sta::all_registers {args} {
+      set kept {}
+      foreach object [::sta::all_registers_of_both_levels {*}$args] {
+        set name [sta::get_full_name $object]
+        set inside 0
+        foreach prefix $::slice_prefixes {
+          if {[string first $prefix $name] == 0} {
+            set inside 1
+            break
+          }
+        }
+        if {$inside} {
+          incr ::hidden_registers
+        } else {
+          lappend kept $object
+        }
+      }
+      return $kept
+    }
+  } elseif {$reference_level ne "all"} {
+    error "CHECK_REFERENCE is top or all, not $reference_level"
+  }
   set ::clock_tree_built 1
   read_sdc constraints/rdu_top_$mode.sdc
   set_propagated_clock [all_clocks]
+  if {$reference_level eq "top"} {
+    rename ::sta::all_registers {}
+    rename ::sta::all_registers_of_both_levels ::sta::all_registers
+    if {$::hidden_registers == 0} {
+      error "no slice register was left out of the mean clock arrival"
+    }
+  }
+  foreach clock {clk pclk} {
+    set chosen [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $chosen] != 1} {
+      error "[llength $chosen] reference registers for $clock, one expected"
+    }
+    set pin [lindex [split [lindex $chosen 0] ,] 1]
+    set inside [expr {[lsearch -exact $slices [lindex [split $pin /] 0]] >= 0}]
+    puts "result reference_$clock $reference_level $inside $pin"
+  }
 
   # the SRAMs sit in the slices, whose own constraints derate their typical-only
   # view by 10 %; the top's constraints never see them, so the derate is repeated here
@@ -353,6 +401,11 @@ foreach mode $modes {
     set names [lassign [dict get $values unconstrained] unconstrained]
     verdict "$mode $corner constrained" [expr {$unconstrained == 0}] \
       "$unconstrained unconstrained endpoints[expr {$unconstrained > 0 ? ", such as [join $names]" : ""}]"
+    foreach clock {clk pclk} {
+      lassign [dict get $values reference_$clock] level inside pin
+      verdict "$mode $corner $clock reference" [expr {$level eq "top" && !$inside}] \
+        "budgets count from $pin, nearest the mean of [expr {$level eq "top" ? "the top's registers" : "both levels' registers"}]"
+    }
     foreach {side name} {max setup min hold} {
       set wns [dict get $values ${side}_wns]
       set tns [dict get $values ${side}_tns]
