@@ -361,7 +361,10 @@ netlists, the netlists linked, and every SDC read on its netlist with no
 unmatched object and no unconstrained port.
 
 A flat timing run reads the routed netlists of both levels, links the top,
-and reads each level's SPEF, the slice's once per instance.
+and reads each level's SPEF, the slice's once per instance. The top's port
+budgets count there from the mean arrival at the top's own registers, as in
+the top's sign-off and the delivered SDC, so the slices' registers are left
+out of that mean.
 
 Slice abstract
 --------------

@@ -588,3 +588,47 @@ flat timing, in plain OpenSTA, the 16,255 slice registers join the mean and
 another register becomes the reference, whose early arrival at FF is
 253.8 ps. Which reference the flat check should take, or how far the ECO
 must aim above it, is the next thing to settle; make ended with status 2.
+
+Flat timing's reference for the top's port budgets (85c89c6)
+-------------------------------------------------------------
+
+The top's sign-off reads the slices by their timing views, so the helper
+that resolves the budgets' reference sees only the top's registers,
+and the delivered SDC writes that mean arrival as a number for each corner.
+The interface section of the integration notes states the budgets against
+the mean arrival at the engine's port registers, which are the top's. Flat
+timing counted the slices' registers into the mean as well and so checked
+the top's ports against a reference that neither sign-off nor the delivered
+constraints use. It now hides the slices' registers from the helper while
+the constraints are read, and a verdict for each mode, corner and clock
+fails when the reference register lies in a slice or when the mean counted
+both levels (``CHECK_REFERENCE=all``).
+
+Both readings were run on the layouts and extracted parasitics of
+``trial_fe0d0ee``, three sessions at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - reference at FF
+     - hold FF
+     - setup SS
+     - verdict
+   * - ``flat_ref_all``
+     - ``u_slice1/bank[1].u_pipe.u_adder_lane1.exponent_q[3]``
+     - -2.1 ps (TNS -2.4 ps)
+     - +2.6 ps
+     - FAIL: hold at FF, and the 12 reference verdicts
+   * - ``flat_ref_top``
+     - ``ent_data[462]``, as in the top's sign-off
+     - +0.4 ps
+     - +2.6 ps
+     - PASS, 44 items
+
+Flat hold at FF now equals the top's sign-off figure on the same path
+(``grad_data[246]`` into ``u_grad_stage.input_data[246]``, +0.4 ps). Hold
+at TT reads +4.6 ps flat against +11.8 ps in the top's sign-off, on a path
+inside a slice (``u_slice2``, bank 2, queue to pipeline) that the top's
+sign-off does not time. Setup at TT moved from 105.0 to 100.7 ps and at FF from 154.9 to
+153.7 ps. The shift mode gives the same figures.

@@ -138,3 +138,5 @@ eco_hold_trial_5,e67304e,eco,2.3,0,5.0,,0,,"make eco-hold-trial ECO_HOLD_TARGET=
 trial_46a4589,46a4589,signoff,2.6,0,-1.2,0,0,6957.3,"make signoff THREADS=10 from a copy of make_signoff_06164a8's build (the top from its global route on), cores 4 to 14, empty HOME, bare environment: 144 min 11 s, make status 2 (flat timing); slice SIGNOFF PASS, 29 checks; top: balance offset 4.4 ps, no delay buffer; repair rounds -39.7, -5.1, +13.6 ps at SS, round 2 kept; detailed route in a session of its own, 6 passes to 0 violations (19,322 ... 0) in 65 min 58 s, 387,206 um; ECO 920 swaps, SS -39.8 to -12.2 ps, FF hold +1.1 ps, no hold buffer; top SIGNOFF FAIL, 28 passed, rebuilt failed on the committed SDC views (setup +2.6 ps SS, hold +0.4 ps FF, port skew 44.8 ps, clock-pin slew 34.6 ps, power 118.08 mW, ir 1.66 %, die 59,003 um2 within its goal); own checks and hand-off check PASS (top scan shift 5 min in Verilator); flat timing FAIL, hold -1.2 ps at FF on grad_data[246], setup +2.6 ps SS; balance after extraction 3.8 ps before the slices at SS, 2.9 ps after at FF"
 parasitics_top_2,46a4589,parasitics,,,,,,,"make parasitics-top THREADS=2 on trial_46a4589's routed top (out of the fitting sample): balance shift from global route to extraction -0.7 ps SS, -0.5 ps FF with the project's values, -16.0 and -9.4 ps with the platform's on the same routes; hold FF worst 5.80 estimated, 1.60 extracted (platform 2.36); setup SS +13.58 estimated, -39.84 extracted (platform -31.33); capacitance within 1.4 % for the clock classes, ports and spine 20 % high"
 trial_fe0d0ee,fe0d0ee,signoff,2.6,0,-2.1,0,0,6957.5,"make signoff THREADS=10 again on trial_46a4589's build with the ECO's hold target for the top at 5 ps, cores 4 to 14: 53 min 45 s from the ECO on, make status 2 (flat timing); ECO 920 swaps, 3 hold buffers, 6 nets routed alone (violations 6, 2, 0, 93 s), no held net touched; slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 29 checks, rebuilt 7 of 7 (setup +2.6 ps SS, hold +0.4 ps FF, port skew 44.8 ps, clock-pin slew 34.6 ps, power 118.08 mW, ir 1.66 %, 387,213 um), runs/signoff.csv recorded; own checks and hand-off check PASS; flat timing FAIL: hold -2.1 ps at FF on grad_data[246] (TNS -2.4 ps), the input delay counting from a mean arrival of 253.8 ps against 274.1 ps for the top's registers"
+flat_ref_all,85c89c6,checks,2.6,0,-2.1,,,,"scripts/flat_timing.tcl with CHECK_REFERENCE=all (both levels' registers in the budgets' mean, the reading before 85c89c6) on trial_fe0d0ee's signed-off layouts and parasitics, 6 sessions at a time: FAIL, hold -2.1 ps at FF on grad_data[246] (TNS -2.4 ps), reference at FF u_slice1/bank[1].u_pipe.u_adder_lane1.exponent_q[3], 12 reference verdicts fail as they must; setup +2.6 ps SS"
+flat_ref_top,85c89c6,checks,2.6,0,0.4,,,,"scripts/flat_timing.tcl (the top's registers in the budgets' mean, as in the top's sign-off and the delivered SDC) on the same layouts: PASS, 44 items; reference at FF ent_data[462] as in the top's sign-off; hold +0.4 ps FF, +4.6 ps TT, +13.0 ps SS; setup +2.6 ps SS, +100.7 TT, +153.7 FF; skew 81.9 ps SS, tap spread 4.0 ps"
