@@ -231,11 +231,9 @@ in place.
        opposite directions, so it is up to 10 %, about 32 ps at FF.
      - minor
      - Derivation corrected, and the station paths planned for it.
-     - hold of the flat timing run at FF. Settled: on the routed top from
-       ``make signoff`` (runs ``make_signoff_269aa53`` and
-       ``make_signoff_06164a8``) every flat hold check passes, the slice to
-       station paths included, with +0.1 ps at FF, +4.6 ps at TT and
-       +13.0 ps at SS
+     - hold of the flat timing run at FF. Settled: in release 1.0 (run
+       ``release_1_0``) every flat hold check passes, the slice to station
+       paths included, with +0.4 ps at FF, +4.6 ps at TT and +13.0 ps at SS
    * - R19
      - The beat mapping and the pair arbiter fail for an odd bank count: at
        five banks beat 2 falls in bank 4 at word 0 and bank 0 at word 1.

@@ -632,3 +632,51 @@ at TT reads +4.6 ps flat against +11.8 ps in the top's sign-off, on a path
 inside a slice (``u_slice2``, bank 2, queue to pipeline) that the top's
 sign-off does not time. Setup at TT moved from 105.0 to 100.7 ps and at FF from 154.9 to
 153.7 ps. The shift mode gives the same figures.
+
+The ECO's reference register (e2f300b)
+--------------------------------------
+
+The top's ECO read the hold of ``grad_data[246]`` above its 5 ps target in
+``trial_fe0d0ee``, where sign-off read +0.4 ps. Three sessions on that run's
+routed top (``6_route.odb`` and ``6_route.spef``) load the ECO's libraries
+and the slices' views, read the constraints and the parasitics, and report
+the path at FF (runs ``eco_ref_1`` to ``eco_ref_3``, scripts/eco_reference.tcl
+with FLOW_BLOCK=rdu_top and FLOW_BUILD at the run's top folder, one thread):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - corners loaded
+     - order
+     - reference register
+     - its early arrival at FF
+     - hold of ``grad_data[246]``
+   * - ``eco_ref_1``
+     - SS and FF, as the ECO
+     - constraints, then parasitics, as the ECO
+     - ``beat_data[153]``
+     - 273.3 ps
+     - +17.4 ps
+   * - ``eco_ref_2``
+     - FF
+     - constraints, then parasitics
+     - ``beat_data[153]``
+     - 273.3 ps
+     - +17.4 ps
+   * - ``eco_ref_3``
+     - SS and FF
+     - parasitics, then constraints
+     - ``beat_data[87]``
+     - 257.5 ps
+     - +1.6 ps
+
+The corners loaded make no difference. The order does: read before the
+parasitics, the constraints pick the register nearest the mean of arrivals
+without wire load, which is 15.8 ps late at FF once the parasitics are in,
+and every input's hold reads that much high. The stage now reads the
+parasitics first. The slice's ECO gives the same ``6_eco.odb`` with the
+change (a session on ``trial_fe0d0ee``'s routed slice, one thread). The
+remaining 1.2 ps against sign-off's +0.4 ps is the route's extraction
+against sign-off's own. The release (``release_1_0``, 85c89c6) was built
+before this change.

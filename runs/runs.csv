@@ -140,3 +140,8 @@ parasitics_top_2,46a4589,parasitics,,,,,,,"make parasitics-top THREADS=2 on tria
 trial_fe0d0ee,fe0d0ee,signoff,2.6,0,-2.1,0,0,6957.5,"make signoff THREADS=10 again on trial_46a4589's build with the ECO's hold target for the top at 5 ps, cores 4 to 14: 53 min 45 s from the ECO on, make status 2 (flat timing); ECO 920 swaps, 3 hold buffers, 6 nets routed alone (violations 6, 2, 0, 93 s), no held net touched; slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 29 checks, rebuilt 7 of 7 (setup +2.6 ps SS, hold +0.4 ps FF, port skew 44.8 ps, clock-pin slew 34.6 ps, power 118.08 mW, ir 1.66 %, 387,213 um), runs/signoff.csv recorded; own checks and hand-off check PASS; flat timing FAIL: hold -2.1 ps at FF on grad_data[246] (TNS -2.4 ps), the input delay counting from a mean arrival of 253.8 ps against 274.1 ps for the top's registers"
 flat_ref_all,85c89c6,checks,2.6,0,-2.1,,,,"scripts/flat_timing.tcl with CHECK_REFERENCE=all (both levels' registers in the budgets' mean, the reading before 85c89c6) on trial_fe0d0ee's signed-off layouts and parasitics, 6 sessions at a time: FAIL, hold -2.1 ps at FF on grad_data[246] (TNS -2.4 ps), reference at FF u_slice1/bank[1].u_pipe.u_adder_lane1.exponent_q[3], 12 reference verdicts fail as they must; setup +2.6 ps SS"
 flat_ref_top,85c89c6,checks,2.6,0,0.4,,,,"scripts/flat_timing.tcl (the top's registers in the budgets' mean, as in the top's sign-off and the delivered SDC) on the same layouts: PASS, 44 items; reference at FF ent_data[462] as in the top's sign-off; hold +0.4 ps FF, +4.6 ps TT, +13.0 ps SS; setup +2.6 ps SS, +100.7 TT, +153.7 FF; skew 81.9 ps SS, tap spread 4.0 ps"
+eco_ref_1,e2f300b,eco,,,17.4,,,,"session on trial_fe0d0ee's routed top (6_route.odb, 6_route.spef) as the ECO loads it: SS and FF scenes, constraints read before the parasitics: reference register beat_data[153] (early arrival 273.3 ps at FF), hold of grad_data[246] at FF +17.4 ps"
+eco_ref_2,e2f300b,eco,,,17.4,,,,as eco_ref_1 with the FF scene alone: the same reference register and +17.4 ps
+eco_ref_3,e2f300b,eco,,,1.6,,,,"as eco_ref_1 with the parasitics read before the constraints: reference beat_data[87] (257.5 ps at FF), hold of grad_data[246] +1.6 ps (sign-off +0.4 ps); the slice's ECO with that order gives a 6_eco.odb byte for byte the same"
+release_1_0,85c89c6,release,2.6,0,0.4,0,0,6957.5,"make release THREADS=10 on a clean clone of 85c89c6, empty HOME, bare environment, cores 0 to 9 and 14 for 28 min beside the CI, then 0 to 13: 136 min 38 s, make status 0; slice SIGNOFF PASS (29 checks) and top SIGNOFF PASS (30 checks) under --release; flat timing PASS (setup +2.6 ps SS, hold +0.4 ps FF), scan shift, four-state and every own check PASS; hand-off check PASS (26 files, 333.8 MB); every database byte for byte that of trial_fe0d0ee"
+handoff_compare_2,85c89c6,handoff,,,,,,,"make handoff-compare THREADS=1 on the hand-off views of release_1_0, core 14: 1 min 5 s; model less netlist, largest by port group: SS inputs setup +40.5 ps (link_peer), hold +34.6 ps (link_last), outputs setup +7.3 ps, hold +32.0 ps (out_valid); FF inputs setup +28.4 ps, hold +17.2 ps (grad_data), outputs setup +2.5 ps, hold +21.3 ps"
