@@ -33,6 +33,9 @@ read_db $build_dir/6_route.odb
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 
 # parasitics extracted from the routed database in a session of its own
 # (extract.tcl), since extraction here would drop the router's patches from the
@@ -40,13 +43,6 @@ set db [ord::get_db]
 foreach scene {SS FF} {
   read_spef -corner $scene $build_dir/6_route.spef
 }
-
-# constraints after the parasitics: the port budgets' reference register is
-# picked by its clock arrival, and without the parasitics the top took one
-# 15.8 ps late at FF, which read the gradient inputs' hold 15.8 ps high
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 set eco_setup_margin 2.0
 set eco_hold_margin 0.0
