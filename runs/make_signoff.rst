@@ -680,3 +680,49 @@ change (a session on ``trial_fe0d0ee``'s routed slice, one thread). The
 remaining 1.2 ps against sign-off's +0.4 ps is the route's extraction
 against sign-off's own. The release (``release_1_0``, 85c89c6) was built
 before this change.
+
+``release_1_1``: the ECO with that order (c6fcaa5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release THREADS=10`` on a clean clone of c6fcaa5, which holds
+e2f300b, took 117 min 22 s and ended with status 2. Up to the top's routed
+database everything is as in release 1.0. The top's ECO then read setup at
+SS from -39.8 ps and made two swap rounds of 661 and 15 cells (920 in the
+release), reaching +2.6 ps in its own report. Its hold rounds put 4 buffers
+in and left 8 endpoints above zero but under the 5 ps target (3.5 ps at FF
+in its report). The slice stayed **SIGNOFF PASS** (29 checks). The top read
+**SIGNOFF FAIL** on slack alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release_1_0`` (85c89c6)
+     - ``release_1_1`` (c6fcaa5)
+   * - ECO threshold swaps, hold buffers
+     - 920, 3
+     - 676, 4
+   * - top setup at SS, sign-off
+     - +2.6 ps
+     - -2.0 ps, 7 endpoints, TNS -7.9 ps
+   * - top hold at FF, TT, SS, sign-off
+     - +0.4, +11.8, +15.5 ps
+     - +2.4, +11.8, +15.5 ps
+   * - flat timing
+     - PASS
+     - FAIL on setup at SS (-2.0 ps), hold +0.4 ps at FF
+   * - power, wire
+     - 118.08 mW, 387,213 um
+     - 118.06 mW, 387,213 um
+
+Every failing endpoint is in ``u_drain_unit.u_output_stage.skid_data``,
+reached from ``out_ready`` through a 64-load fanout buffer. The input's
+budget of 550 ps counts from the reference register, which at SS sign-off
+takes as ``u_drain_unit.u_return_fifo.storage[11][158]`` (478.2 ps late
+arrival). With the reference picked without parasitics, the release's ECO
+had read these paths more pessimistically and swapped 244 more cells, which
+left them met. With the right reference, the ECO's 2 ps setup margin does
+not cover the difference between its view (the route's extraction, the
+slices through their views) and sign-off's. The change was taken back
+(2dd9c60), so main builds release 1.0 again. The order stays wrong in the
+released flow and is listed as open.

@@ -19,7 +19,7 @@ The pictures show the routed slice (70.416 x 146.88 um, run `route_slice_4`):
 pins on the west edge facing the spine, the SRAM column flush with the east
 edge, M5 straps and wires (green), the M6 straps (red) and the M6 bands
 (yellow) that are left to the top; and the routed top (179.712 x 328.32 um,
-run `trial_46a4589`, no router violation) with the four slices left blank,
+release 1.0, run `release_1_0`, no router violation) with the four slices left blank,
 the spine's wiring, the bus pins on the south and north edges and the M8
 and M9 mesh.
 
@@ -31,209 +31,128 @@ both levels runs in CI.
 
 ## Targets and results
 
-Figures come from the runs named in runs/runs.csv, which gives the commit of
-each. The slice's sign-off figures are from `signoff_slice_5` (the routed
-slice of `route_slice_4`, flow of f0f066f, RTL of 2c50b29; `make signoff`
-rebuilds that slice byte for byte). The top's figures, flat timing and the
-own checks are from `make_signoff_269aa53`: `make signoff` on a clean clone
-of 269aa53, which rebuilt both levels from the RTL and signed both off
-(runs/make_signoff.rst).
+Every figure here comes from release 1.0: `make release THREADS=10` on a
+clean clone of 85c89c6 (run `release_1_0`, runs/release_1_0.rst), which
+rebuilt both levels from the RTL to GDS, signed both off under `--release`,
+ran flat timing and every own check, and built and checked the hand-off
+views. Coverage and mutants are the sign-off runs of that release.
 
-| target | specification | measured | run |
+| target | specification | measured | check |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, slice | 1.0 GHz, setup met | +3.1 ps setup, sign-off | `signoff_slice_5` |
-| hold at FF, slice | met | +0.4 ps, sign-off | `signoff_slice_5` |
-| core clock, top | 1.0 GHz | +6.4 ps setup at SS, sign-off (slices through their views); flat, both levels extracted: +3.1 ps at SS | `make_signoff_269aa53` |
-| hold, top | met | +0.1 ps at FF, +10.6 ps TT, +14.8 ps SS, sign-off; flat +0.1 ps at FF, +4.6 ps at TT, +13.0 ps at SS | `make_signoff_269aa53` |
-| sparse entries per cycle | at least 7 | 7.977 | bench `+test=workload`, sign-off bench |
-| merge and drain elements per cycle | 16 each | 16.000 and 16.000 | bench `+test=workload` |
-| RTL coverage | 90 % lines and branches | top 98.91 % / 98.72 %, slice 98.24 % / 97.83 % | `signoff run --only coverage` at the freeze |
-| mutants caught | 85 % and 70 % | top 100 % / 85 %, slice 93.3 % / 85 % | `signoff run --only mutants` |
-| slice size | about 25,000 cells | 32,526 synthesized cells, 4 SRAMs | `signoff_slice_5` |
-| top size, own cells | about 17,000 cells | 35,671 logic cells, 38,589 standard cells (synthesis of e4f1ba0) | `make_signoff_269aa53` |
+| core clock, SS 0.63 V 100 C, slice | 1.0 GHz, setup met | +3.1 ps setup | sign-off |
+| hold, slice | met | +0.4 ps at FF, +4.2 ps TT, +11.4 ps SS | sign-off |
+| core clock, top | 1.0 GHz | +2.6 ps setup at SS (slices through their views); flat, both levels extracted: +2.6 ps | sign-off, flat timing |
+| hold, top | met | +0.4 ps at FF, +11.8 ps TT, +15.5 ps SS; flat +0.4 ps at FF, +4.6 ps TT, +13.0 ps SS | sign-off, flat timing |
+| sparse entries per cycle | at least 7 | 7.977 | sign-off bench `+test=workload` |
+| merge and drain elements per cycle | 16 each | 16.000 and 16.000 | sign-off bench `+test=workload` |
+| RTL coverage | 90 % lines and branches | top 98.95 % / 98.77 %, slice 98.30 % / 97.92 % | sign-off coverage |
+| mutants caught | 85 % and 70 % | top 100 % / 90 %, slice 93.3 % / 85 % | sign-off mutants |
+| slice size | about 25,000 cells | 32,526 synthesized cells (29,765 logic), 4 SRAMs | sign-off size |
+| top size, own cells | about 17,000 cells | 38,589 synthesized cells (35,671 logic) | sign-off size |
+| outlines | at most 10,343 and 59,004 um2 | slice 10,343 um2 (70.416 x 146.88 um), top 59,003 um2 (179.712 x 328.32 um) | sign-off goals |
 | slice starting utilization | 52 % | 51.96 % | `placement_4_banks` |
-| SLVT share | at most 28 % | slice 9.95 %, top 9.40 %, all levels 9.81 % | own check, `make_signoff_269aa53` |
-| hold buffers | under 8 % of cell area | slice 1.13 %, top 5.45 %, all levels 2.36 % | own check, `make_signoff_269aa53` |
-| slice routing | no violation | 0 router violations, 175,186 um, DRC and LVS pass | `route_slice_4`, `signoff_slice_5` |
-| top routing | no violation | 0 router violations after 7 passes, 388,627 um; routing, DRC and LVS pass | `make_signoff_269aa53` |
-| slice power | with 3 mW per SRAM | 25.69 mW on the workload | `signoff_slice_5` |
-| top power | reported | 118.04 mW, each slice at its own run's 25.69 mW | `make_signoff_269aa53` |
-| static IR drop, slice | 0.5 % | 0.24 % VDD, 0.47 % VSS | `signoff_slice_5` |
-| static IR drop, top | 2.5 % | 1.63 % VDD, 1.66 % VSS (each bump fed over its pad); with the slice's, 1.87 % and 2.13 % of the 3 % | `make_signoff_269aa53` |
-| tap spread, SS | 15 ps | 3.8 ps, flat | `make_signoff_269aa53` |
-| skew through the hierarchy | 100 ps | 82.4 ps at SS, 76.7 ps TT, 73.4 ps FF | `make_signoff_269aa53` |
-| insertion delay through the hierarchy | 595 ps | 488.9 ps at SS, flat | `make_signoff_269aa53` |
-| port skew, clk | 50 ps (sign-off) | 44.8 ps at SS, 43.6 ps TT, 43.2 ps FF | `make_signoff_269aa53` |
-| clock-pin slew at TT | 60 ps (sign-off) | 35.7 ps, 9,785 pins | `make_signoff_269aa53` |
-| signal slew | 0.32 ns (sign-off) | 0 pins over, worst 0.2954 ns at SS, 0.3158 ns at FF | `make_signoff_269aa53` |
-| top global route | no overflow | 0, and 0 after each repair round | `make_signoff_269aa53` |
+| SLVT share | at most 28 % | slice 9.95 %, top 9.65 %, all levels 9.88 % | own check |
+| hold buffers | under 8 % of cell area | slice 1.13 %, top 5.40 %, all levels 2.34 % | own check |
+| slice routing | no violation | 0 router violations, 175,186 um; DRC and LVS pass | sign-off |
+| top routing | no violation | 0 router violations after 6 passes, 387,213 um; DRC and LVS pass | sign-off |
+| top global route | no overflow | 0, and 0 after each repair round | route stage |
+| slice power | with 3 mW per SRAM | 25.69 mW on the workload | sign-off |
+| top power | reported | 118.08 mW, each slice at its own run's 25.69 mW | sign-off |
+| static IR drop, slice | 0.5 % | 0.24 % VDD, 0.47 % VSS | sign-off |
+| static IR drop, top | 2.5 % | 1.63 % VDD, 1.66 % VSS (each bump fed over its pad); with the slice's, 1.87 % and 2.13 % of the 3 % | sign-off |
+| tap spread, SS | 15 ps | 4.0 ps | flat timing |
+| skew through the hierarchy | 100 ps | 81.9 ps at SS, 76.3 ps TT, 73.1 ps FF | flat timing |
+| insertion delay through the hierarchy | 595 ps | 489.7 ps at SS | flat timing |
+| port skew, clk, top | 50 ps | 44.8 ps at SS, 43.6 ps TT, 43.3 ps FF | sign-off |
+| clock-pin slew at TT | 60 ps | top 34.6 ps (9,785 pins), slice 20.7 ps | sign-off |
+| signal slew | 0.32 ns | 0 pins over at either level | sign-off |
 
-The top's sign-off in `make_signoff_269aa53` is **SIGNOFF PASS**, 29 checks,
-as was `signoff_top_10` on the top that the stage targets built one by one
-(flow of d203784). Flat timing of both routed levels reads what sign-off,
-which times the slices through their views, does not: every flat setup and
-hold check passes at every corner and mode, and the skew through the
-hierarchy is 82.4 ps at SS. Every SRAM figure rests on the
-kit's abstract, typical-only SRAM view and the 3 mW estimate of the
-specification.
+Every SRAM figure rests on the kit's abstract, typical-only SRAM view and
+the 3 mW estimate of the specification (*RDU integration*, Estimates).
 
 ## Status
 
-Closed (signed off with the flow of 06164a8):
-- specification (doc/), reference model (model/) and directed cases
-  (tests/cases/, generated by model/make_cases.py)
-- RTL of both levels at full size, frozen at 6819afb
-- constraints by mode for both levels (constraints/), sign-off configurations
-  (signoff/), bump feed points for the top's ir check
-  (signoff/rdu_top_bumps.toml, generated by flow/rdu_top/bumps.tcl)
-- self-checking testbench of eleven runs passing on the RTL at both levels;
-  coverage and mutants of both levels in CI
-- the slice: synthesis, scan, floorplan, power grid, placement, clock tree,
-  detailed route with no violation, ECO, GDS and abstract (LEF and one Liberty
-  a corner); `signoff run signoff/rdu_slice.toml` is **SIGNOFF PASS**
-  (27 checks, `signoff_slice_5`)
-- the top: floorplan, grid, placement, scripted H-tree and its own tree
-  (register leaves wider than 50 um split), hold repair with the kit's delay
-  cells and then BUFx2, a second balancing of the tree on the global route's
-  parasitics aimed 17.2 ps after the slices' mean (the shift that extraction
-  brings), repair rounds on the global route with slews 15 % under the limit
-  and nets split to 64 loads, detailed route with no violation, ECO
-  (threshold swaps: setup at SS from -2.8 to +4.9 ps), late clock leaves to
-  SLVT, GDS; `signoff run signoff/rdu_top.toml` is **SIGNOFF PASS**
-  (29 checks, `signoff_top_10` on the stage targets run one by one, and
-  `make_signoff_269aa53` and `make_signoff_06164a8` from a clean checkout)
-- `make signoff` from a clean checkout (`make_signoff_269aa53`, 201 min 17 s
-  at 10 threads): both levels rebuilt from the RTL to GDS and **SIGNOFF
-  PASS**, flat timing and every own check PASS. The top's placement is now
-  the same from run to run: the floorplan placed the link control registers
-  in the order of their database handles, which is the order of their
-  addresses (fixed in 269aa53); a second placement at another thread count
-  gave a byte-for-byte identical DEF
-- the same flow again from a clean clone of 06164a8 on another machine
-  (`make_signoff_06164a8`, 293 min 53 s at 10 threads): every figure that the two
-  runs report is the same, the slice's and the top's sign-off, the router's
-  violations pass by pass, the ECO, flat timing and the own checks
-- the top's signal slews: with BUFx2 as the only hold cell, 1,141 hold
-  buffers crowded the spine's south end and the legaliser stretched repair
-  nets to 220 um (16 slews up to 0.909 ns, `signoff_top_6`); the delay cells
-  took the crowd away (`top_route_12`), and the 64-load limit mended the one
-  96-load net left over the limit (`signoff_top_8`, `top_route_14`)
-- the top's port skew: the one port register 51.2 ps after the mean
-  (`signoff_top_8`) sat on a slow split leaf; its buffer and one more go to
-  SLVT in the final stage (latest register 42.9 ps after the mean)
-- the slice's timing views: written with the block's extracted parasitics
-  (before, the timer had none: SS latency 168.5 ps against 205.1 ps), with
-  the clock latency for port slews of 0 to 120 ps, which the top reads at
-  its taps' slew; with that, the skew through the hierarchy is 72.7 ps at
-  SS flat (R7 met, `flat_timing_3`), and 68.7 ps on the signed-off top
-  (`flat_timing_5`)
-- the M6 reservation over the slices: the view's closure over the pin column
-  stops at each band (top floorplan check PASS)
-- the top's access to the slice pins: the view opens M5 over each pin alone
-  and gives its obstructions over the pin column the layer's minimum width as
-  their design-rule width, so that the router keeps the minimum spacing from
-  them (runs/top_route.rst)
-- the top's rtl check: synthesis now maps the return FIFO word by word, so
-  its flops keep the RTL's names (e4f1ba0)
-- own checks, each seen to fail once on a bad input, all PASS in
-  `make_signoff_269aa53`: slice final: scan shift of 2 chains, hold buffers
-  1.13 %, SLVT 9.95 %; top final: hold buffers 5.45 % (2.36 % all levels),
-  SLVT 9.40 % (9.81 % all levels), top floorplan, four-state, clock slew (no
-  clock-path slew limit in the constraints, nothing to measure); flat timing;
-  scan shift through all 11 chains of the top's final netlist with the
-  slices' final netlists (26,027 scan flops; also on `eco_top_3`'s and
-  `eco_top_5`'s netlists, `scan_shift_top_final_2` and `_3`)
-- R7, R8 and R12 (doc/design_review.rst)
+Release 1.0 (85c89c6) is signed off: `make release` ended with status 0,
+both levels **SIGNOFF PASS** under `--release` (slice 29 checks, top 30
+checks, nothing pending), flat timing, the scan shift, the four-state
+simulation and every other own check PASS, and the hand-off views complete
+with their check passing.
 
-Closed since the last signed-off flow (06164a8), each shown on its own run
-but not yet in a clean `make signoff` of the current flow:
-- outline goals: the locked limits hold the outlines at the freeze as goals,
-  and both levels lie within them (slice 10,343 um2, top 59,003 um2 against
-  59,004 um2; `trial_46a4589`)
-- the balance bias: the global route now estimates with the project's layer
-  values (flow/rdu_top/layer_rc_*.tcl, generated by scripts/layer_rc.py from
-  an extracted top), clock nets at their own capacitance, and the balance
-  aims at the slices' mean with no bias; extraction then moved the balance
-  by -0.7 ps at SS and -0.5 ps at FF, against -16.0 and -9.4 ps with the
-  platform's values on the same routes (`parasitics_top_2`), and by 12.2 to
-  19.1 ps in five earlier runs
-- the repair rounds: each round's database is saved and the best one goes to
-  the detailed router (in `make_signoff_269aa53` the last round took SS
-  setup from -1.1 to -6.7 ps and was kept); the detailed route now runs in a
-  session of its own from 6_groute.odb
-- the ECO stage's hold buffers re-routed the whole top (`make_signoff_31c16b4`,
-  319 violations left): a router that reads the routed database in a session
-  of its own takes every net, reads 406 violations in the unchanged top and
-  stops on DRT-1231 (`eco_route_session_1`). The cut nets are now routed alone
-  in a scratch session with every other net's wires held; at a 5 ps hold
-  target, 14 buffers routed to 0 violations, one of them moved by 0.4 um off
-  a held wire, with every other net's routed paths and every cell's place
-  unchanged (`eco_hold_trial_4`)
-- the slew stage is removed; the specification's pin edges agree with the
-  floorplan; R18 is settled
-- the top's GDS no longer holds every kit cell's shapes twice (the slice's
-  GDS is copied in as a block; XOR with the old GDS empty)
-- the scan shift check simulates in Verilator (5 min on the top against
-  118 min in Icarus) and fails on a scan flop that no traced chain reaches
-- flat timing reads the sequential libraries without the clock gates'
-  enable condition, so the registers behind the gates are timed in the
-  shift mode too, and fails on an unconstrained endpoint
-- hand-off views of both levels (`make handoff`, `make handoff-check`,
-  committed LEF and SDC in views/ compared by sign-off's rebuilt check)
+Closed:
+- specification, interface and integration notes (doc/), reference model
+  (model/) and directed cases (tests/cases/, generated by
+  model/make_cases.py)
+- RTL of both levels at full size, frozen at 6819afb; self-checking
+  testbench of eleven runs, coverage and mutants of both levels in CI
+- constraints by mode for both levels (constraints/) and the sign-off
+  configurations (signoff/), with the bump feed points for the top's drop
+  analysis (signoff/rdu_top_bumps.toml, generated by flow/rdu_top/bumps.tcl)
+- the flow of both levels from RTL to GDS (flow/): synthesis, scan,
+  floorplan, power grid, placement, the scripted H-tree and the top's own
+  tree, hold repair with the kit's delay cells, a second balancing of the
+  tree on the global route, repair rounds that keep the best round, detailed
+  route in a session of its own, an ECO of threshold swaps and hold buffers
+  whose cut nets are routed alone, and the GDS with the slice copied in as a
+  block; each stage saves its database and reruns when its inputs' content
+  changes
+- the global route's parasitics: the route stage estimates with the
+  project's layer values (flow/rdu_top/layer_rc_*.tcl, generated by
+  scripts/layer_rc.py from an extracted top), clock nets at their own
+  capacitance, so the balance aims at the slices' mean with no bias;
+  extraction moved the balance by -0.7 ps at SS and -0.5 ps at FF
+  (`parasitics_top_2`), against 12.2 to 19.1 ps before (runs/top_parasitics.rst)
+- the incremental ECO route: `make eco-hold-trial` (runs/eco_incremental.rst)
+- hand-off views of both levels (`make handoff`, `make handoff-check`), with
+  the LEF and SDC committed in views/ and compared by sign-off's rebuilt
+  check
+- flat timing counts the top's port budgets from the mean arrival at the
+  top's own registers, as sign-off and the delivered SDC do; with both
+  levels' registers in that mean, the same layouts read -2.1 ps of hold at
+  FF (`flat_ref_all` against `flat_ref_top`, runs/make_signoff.rst)
+- own checks, each seen to fail once on a bad input: flat timing, scan
+  shift, four-state, hold-buffer and SLVT shares, clock slew, the top's
+  floorplan, the hand-off check
+- the design review's findings R7, R8, R12 and R18 (doc/design_review.rst)
 
-Open (signoff/pending and runs/):
-- the current flow has not been signed off from a clean checkout, and
-  `make release` has not run. From the tree of `make_signoff_06164a8`,
-  `trial_46a4589` ended with the top SIGNOFF FAIL on the committed SDC views
-  alone (since updated), and `trial_fe0d0ee`, with the ECO aiming hold at
-  5 ps, gives both levels **SIGNOFF PASS** (slice 29 checks, top 29 checks)
-  and every own check PASS but flat timing: hold at FF fails by 2.1 ps on
-  `grad_data[246]` (TNS -2.4 ps). Flat, that input's delay counts from a
-  mean arrival of 253.8 ps at FF, where the top's registers average
-  274.1 ps, so the ECO, which times the slices through their views, read
-  the path above its target and left it
-- hold margin at FF: the signed-off top of `make_signoff_269aa53` has
-  +0.1 ps, and `trial_fe0d0ee` +0.4 ps at sign-off and -2.1 ps flat
+Open:
 - the estimate is optimistic for setup on long M5 and M7 buses, whose
-  extracted capacitance per um lies above the fitted mean: the best repair
-  round read +13.6 ps at SS and the routed top -39.8 ps, 214 endpoints below
-  zero (the platform's values read -31.3 ps); the ECO's threshold swaps
-  closed it for sign-off (+2.6 ps)
-- the project's layer values were fitted on the top of
-  `make_signoff_06164a8` and checked on one other routed top
-- the ECO's hold-buffer route has not been through sign-off, and each
-  router session sweeps the whole die (307 s for 28 nets); whether new
-  wires keep the clock nets' double spacing from a held clock net was not
-  checked
-- the top's Liberty model reads port slacks up to 39.8 ps better than its
-  netlist (no derates in its constraints, one clock-to-output arc), so port
-  timing must be signed off on the netlist (`handoff_1`); the top's LEF has
-  not been placed in a chip
-- the global route's parasitics misjudge the slews of wide nets: a 15 %
-  margin did not catch the 96-load net, and the 64-load limit that mended
-  it stands on that one case
-- the port skew is 44.8 ps at SS against 50 ps (`make_signoff_269aa53` and
-  `trial_46a4589`), with the late leaves already at SLVT
+  extracted capacitance per um lies above the fitted mean: the kept repair
+  round read +13.6 ps at SS and the routed top -39.8 ps before the ECO
+  (214 endpoints below zero in `parasitics_top_2`, on the same routed top);
+  the ECO's threshold swaps closed it for sign-off (+2.6 ps)
+- the project's layer values were fitted on one routed top and checked on
+  one other
+- each ECO router session sweeps the whole die (307 s for 28 nets), and
+  whether new wires keep the clock nets' double spacing from a held clock
+  net was not checked
+- the top's Liberty model reads port slacks better than its netlist (by up
+  to 40.5 ps at SS and 28.4 ps at FF, `handoff_compare_2`), because its
+  constraints carry no derates and each output has one clock-to-output arc, so port timing must be signed off on the
+  netlist; the top's LEF has not been placed in a chip
+- hold margin at FF is +0.4 ps at both levels in release 1.0. The top's ECO
+  aims its hold buffers at 5 ps, but in the release it read the constraints
+  before the routed parasitics, picked the port budgets' reference register
+  on arrivals without wire load, and read every input's hold at FF 15.8 ps
+  high (`eco_ref_1` to `eco_ref_3`); reading the parasitics first
+  (`release_1_1`, c6fcaa5) left 3.5 ps of hold in the ECO's view and +2.4 ps at sign-off, but fewer setup swaps and -2.0 ps
+  of setup at SS on `out_ready` into the output skid register (7 endpoints),
+  so the change was taken back (runs/make_signoff.rst); the ECO's setup
+  margin must first cover the difference between its view and sign-off's
+- the 64-load limit on repair nets stands on one case (the 96-load net of
+  `signoff_top_6`)
+- port skew is 44.8 ps at SS against 50 ps, with the late leaves already at
+  SLVT
 - clock nets have double spacing at the default width, not the plan's double
   width and spacing (doc/spec.rst, Clocking)
-- the requirements' 32 SRAMs: the sizing rule gives 16
+- the requirements' 32 SRAMs: the sizing rule gives 16 (*First synthesis*
+  in runs/)
 
-CI (`make test` through .ci/run) on a clean clone of b240511 with an empty
-HOME and a bare environment: 10 passed, 0 failed, 26 min 16 s on four cores
-beside `trial_fe0d0ee`; the later commits change records and the README only.
-
-Signed off: both levels by `make signoff` on a clean clone of 269aa53
-(`make_signoff_269aa53`): the slice SIGNOFF PASS, 27 checks (byte for byte
-the slice of `signoff_slice_5`), and the top SIGNOFF PASS, 29 checks; and
-again, with every figure the same, on a clean clone of 06164a8 (the same
-flow) on another machine (`make_signoff_06164a8`). The
-figures come from that flow; the records that report them come from
-the commits after it. Before it, the top was signed off on the stage targets
-run one by one (`signoff_top_10`, flow of d203784). The flow on main since
-then (the closure and hand-off changes listed above) is not signed off: its
-runs `trial_46a4589` and `trial_fe0d0ee` started from the tree of
-`make_signoff_06164a8`; the second gives SIGNOFF PASS at both levels and
-fails flat hold at FF by 2.1 ps (runs/make_signoff.rst).
+CI (`make test` through .ci/run) with an empty HOME and a bare environment,
+on four cores beside the release runs: 10 passed, 0 failed on a clean clone
+of 85c89c6 (22 min 54 s) and of c6fcaa5 (20 min 10 s). Since 85c89c6 the
+flow has changed only by e2f300b and its revert (2dd9c60), so main builds
+release 1.0; the later commits add records, documents and a diagnostic
+script (scripts/eco_reference.tcl).
 
 ## Building and testing
 
@@ -256,21 +175,16 @@ final-top`.
 `make signoff THREADS=<n>` chains them and runs both sign-offs and the
 project's own checks (scripts/rules.mk): first the slice to its GDS, then the
 slice's sign-off (`SIGNOFF_JOBS`, 4 by default) beside the top's flow, then
-the top's sign-off beside the own checks, flat timing after it. About 2 h 40
-min at 10 threads on 14 cores with the machine to itself
-(`make_signoff_7cb6e77`), 3 h 21 min beside two other runs
-(`make_signoff_269aa53`), 4 h 54 min on a slower machine
-(`make_signoff_06164a8`, its top's detailed route 70 min 40 s against
-53 min 26 s). A sign-off verdict
-other than pass stays in that level's report; a failing own check fails make.
-The top scan shift of those runs took 72 to 118 min in Icarus and now takes
-about 5 min in Verilator. Each stage saves its database in build/ and reruns
-only when the content of its inputs changes, and a copy of a build folder
-under another `BUILD` keeps its stamps.
+the top's sign-off beside the own checks, flat timing after it. A sign-off
+verdict other than pass stays in that level's report, and a failing own
+check fails make. Each stage saves its database in build/ and reruns only
+when the content of its inputs changes, and a copy of a build folder under
+another `BUILD` keeps its stamps.
 
 `make release THREADS=<n>` is `make signoff` with both sign-offs under
 `--release` (nothing may be open), the hand-off views and their check among
-the own checks, and it fails unless both levels read SIGNOFF PASS.
+the own checks, and it fails unless both levels read SIGNOFF PASS. At 10
+threads on 14 cores it took 136 min 38 s (`release_1_0`).
 
 The ECO stage routes only the nets that it cuts. When it adds hold buffers,
 a scratch session routes the cut nets from the ECO's DEF while every other
