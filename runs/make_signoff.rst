@@ -624,7 +624,7 @@ Both readings were run on the layouts and extracted parasitics of
      - ``ent_data[462]``, as in the top's sign-off
      - +0.4 ps
      - +2.6 ps
-     - PASS, 44 items
+     - PASS, 43 items
 
 Flat hold at FF now equals the top's sign-off figure on the same path
 (``grad_data[246]`` into ``u_grad_stage.input_data[246]``, +0.4 ps). Hold

@@ -9,12 +9,15 @@ empty HOME and a bare environment (``env -i`` with PATH, FLOW_HOME and
 PYTHON_EXE). It ran on cores 0 to 9 and 14 for the first 28 minutes, beside
 the CI of the same commit, and on cores 0 to 13 after that.
 
-The run took 136 min 38 s and ``make release`` ended with status 0. Both
+The run took 136 min 38 s and ``make release`` ended with status 0 (the log
+shows no failed target, and the recipe prints its two verdict lines only
+after ``make -k signoff`` has succeeded). Both
 levels read SIGNOFF PASS under ``--release`` with nothing pending, every own
 check passed, and the hand-off folder passed its check. Every stage's
 database of both levels, the final ones included, is byte for byte that of
 ``trial_fe0d0ee`` (the GDS and SPEF files differ only in their date stamps),
-and every sign-off figure is the same.
+and every sign-off figure is the same (SHA-1 of each stage's files of both
+build folders, compared after the run).
 
 Verdicts
 --------
@@ -27,9 +30,9 @@ Verdicts
    * - ``signoff run signoff/rdu_slice.toml --release``
      - SIGNOFF PASS, 29 checks passed (lock, frozen, antenna, levels and faults not applicable), release
    * - ``signoff run signoff/rdu_top.toml --release``
-     - SIGNOFF PASS, 30 checks passed (lock, frozen, antenna and faults not applicable), release; rebuilt 7 of 7, goals 4 of 4, record 2 of 2
+     - SIGNOFF PASS, 30 checks passed (lock, frozen, antenna and faults not applicable), release; rebuilt 7 of 7, goals 4 of 4, record 18 of 18
    * - flat timing, both levels extracted, 2 modes x 3 corners
-     - PASS, 44 items
+     - PASS, 43 items
    * - scan shift, slice (2 chains) and top (11 chains)
      - PASS: slice 2 chains; top 11 chains, 26,027 scan flops
    * - four-state after reset

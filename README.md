@@ -31,35 +31,37 @@ both levels runs in CI.
 
 ## Targets and results
 
-Every figure here comes from release 1.0: `make release THREADS=10` on a
-clean clone of 85c89c6 (run `release_1_0`, runs/release_1_0.rst), which
-rebuilt both levels from the RTL to GDS, signed both off under `--release`,
-ran flat timing and every own check, and built and checked the hand-off
-views. Coverage and mutants are the sign-off runs of that release.
+Every figure here but the starting utilization (`placement_4_banks`) comes
+from release 1.0: `make release THREADS=10` on a clean clone of 85c89c6 (run
+`release_1_0`, runs/release_1_0.rst), which rebuilt both levels from the RTL
+to GDS, signed both off under `--release`, ran flat timing and every own
+check, and built and checked the hand-off views. Coverage and mutants are
+the sign-off runs of that release. Timing is in the functional mode, and
+power at TT on the workload.
 
 | target | specification | measured | check |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, slice | 1.0 GHz, setup met | +3.1 ps setup | sign-off |
 | hold, slice | met | +0.4 ps at FF, +4.2 ps TT, +11.4 ps SS | sign-off |
-| core clock, top | 1.0 GHz | +2.6 ps setup at SS (slices through their views); flat, both levels extracted: +2.6 ps | sign-off, flat timing |
+| core clock, top | 1.0 GHz | +2.6 ps setup at SS (slices through their views); flat, both levels extracted: +2.6 ps at SS | sign-off, flat timing |
 | hold, top | met | +0.4 ps at FF, +11.8 ps TT, +15.5 ps SS; flat +0.4 ps at FF, +4.6 ps TT, +13.0 ps SS | sign-off, flat timing |
 | sparse entries per cycle | at least 7 | 7.977 | sign-off bench `+test=workload` |
 | merge and drain elements per cycle | 16 each | 16.000 and 16.000 | sign-off bench `+test=workload` |
 | RTL coverage | 90 % lines and branches | top 98.95 % / 98.77 %, slice 98.30 % / 97.92 % | sign-off coverage |
 | mutants caught | 85 % and 70 % | top 100 % / 90 %, slice 93.3 % / 85 % | sign-off mutants |
-| slice size | about 25,000 cells | 32,526 synthesized cells (29,765 logic), 4 SRAMs | sign-off size |
-| top size, own cells | about 17,000 cells | 38,589 synthesized cells (35,671 logic) | sign-off size |
+| slice size | about 25,000 cells | 32,526 synthesized cells (29,765 logic), 4 SRAMs, over the estimate | sign-off size (at most 75,000) |
+| top size, own cells | about 17,000 cells | 38,589 synthesized cells (35,671 logic), about twice the estimate | sign-off size (at most 51,000) |
 | outlines | at most 10,343 and 59,004 um2 | slice 10,343 um2 (70.416 x 146.88 um), top 59,003 um2 (179.712 x 328.32 um) | sign-off goals |
 | slice starting utilization | 52 % | 51.96 % | `placement_4_banks` |
 | SLVT share | at most 28 % | slice 9.95 %, top 9.65 %, all levels 9.88 % | own check |
 | hold buffers | under 8 % of cell area | slice 1.13 %, top 5.40 %, all levels 2.34 % | own check |
 | slice routing | no violation | 0 router violations, 175,186 um; DRC and LVS pass | sign-off |
-| top routing | no violation | 0 router violations after 6 passes, 387,213 um; DRC and LVS pass | sign-off |
-| top global route | no overflow | 0, and 0 after each repair round | route stage |
+| top routing | no violation | 0 router violations after 6 passes (387,206 um), 387,213 um after the ECO; DRC and LVS pass | route stage, sign-off |
+| top global route | no overflow | 0 after the global route and after the repair rounds | route stage |
 | slice power | with 3 mW per SRAM | 25.69 mW on the workload | sign-off |
 | top power | reported | 118.08 mW, each slice at its own run's 25.69 mW | sign-off |
 | static IR drop, slice | 0.5 % | 0.24 % VDD, 0.47 % VSS | sign-off |
-| static IR drop, top | 2.5 % | 1.63 % VDD, 1.66 % VSS (each bump fed over its pad); with the slice's, 1.87 % and 2.13 % of the 3 % | sign-off |
+| static IR drop, top | 2.5 % | 1.63 % VDD, 1.66 % VSS (each bump fed over its pad); with the slice's, 1.87 % and 2.13 % of the 3 % (sum of the two levels' figures) | sign-off |
 | tap spread, SS | 15 ps | 4.0 ps | flat timing |
 | skew through the hierarchy | 100 ps | 81.9 ps at SS, 76.3 ps TT, 73.1 ps FF | flat timing |
 | insertion delay through the hierarchy | 595 ps | 489.7 ps at SS | flat timing |
@@ -110,8 +112,10 @@ Closed:
   levels' registers in that mean, the same layouts read -2.1 ps of hold at
   FF (`flat_ref_all` against `flat_ref_top`, runs/make_signoff.rst)
 - own checks, each seen to fail once on a bad input: flat timing, scan
-  shift, four-state, hold-buffer and SLVT shares, clock slew, the top's
-  floorplan, the hand-off check
+  shift, four-state, hold-buffer and SLVT shares, the top's floorplan, the
+  hand-off check; the clock-slew check passes with nothing to measure, since
+  the constraints set no clock-path slew limit (sign-off's clocks check
+  measures the clock-pin slew)
 - the design review's findings R7, R8, R12 and R18 (doc/design_review.rst)
 
 Open:
@@ -119,10 +123,12 @@ Open:
   extracted capacitance per um lies above the fitted mean: the kept repair
   round read +13.6 ps at SS and the routed top -39.8 ps before the ECO
   (214 endpoints below zero in `parasitics_top_2`, on the same routed top);
-  the ECO's threshold swaps closed it for sign-off (+2.6 ps)
+  the ECO's threshold swaps left its own report at -12.2 ps and sign-off
+  at +2.6 ps
 - the project's layer values were fitted on one routed top and checked on
   one other
-- each ECO router session sweeps the whole die (307 s for 28 nets), and
+- each ECO router session sweeps the whole die (two sessions of 307 s in
+  all for 28 nets in `eco_hold_trial_4`, 50 s for 6 nets in the release), and
   whether new wires keep the clock nets' double spacing from a held clock
   net was not checked
 - the top's Liberty model reads port slacks better than its netlist (by up
@@ -139,7 +145,7 @@ Open:
   so the change was taken back (runs/make_signoff.rst); the ECO's setup
   margin must first cover the difference between its view and sign-off's
 - the 64-load limit on repair nets stands on one case (the 96-load net of
-  `signoff_top_6`)
+  `signoff_top_8`)
 - port skew is 44.8 ps at SS against 50 ps, with the late leaves already at
   SLVT
 - clock nets have double spacing at the default width, not the plan's double
