@@ -133,15 +133,16 @@ Open:
   net was not checked
 - the top's Liberty model reads port slacks better than its netlist (by up
   to 40.5 ps at SS and 28.4 ps at FF, `handoff_compare_2`), because its
-  constraints carry no derates and each output has one clock-to-output arc, so port timing must be signed off on the
-  netlist; the top's LEF has not been placed in a chip
+  constraints carry no derates and each output has one clock-to-output
+  arc, so port timing must be signed off on the netlist; the top's LEF has
+  not been placed in a chip
 - hold margin at FF is +0.4 ps at both levels in release 1.0. The top's ECO
   aims its hold buffers at 5 ps, but in the release it read the constraints
   before the routed parasitics, picked the port budgets' reference register
   on arrivals without wire load, and read every input's hold at FF 15.8 ps
   high (`eco_ref_1` to `eco_ref_3`); reading the parasitics first
-  (`release_1_1`, c6fcaa5) left 3.5 ps of hold in the ECO's view and +2.4 ps at sign-off, but fewer setup swaps and -2.0 ps
-  of setup at SS on `out_ready` into the output skid register (7 endpoints),
+  (`release_1_1`, c6fcaa5) left 3.5 ps of hold in the ECO's view and
+  +2.4 ps at sign-off, but fewer setup swaps and -2.0 ps of setup at SS on `out_ready` into the output skid register (7 endpoints),
   so the change was taken back (runs/make_signoff.rst); the ECO's setup
   margin must first cover the difference between its view and sign-off's
 - the 64-load limit on repair nets stands on one case (the 96-load net of
@@ -152,6 +153,9 @@ Open:
   width and spacing (doc/spec.rst, Clocking)
 - the requirements' 32 SRAMs: the sizing rule gives 16 (*First synthesis*
   in runs/)
+- cell counts above the requirements' estimates: 29,765 logic cells a slice
+  against about 25,000, and 35,671 in the top against about 17,000, within
+  sign-off's size limits
 
 CI (`make test` through .ci/run) with an empty HOME and a bare environment,
 on four cores beside the release runs: 10 passed, 0 failed on a clean clone
