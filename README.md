@@ -158,8 +158,9 @@ Open:
   sign-off's size limits
 
 CI (`make test` through .ci/run) with an empty HOME and a bare environment,
-on four cores beside the release runs: 10 passed, 0 failed on a clean clone
-of 85c89c6 (22 min 54 s) and of c6fcaa5 (20 min 10 s). Since 85c89c6 the
+10 passed, 0 failed on clean clones of 85c89c6 (22 min 54 s on four cores
+beside the release), c6fcaa5 (20 min 10 s) and 3319e68 (14 min 4 s on 14
+cores); the commits after 3319e68 change records and the README only. Since 85c89c6 the
 flow has changed only by e2f300b and its revert (2dd9c60), so main builds
 release 1.0; the later commits add records, documents and a diagnostic
 script (scripts/eco_reference.tcl).
