@@ -157,13 +157,12 @@ Open:
   against about 25,000, and 35,671 in the top against about 17,000, within
   sign-off's size limits
 
-CI (`make test` through .ci/run) with an empty HOME and a bare environment,
+CI (`make test` through .ci/run) with an empty HOME and a bare environment:
 10 passed, 0 failed on clean clones of 85c89c6 (22 min 54 s on four cores
 beside the release), c6fcaa5 (20 min 10 s) and 3319e68 (14 min 4 s on 14
-cores); the commits after 3319e68 change records and the README only. Since 85c89c6 the
-flow has changed only by e2f300b and its revert (2dd9c60), so main builds
-release 1.0; the later commits add records, documents and a diagnostic
-script (scripts/eco_reference.tcl).
+cores). Since 85c89c6 the flow has changed only by e2f300b and its revert
+(2dd9c60), so main builds release 1.0. The later commits add records,
+documents and a diagnostic script (scripts/eco_reference.tcl).
 
 ## Building and testing
 
