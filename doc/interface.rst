@@ -268,8 +268,8 @@ read-only register is ignored, with ``pslverr`` low.
    * - 0x000
      - ID
      - RO
-     - 0x5244_0104
-     - [31:16] 0x5244, [15:8] version 1, [7:0] ``BANKS``
+     - 0x5244_0204
+     - [31:16] 0x5244, [15:8] version 2, [7:0] ``BANKS``
    * - 0x004
      - CTRL
      - RW
@@ -316,6 +316,11 @@ read-only register is ignored, with ``pslverr`` low.
      - W1C
      - 0
      - [0] ROUND_DONE, [1] ERROR: set when any ERROR bit is set
+   * - 0x028
+     - ERROR_INFO
+     - RO
+     - 0
+     - [14:0] INDEX_SLOT, [18:16] INDEX_PEER, [26:24] DROP_PEER
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a register.
 ``ERROR.NAN`` is set when a drained element is a NaN. ``ERROR.OVERFLOW`` is set
@@ -328,6 +333,52 @@ them between 4 and about 12 ``pclk`` cycles late. ``STATUS.CONFIG_PENDING`` is
 1 from a write of ``CTRL`` or ``PEER_MASK`` until the core domain has the new
 value. A write that sets an ERROR bit to 1 clears it in the same edge as a new
 event would set it: the event wins.
+
+Error information
+-----------------
+
+``ERROR_INFO`` names the source of the first error of two kinds, so that
+software can find the peer at fault from the registers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - belongs to
+     - value
+   * - INDEX_SLOT [14:0]
+     - ``ERROR.INDEX``
+     - bits 30:29 and the index (bits 28:16) of the slot that set the bit, as
+       ``{slot[30:29], slot[28:16]}``
+   * - INDEX_PEER [18:16]
+     - ``ERROR.INDEX``
+     - ``link_peer`` of the flit that held that slot
+   * - DROP_PEER [26:24]
+     - ``ERROR.PEER``
+     - ``link_peer`` of the dropped flit that set the bit
+
+A slot is outside the window when it is valid and its 15-bit field
+``{slot[30:29], slot[28:16]}`` is ``WINDOW`` or more, so INDEX_SLOT is never
+below ``WINDOW``. The fields of one ERROR bit are taken by the event that sets
+that bit from 0, and are then held while the bit stays set, so later events of
+the same kind change nothing. A write of 1 that clears the bit also clears its
+fields, and the next event of that kind is taken again. The fields are 0
+whenever their ERROR bit is 0, and both parts are independent of each other.
+
+Events reach the APB domain in status snapshots (see above). Where several
+events of one kind reach one snapshot, the first in link order is kept: the
+flit taken first and, within a flit that holds several slots outside the
+window, the lowest slot. A write of 1 to the ERROR bit at the edge where a
+snapshot with a new event of that kind arrives follows the rule for the bit:
+the event wins, the bit stays set, and the fields are those of that snapshot's
+first event.
+
+Resets act on ``ERROR_INFO`` as on ``ERROR`` (see Resets). ``rst_n`` alone
+keeps both, and an event that the core domain had sampled but not yet sent
+when ``rst_n`` fell is lost together with its fields. ``presetn`` clears both.
+
+Release 1.0 (ID version 1) has no ``ERROR_INFO``. A read of 0x028 there
+returns 0 with ``pslverr`` high, and a write is ignored with ``pslverr`` high.
 
 Configuration crossing
 ----------------------
@@ -354,7 +405,8 @@ is in reset.
 
    * - reset
      - core domain and slices
-     - APB registers (CTRL, PEER_MASK, ERROR, IRQ_ENABLE, IRQ_STATUS)
+     - APB registers (CTRL, PEER_MASK, ERROR, ERROR_INFO, IRQ_ENABLE,
+       IRQ_STATUS)
      - both ends of the crossings, STATUS and counters
    * - ``rst_n`` alone
      - reset, window cleared
@@ -406,6 +458,10 @@ Requests that meet
    * - an APB write of 1 to an ERROR or IRQ_STATUS bit in the cycle that the
        event arrives
      - the bit stays set
+   * - two events of one ERROR kind in one status snapshot
+     - ``ERROR_INFO`` takes the first in link order, if the bit was 0
+   * - an event of one ERROR kind while that bit is already set
+     - the bit and its ``ERROR_INFO`` fields keep the first event
    * - ``link_last`` twice from one peer in a round
      - the second flit is dropped and sets ``ERROR.PEER``
    * - a reset during any transfer

@@ -118,6 +118,62 @@ Two choices go beyond keeping the phases in order.
   round. A mask that changed during a round could otherwise make the round wait
   for a peer that sends nothing, or end before a peer that does.
 
+Error information
+-----------------
+
+``ERROR_INFO`` (*RDU interface*, Error information) is release 1.1's only
+functional change. Its fields come from the head flit of the link stage, where
+the decoder raises the index and peer events, and travel to the APB domain in
+the status snapshot beside the event bits.
+
+The link stage keeps the peer of each flit and the field of its first slot
+outside the window beside the flit, as it keeps the room check's summary. The
+field is formed from the input register by ``rdu_flit_summary`` and copied into
+the skid entry with the flit. The head's peer and field are then selected by
+the summary's own select registers, so the 256-bit head select gains no load.
+An index event carries the head's peer and field, and a peer event the head's
+peer.
+
+In the core domain the status crossing keeps the fields of the first event of
+each kind since the last snapshot. A pending register of each kind loads at an
+event while the existing pending event bit of that kind is 0, and the snapshot
+takes the pending fields, or the current cycle's when no event of that kind is
+pending. The snapshot is 21 bits wider and crosses as before: it is loaded
+only while no transfer is in flight and read in the APB domain only at the
+edge where the request toggle arrives, so the new bits belong to the existing
+qualified crossing and need no synchronizer of their own.
+
+In the APB domain each part of ``ERROR_INFO`` holds while its ERROR bit is set
+and not being cleared. Otherwise it loads the arriving snapshot's fields when
+the snapshot carries an event of its kind, and 0 when it does not. This gives
+the taking, holding and clearing of the manual, with the event winning over a
+clear at the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - domain
+     - flops
+   * - peer of the input register and of both skid entries
+     - ``clk``
+     - 9
+   * - field of the first slot outside the window, both skid entries
+     - ``clk``
+     - 30
+   * - pending index fields and peer, pending drop peer
+     - ``clk``
+     - 21
+   * - snapshot of the same
+     - ``clk``
+     - 21
+   * - ``ERROR_INFO``
+     - ``pclk``
+     - 21
+
+The input register's field needs no flops of its own, because it is formed
+from the registered flit. ``ID`` reads version 2.
+
 Top-level pipeline
 ------------------
 
@@ -1046,3 +1102,31 @@ commit message, and coverage runs in CI. At the freeze the bench covered
 mutants were caught at 100 % over all modules and 85 % in control logic at the
 top (17 of 20) and 28 of 30 and 17 of 20 at the slice (*Mutants and coverage
 of the RTL* in runs/).
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``ERROR_INFO`` by a functional ECO of release 1.0's routed
+top. The slice, its database and its views are release 1.0's. The RTL in rtl/
+and the testbench in tb/ stay those of release 1.0, so that make rebuilds
+release 1.0 exactly; the RTL and testbench of release 1.1 are a patch in eco/
+that make applies to a copy of them. The patched RTL is synthesised by the
+unchanged flow and is the reference for the ECO's equivalence check.
+
+Only two registers of release 1.0 change their next state: the APB read
+data ``prdata``, where 0x028 now reads ``ERROR_INFO`` and ``ID`` reads version
+2, and ``pslverr``, since 0x028 is now mapped. Release 1.0 reads 0 at 0x028,
+so the ECO keeps their logic and adds a small read patch
+(flow/rdu_top_eco/read_patch.sv) between it and their data inputs. Copying
+their new input logic from the patched synthesis instead would leave the old
+logic in place without a load, since no start cell may be removed. Every
+other new cell is copied from the patched synthesis with its register names.
+
+The ECO stage starts from release 1.0's final database, fill included. It
+removes the fill cells, places the new cells in free sites next to the logic
+that they join while every start cell stays locked in place, and fills again
+afterwards. The new registers are scan flops on the existing leaf buffers of
+their own clock's tree, stitched into a chain of that clock, and the new and
+changed nets are routed alone with every other net held. Setup and hold are
+repaired on extracted parasitics after the route. The method and its figures
+are in *Release 1.1* in runs/.
