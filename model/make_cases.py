@@ -3,7 +3,7 @@ import argparse
 import pathlib
 import sys
 
-from rdu_model import (BANKS, BEATS, PEERS, WINDOW, Flit, Round, beat_word, run_round, slot)
+from rdu_model import (BANKS, BEATS, PEERS, WINDOW, Flit, Round, beat_word, error_info_word, run_round, slot)
 from rdu_throughput import sparse_rate
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -476,6 +476,93 @@ def spread(rng, cases):
     return Round(0xFF, flits + closing_flits(0xFF), gradient)
 
 
+def outside(field, value=ONE):
+    """A valid slot whose 15-bit field {bits 30:29, index} is the given one, at or above WINDOW."""
+    assert WINDOW <= field < 1 << 15
+    return slot(field & 0x1FFF, value, reserved=field >> 13)
+
+
+def error_info():
+    rng = Random(10)
+    result = []
+
+    # the lowest outside slot of the first such flit, behind an ignored invalid one and the last
+    # element of the window; later outside flits and a repeated peer change nothing
+    flits = random_flits(rng, 0xFF, 3)
+    flits.append(Flit(5, [slot(0x1FFF, ONE, valid=0, reserved=3), slot(WINDOW - 1, TWO), outside(0x1ABC),
+                          slot(7, ONE), slot(8, ONE), outside(0x4123), slot(9, THREE), outside(WINDOW)]))
+    flits.append(Flit(6, [outside(0x7FFF)] + random_slots(rng, 7)))
+    flits.append(Flit(3, [outside(0x2AAA), outside(0x5555)]))
+    flits.append(Flit(2, random_slots(rng), last=True))
+    flits.append(Flit(2, [outside(0x6000)] + random_slots(rng, 3)))
+    flits.append(Flit(4, [outside(0x3001)], gap=255))
+    flits.append(Flit(2, random_slots(rng, 2), gap=255))
+    flits += closing_flits(0xFF, skip=(2,))
+    result.append(Round(0xFF, flits, sparse_gradient(rng, 16)))
+
+    # a dropped flit's outside slots set nothing, so the index part comes from a later flit
+    flits = [Flit(7, [outside(0x1555), outside(0x2000)])]
+    flits += random_flits(rng, 0x5A, 4)
+    flits.append(Flit(4, random_slots(rng, 7) + [outside(0x7FFF)]))
+    flits.append(Flit(0, [outside(0x1000)], gap=255))
+    flits.append(Flit(6, [outside(0x1000)], gap=255))
+    flits += closing_flits(0x5A)
+    result.append(Round(0x5A, flits, sparse_gradient(rng, 16)))
+
+    # no event: both parts read 0
+    result.append(Round(0xFF, random_flits(rng, 0xFF, 6) + closing_flits(0xFF), sparse_gradient(rng, 16)))
+
+    # index events alone, several in each of back-to-back flits
+    flits = random_flits(rng, 0xFF, 2)
+    flits.append(Flit(1, [slot(11, ONE), outside(0x2AAA), outside(0x1FFF), outside(0x7000)]))
+    flits.append(Flit(0, [outside(0x5555), outside(0x2AAA)]))
+    flits.append(Flit(2, [outside(0x1001)] * 8))
+    flits.append(Flit(7, random_slots(rng, 4) + [outside(0x1234)]))
+    result.append(Round(0xFF, flits + closing_flits(0xFF), sparse_gradient(rng, 16)))
+
+    # peer events alone: a done peer, then a peer outside the mask
+    flits = random_flits(rng, 0x0F, 4)
+    flits.append(Flit(3, random_slots(rng), last=True))
+    flits.append(Flit(3, random_slots(rng)))
+    flits.append(Flit(6, random_slots(rng)))
+    flits.append(Flit(5, random_slots(rng), gap=255))
+    flits += closing_flits(0x0F, skip=(3,))
+    result.append(Round(0x0F, flits, sparse_gradient(rng, 16)))
+
+    # every entry on one bank, so that the link backs up and the first events of each kind wait in
+    # the skid entries, each with a different event right behind it
+    flits = []
+    for i in range(40):
+        slots = [slot(element(1, rng.below(2), 0, rng.below(6)), rng.value()) for _ in range(8)]
+        if i == 18:
+            slots[6] = outside(0x6D2B)
+        if i == 19:
+            slots[1] = outside(0x1C94)
+        if i > 24 and i % 3 == 0:
+            slots[i % 8] = outside(0x1000 + i)
+        flits.append(Flit(5 if i == 9 else i % PEERS, slots, last=i in (0, 5)))
+    flits += closing_flits(0xFF, skip=(0, 5))
+    result.append(Round(0xFF, flits, sparse_gradient(rng, 16)))
+
+    # two rounds checked together, the second offered while the first merges: its events come later
+    # in link order, so the first round's index event and the second's peer event are kept
+    flits = random_flits(rng, 0xFF, 2) + [Flit(6, [outside(0x5555)], gap=3)] + closing_flits(0xFF)
+    result.append(Round(0xFF, flits, sparse_gradient(rng, 16)))
+    flits = [Flit(1, [outside(0x2AAA)])] + random_flits(rng, 0x7F, 3) + [Flit(7, [outside(0x7777)])]
+    flits.append(Flit(1, [outside(0x1111)], gap=255))
+    flits += closing_flits(0x7F)
+    result.append(Round(0x7F, flits, sparse_gradient(rng, 16), AT_ONCE))
+
+    # events spread over many snapshots, alternating in kind
+    flits = random_flits(rng, 0x3F, 2)
+    for number, peer in enumerate((2, 7, 5, 6, 1, 7)):
+        field = 0x1000 | number * 0x2A5
+        flits.append(Flit(peer, [outside(field)] + random_slots(rng, 2), gap=200 + 10 * number))
+    flits += closing_flits(0x3F)
+    result.append(Round(0x3F, flits, sparse_gradient(rng, 16)))
+    return result
+
+
 def reset_pairs(seed, count):
     """Rounds in pairs: the first is cut by a reset, the second checks that its sums are gone."""
     rng = Random(seed)
@@ -510,7 +597,11 @@ BUILDERS = {
     "apb": apb,
     "arith": arith,
     "reset": reset,
+    "error_info": error_info,
 }
+
+# cases whose round records carry the expected ERROR_INFO
+INFO_CASES = ("error_info",)
 
 
 def render(name, rounds_):
@@ -518,7 +609,8 @@ def render(name, rounds_):
 
     Round records hold 16-bit fields from bit 0 upward: mask, expected ERROR bits, flags,
     entries taken, flit records, gradient beat records and drain beat records of the round,
-    and BANKS.
+    and BANKS. In the cases of INFO_CASES they go on with the round's ERROR_INFO word as two
+    more fields, low half first.
     Flit records are round[287:272], gap[271:264], last[263], hold[262], peer[258:256] and
     the flit. Gradient and drain records are round[287:272], beat[271:256] and the beat,
     listed only where the beat is not zero.
@@ -535,11 +627,14 @@ def render(name, rounds_):
         drain_beats = [(k, w) for k, w in drain_beats if w]
         fields = [round_.mask, result.errors, round_.flags, result.entries,
                   len(round_.flits), len(gradient_beats), len(drain_beats), BANKS]
+        if name in INFO_CASES:
+            info = error_info_word(result.index_source, result.drop_peer)
+            fields += [info & 0xFFFF, info >> 16]
         record = 0
         for i, field in enumerate(fields):
             assert 0 <= field < 1 << 16
             record |= field << (16 * i)
-        round_lines.append(f"{record:032x}")
+        round_lines.append(f"{record:0{4 * len(fields)}x}")
 
         for flit in round_.flits:
             flags = (flit.last << 3) | (flit.hold << 2)
@@ -551,7 +646,7 @@ def render(name, rounds_):
             drain_lines.append(f"{(number << 272) | (k << 256) | word:072x}")
 
     # an all-ones record ends every file, so that the testbench notices a missing or short one
-    round_lines.append("f" * 32)
+    round_lines.append("f" * len(round_lines[-1]))
     for lines in (flit_lines, gradient_lines, drain_lines):
         lines.append("f" * 72)
     files = {}

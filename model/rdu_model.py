@@ -148,11 +148,24 @@ class Round:
 
 
 class RoundResult:
-    def __init__(self, sums, drained, errors, entries):
+    def __init__(self, sums, drained, errors, entries, index_source=None, drop_peer=None):
         self.sums = sums
         self.drained = drained
         self.errors = errors
         self.entries = entries
+        self.index_source = index_source
+        self.drop_peer = drop_peer
+
+
+def error_info_word(index_source, drop_peer):
+    """ERROR_INFO for the first index event (field, peer) and the first dropped flit's peer."""
+    word = 0
+    if index_source is not None:
+        field, peer = index_source
+        word |= (field & 0x7FFF) | (peer & 0x7) << 16
+    if drop_peer is not None:
+        word |= (drop_peer & 0x7) << 24
+    return word
 
 
 def run_round(round_):
@@ -161,6 +174,8 @@ def run_round(round_):
     errors = 0
     entries = 0
     done = 0
+    index_source = None
+    drop_peer = None
 
     # accumulate
     for position, flit in enumerate(round_.flits):
@@ -169,6 +184,8 @@ def run_round(round_):
         peer_bit = 1 << flit.peer
         if not round_.mask & peer_bit or done & peer_bit:
             errors |= ERROR_PEER
+            if drop_peer is None:
+                drop_peer = flit.peer
             continue
         for word in flit.slots:
             if not word >> 31:
@@ -176,6 +193,8 @@ def run_round(round_):
             field = (word >> 16) & 0x7FFF
             if field >= WINDOW:
                 errors |= ERROR_INDEX
+                if index_source is None:
+                    index_source = (field, flit.peer)
                 continue
             sums[field], overflow = fp32_add(sums[field], widen(word))
             if overflow:
@@ -202,7 +221,7 @@ def run_round(round_):
         if nan:
             errors |= ERROR_NAN
 
-    return RoundResult(sums, drained, errors, entries)
+    return RoundResult(sums, drained, errors, entries, index_source, drop_peer)
 
 
 def beat_word(values, beat):
