@@ -12,6 +12,7 @@
 # Reads 6_route.odb and 6_route.spef, writes 6_eco.odb; the final stage fills
 # and streams it.
 source flow/common/load.tcl
+source flow/common/eco_reroute.tcl
 foreach lib $libs(FF) {
   read_liberty $lib
 }
@@ -261,158 +262,9 @@ if {[llength [hold_misses]] > 0} {
   }
   check_placement -verbose
   global_connect
-  # the cut nets lose their wires, and the router in its own session routes
-  # them alone against every other net's wires held as they are. A violation
-  # against a held net after the router's last pass is a held wire over the
-  # only access point of a pin: a new buffer under it moves out of that spot,
-  # else the held net, a signal net only, loses its wires too, and the router
-  # runs again. Clock nets are not routed again, since that would move the
-  # clock arrivals that the hold buffers were sized against.
-  set eco_route_attempts 4
-  set released {}
-  set moved {}
-  set spots [dict create]
-  set route_log $build_dir/logs/eco_route.log
-  set drc_report $report_dir/eco_drc.rpt
-  set route_start [clock seconds]
-  for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-    set net_list [open $build_dir/6_eco_nets.txt w]
-    dict for {name net} $cut_nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts $net_list $name
-    }
-    close $net_list
-    write_def $build_dir/6_eco_patch.def
-    if {[catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/common/eco_route.tcl >& $route_log} message]} {
-      error "eco: the router's session stopped, see $route_log: [lindex [split [exec tail -n 5 $route_log] \n] end]"
-    }
-    exec cp $route_log $build_dir/logs/eco_route_$attempt.log
-    exec cp $drc_report $report_dir/eco_drc_$attempt.rpt
-    set passes [regexp -all -inline {Number of violations = (\d+)} [exec cat $route_log]]
-    puts $report [format "router attempt %d: %d nets, violations by pass %s" $attempt [dict size $cut_nets] \
-      [join [lmap {match count} $passes {set count}] ", "]]
-    set held {}
-    set buffers {}
-    set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
-      [exec cat $drc_report]]
-    foreach {match sources x1 y1 x2 y2} $markers {
-      set held_here {}
-      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ ""} $name]]
-        }
-        if {$net ne "NULL" && ![dict exists $cut_nets [$net getName]]} {
-          lappend held_here $net
-        }
-      }
-      if {[llength $held_here] == 0} continue
-      set buffer ""
-      foreach inst $hold_added {
-        set box [$inst getBBox]
-        if {$x2 * $dbu >= [$box xMin] && $x1 * $dbu <= [$box xMax] && $y2 * $dbu >= [$box yMin] && $y1 * $dbu <= [$box yMax]} {
-          set buffer $inst
-        }
-      }
-      if {$buffer ne ""} {
-        dict set buffers [$buffer getName] $buffer
-      } else {
-        foreach net $held_here {
-          if {[$net getSigType] eq "SIGNAL"} {
-            dict set held [$net getName] $net
-          }
-        }
-      }
-    }
-    if {([dict size $held] == 0 && [dict size $buffers] == 0) || $attempt == $eco_route_attempts} break
-    dict for {name net} $held {
-      dict set cut_nets $name $net
-      lappend released $name
-    }
-    if {[dict size $held] > 0} {
-      puts $report "  held nets released: [join [dict keys $held] {, }]"
-    }
-
-    # a buffer moves out of blockages over this spot and its earlier ones,
-    # the other cells locked
-    if {[dict size $buffers] > 0} {
-      set locked {}
-      foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $buffers [$inst getName]]} {
-          $inst setPlacementStatus LOCKED
-          lappend locked $inst
-        }
-      }
-      set blockages {}
-      dict for {name buffer} $buffers {
-        set box [$buffer getBBox]
-        dict lappend spots $name [list [expr {[$box xMin] - $dbu / 2}] [$box yMin] [expr {[$box xMax] + $dbu / 2}] [$box yMax]]
-        foreach spot [dict get $spots $name] {
-          lappend blockages [odb::dbBlockage_create $block {*}$spot]
-        }
-        lappend moved $name
-      }
-      detailed_placement
-      foreach blockage $blockages {
-        odb::dbBlockage_destroy $blockage
-      }
-      foreach inst $locked {
-        $inst setPlacementStatus PLACED
-      }
-      check_placement -verbose
-      puts $report "  buffers moved: [join [dict keys $buffers] {, }]"
-    }
-  }
-  set route_seconds [expr {[clock seconds] - $route_start}]
-
-  # the router's wires spliced into the cut nets
-  set tech [$db getTech]
-  set routes [open $build_dir/6_eco_routes.txt r]
-  set spliced 0
-  set encoder ""
-  foreach line [split [read $routes] "\n"] {
-    if {$line eq ""} continue
-    set fields [lrange $line 1 end]
-    switch [lindex $line 0] {
-      net {
-        if {$encoder ne ""} {
-          $encoder end
-        }
-        set name [lindex $fields 0]
-        if {![dict exists $cut_nets $name]} {
-          error "eco: the router wrote wires for $name, which the ECO did not cut"
-        }
-        set encoder [odb::dbWireEncoder]
-        $encoder begin [odb::dbWire_create [dict get $cut_nets $name]]
-        incr spliced
-      }
-      path { $encoder newPath [$tech findLayer [lindex $fields 0]] [lindex $fields 1] }
-      point { $encoder addPoint {*}$fields }
-      techvia { $encoder addTechVia [$tech findVia [lindex $fields 0]] }
-      via {
-        set via [$block findVia [lindex $fields 0]]
-        if {$via eq "NULL"} {
-          error "eco: via [lindex $fields 0] of the router's wires is not in the database"
-        }
-        $encoder addVia $via
-      }
-      rect { $encoder addRect {*}$fields }
-      default { error "eco: [lindex $line 0] in the router's wires is not understood" }
-    }
-  }
-  if {$encoder ne ""} {
-    $encoder end
-  }
-  close $routes
-  if {$spliced != [dict size $cut_nets]} {
-    error "eco: the router's wires cover $spliced of [dict size $cut_nets] cut nets"
-  }
-  if {![file exists $drc_report]} {
-    error "eco: the router wrote no violation report"
-  }
-  set eco_violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+  set rerouted [eco_reroute cut_nets $hold_added $report]
+  dict with rerouted {}
+  set eco_violations $violations
   puts $report "hold buffers [llength $hold_added], endpoints left [dict size $hold_skipped], router violations $eco_violations"
   puts $report "nets routed [dict size $cut_nets] ([llength $released] held nets released, [llength $moved] buffer moves), router sessions $route_seconds s"
   dict for {pin_name reason} $hold_skipped {

@@ -32,7 +32,7 @@ $(SLICE)/extract.stamp: $(SLICE)/6_route.odb $(COMMON) flow/common/extract.tcl $
 $(SLICE)/6_route.spef: $(SLICE)/extract.stamp
 	$(call run_stage,rdu_slice,$(SLICE),extract)
 
-$(SLICE)/eco.stamp: $(SLICE)/6_route.odb $(SLICE)/6_route.spef $(COMMON) flow/common/eco.tcl flow/common/eco_route.tcl $(SLICE_SETUP) $(SLICE_SDC_ALL)
+$(SLICE)/eco.stamp: $(SLICE)/6_route.odb $(SLICE)/6_route.spef $(COMMON) flow/common/eco.tcl flow/common/eco_reroute.tcl flow/common/eco_route.tcl $(SLICE_SETUP) $(SLICE_SDC_ALL)
 	$(stamp)
 
 $(SLICE)/6_eco.odb: $(SLICE)/eco.stamp

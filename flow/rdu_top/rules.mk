@@ -99,7 +99,7 @@ $(TOP)/extract.stamp: $(TOP)/6_route.odb $(COMMON) flow/common/extract.tcl $(TOP
 $(TOP)/6_route.spef: $(TOP)/extract.stamp
 	$(call run_stage,rdu_top,$(TOP),extract)
 
-$(TOP)/eco.stamp: $(TOP)/6_route.odb $(TOP)/6_route.spef $(COMMON) flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_SETUP) $(TOP_SDC_ALL) \
+$(TOP)/eco.stamp: $(TOP)/6_route.odb $(TOP)/6_route.spef $(COMMON) flow/common/eco.tcl flow/common/eco_reroute.tcl flow/common/eco_route.tcl $(TOP_SETUP) $(TOP_SDC_ALL) \
 		$(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
 	$(stamp)
 
