@@ -266,3 +266,101 @@ levels and R7 by the flat clock report of the routed levels
 (``flat_timing_3``: 72.7 ps of skew at SS against 100 ps; ``flat_timing_4``:
 77.7 ps, with every flat setup and hold check passing). The bench runs are named by the ``+test`` argument of the
 top-level testbench.
+
+Release 1.1
+-----------
+
+E1 to E7 came from an independent reading of the release 1.1 change, given
+the requirements, the change, the new text of the specification and the
+interface manual, and the ECO method, before the RTL patch was written. The
+specification and the manual state the change with every fix in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``rst_n`` falls while a snapshot with an index event is in flight.
+       The core reset clears ``send_toggle`` and the acknowledge, so the
+       crossing reads idle and the snapshot reloads in every cycle, its
+       fields from registers that no reset clears. The APB side enters reset
+       two or three ``pclk`` edges later and can still take the transfer
+       within about 1 ns of a reload. ``ERROR.INDEX`` and the 21 field flops
+       then sample a changing event bit and changing fields apart, so
+       ``INDEX_SLOT`` can end as a mix of old and arbitrary bits, below
+       ``WINDOW``.
+     - serious
+     - The new snapshot bits do not load during a core reset. In the APB
+       domain each part loads at every arrival while its ERROR bit is 0 or
+       being cleared, a select of that domain alone, and reads as 0 while
+       the bit is 0. The manual says that an event in flight when ``rst_n``
+       falls may arrive or be lost, with its fields.
+     - ``+test=error_info`` (``rst_n`` alone in every cycle of a status
+       transfer)
+   * - E2
+     - The new logic loads at events and arrivals (``head_take``,
+       ``status_events``) whose nets the start database does not name, so
+       cells copied from the patched synthesis would have inputs that join
+       nothing, and the method did not say how they are joined.
+     - serious
+     - The patched synthesis is cut at register outputs and ports and the
+       fan-in of every new register is copied back to those points, joined
+       by name. Gates that the patched synthesis kept from release 1.0 are
+       reused. The stage stops on an input that joins nothing, and the
+       equivalence check proves the result.
+     - ``equiv`` of ``rdu_top-eco`` against the patched synthesis
+   * - E3
+     - The method did not say that the repair reads the parasitics before it
+       picks the port budgets' reference register. The one run in that order
+       (release_1_1 on c6fcaa5) left sign-off at -2.0 ps of setup at SS on
+       ``out_ready``, with the ECO's 2.0 ps margin.
+     - serious
+     - The order is stated, and the release 1.1 repair takes a setup margin
+       of 7.0 ps, derived from the 4.6 ps difference on ``out_ready``.
+     - ``slack`` of ``rdu_top-eco``
+   * - E4
+     - The input register's field was formed from ``input_data``, whose bits
+       start release 1.0's worst setup path at SS (2.6 ps into the clock gate
+       enable of decoder FIFO 1) and 14 paths under 10 ps. One more gate
+       input costs about 3.5 ps on those bits.
+     - minor
+     - The field and the peer are taken from the link pins into flops of
+       their own beside the input register (the paths from ``link_data`` have
+       164 ps at SS).
+     - ``slack`` of ``rdu_top-eco`` at SS
+   * - E5
+     - The new snapshot bits are not named ``u_status_cdc.snapshot``, so the
+       qualified crossing entry does not cover them and the crossing check
+       fails on an unlisted crossing.
+     - minor
+     - The registers that the patched synthesis names after the status
+       outputs are listed in the qualified entry of the ECO's sign-off
+       configuration.
+     - ``crossings`` of ``rdu_top-eco``
+   * - E6
+     - The method removes all 217,934 fill cells, while no start cell may
+       move or be removed, and it named neither the frozen start nor what the
+       repair may change.
+     - minor
+     - Fill is removed and placed again around the new cells by the final
+       stage; the frozen comparison reads a refilled copy of release 1.0's
+       database as unchanged. The frozen start is release 1.0's final
+       database, with ports, pins, pin order, outline and placement kept. The
+       repair swaps threshold flavours of start cells and buffers the nets
+       that it lists, and scripts/untouched_wires.py is run with those nets.
+     - ``frozen`` of ``rdu_top-eco``; scripts/untouched_wires.py against
+       release 1.0's final DEF
+   * - E7
+     - Scan shift leaves arbitrary values in ``ERROR`` and ``ERROR_INFO``,
+       which ``rst_n`` alone keeps, and the chain lengths and flop counts in
+       the documents still describe release 1.0.
+     - minor
+     - The manual says that ``presetn`` must follow a scan test. The chain
+       table of the integration notes is renewed from the ECO's netlist.
+     - scan shift of the ECO's final netlist
+

@@ -374,8 +374,14 @@ the event wins, the bit stays set, and the fields are those of that snapshot's
 first event.
 
 Resets act on ``ERROR_INFO`` as on ``ERROR`` (see Resets). ``rst_n`` alone
-keeps both, and an event that the core domain had sampled but not yet sent
-when ``rst_n`` fell is lost together with its fields. ``presetn`` clears both.
+keeps both. An event that the core domain had sampled but not yet sent when
+``rst_n`` fell is lost together with its fields, and one in a snapshot that
+was in flight may arrive or be lost; when it arrives, its fields arrive with
+it. ``presetn`` clears both.
+
+Scan shift leaves arbitrary values in ``ERROR`` and ``ERROR_INFO``, as in
+every other register, so ``presetn`` must be asserted after a scan test
+before functional use.
 
 Release 1.0 (ID version 1) has no ``ERROR_INFO``. A read of 0x028 there
 returns 0 with ``pslverr`` high, and a write is ignored with ``pslverr`` high.

@@ -127,12 +127,15 @@ the decoder raises the index and peer events, and travel to the APB domain in
 the status snapshot beside the event bits.
 
 The link stage keeps the peer of each flit and the field of its first slot
-outside the window beside the flit, as it keeps the room check's summary. The
-field is formed from the input register by ``rdu_flit_summary`` and copied into
-the skid entry with the flit. The head's peer and field are then selected by
-the summary's own select registers, so the 256-bit head select gains no load.
-An index event carries the head's peer and field, and a peer event the head's
-peer.
+outside the window beside the flit, as it keeps the room check's summary. Both
+are taken from the link pins into flops of their own beside the input
+register, so that the input register's outputs, which start the room check
+with 2.6 ps of setup slack in release 1.0, gain no load, while the paths from
+``link_data`` to the input register have 164 ps. They are copied into the skid
+entry with the flit, and the head's peer and field are selected by two select
+registers of their own, copies of the summary's, so that neither the head data
+select nor the room check gains a load. An index event carries the head's peer
+and field, and a peer event the head's peer.
 
 In the core domain the status crossing keeps the fields of the first event of
 each kind since the last snapshot. A pending register of each kind loads at an
@@ -141,13 +144,18 @@ takes the pending fields, or the current cycle's when no event of that kind is
 pending. The snapshot is 21 bits wider and crosses as before: it is loaded
 only while no transfer is in flight and read in the APB domain only at the
 edge where the request toggle arrives, so the new bits belong to the existing
-qualified crossing and need no synchronizer of their own.
+qualified crossing and need no synchronizer of their own. A core reset forces
+the crossing idle while the APB side may still take the transfer in flight,
+so the new snapshot bits do not load during a core reset.
 
 In the APB domain each part of ``ERROR_INFO`` holds while its ERROR bit is set
-and not being cleared. Otherwise it loads the arriving snapshot's fields when
-the snapshot carries an event of its kind, and 0 when it does not. This gives
-the taking, holding and clearing of the manual, with the event winning over a
-clear at the same edge.
+and not being cleared, and otherwise loads the snapshot's fields at every
+arrival. A part reads as 0 while its ERROR bit is 0. The part's load select is
+thus of the APB domain alone, and the fields are those of the snapshot whose
+event set the bit, even when an event bit changes under a core reset at the
+arrival edge and only the ERROR flop takes it. This gives the taking, holding
+and clearing of the manual, with the event winning over a clear at the same
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -155,12 +163,13 @@ clear at the same edge.
    * - registers
      - domain
      - flops
-   * - peer of the input register and of both skid entries
+   * - peer and first outside field of the input register and of both skid
+       entries
      - ``clk``
-     - 9
-   * - field of the first slot outside the window, both skid entries
+     - 54
+   * - copies of the summary's two select registers
      - ``clk``
-     - 30
+     - 2
    * - pending index fields and peer, pending drop peer
      - ``clk``
      - 21
@@ -171,8 +180,7 @@ clear at the same edge.
      - ``pclk``
      - 21
 
-The input register's field needs no flops of its own, because it is formed
-from the registered flit. ``ID`` reads version 2.
+``ID`` reads version 2.
 
 Top-level pipeline
 ------------------
@@ -1122,11 +1130,31 @@ their new input logic from the patched synthesis instead would leave the old
 logic in place without a load, since no start cell may be removed. Every
 other new cell is copied from the patched synthesis with its register names.
 
+The new cells are found by cutting the patched synthesis at register outputs
+and ports. Every gate in the fan-in of a new register is copied, back to the
+registers and ports of the start database, which are joined by name. Where
+the patched synthesis kept a gate of release 1.0 (the same instance name and
+cell function on inputs that are already joined), the gate of the start
+database is used and not copied. The stage stops when an input of a copied
+cell finds no net in the start database, and the equivalence check of the
+sign-off proves the result against the patched synthesis.
+
 The ECO stage starts from release 1.0's final database, fill included. It
 removes the fill cells, places the new cells in free sites next to the logic
-that they join while every start cell stays locked in place, and fills again
-afterwards. The new registers are scan flops on the existing leaf buffers of
-their own clock's tree, stitched into a chain of that clock, and the new and
-changed nets are routed alone with every other net held. Setup and hold are
-repaired on extracted parasitics after the route. The method and its figures
-are in *Release 1.1* in runs/.
+that they join while every start cell stays locked in place, and the final
+stage fills the gaps again, so fill gives way wherever a new cell goes. A
+refilled copy of release 1.0's database reads no change in the frozen
+comparison. The new registers are scan flops on the existing leaf buffers of
+their own clock's tree, stitched into a chain of that clock behind the nearest
+scan flop of that chain, and the new and changed nets are routed alone with
+every other net held, by the incremental route of release 1.0.
+
+Setup and hold are then repaired on the extracted parasitics by the ECO stage
+of release 1.0, threshold swaps of start cells and hold buffers on the nets
+that it lists, with two differences. It reads the parasitics before the
+constraints, so that the port budgets' reference register is picked on real
+clock arrivals. Its setup margin is 7.0 ps instead of 2.0 ps, because with the
+parasitics read first the release 1.0 database left the stage's swaps at
++2.6 ps at SS, while sign-off read -2.0 ps on ``out_ready`` into the output
+skid register (release_1_1 on c6fcaa5), a difference of 4.6 ps, and 2.4 ps is
+kept beyond it. The method and its figures are in *Release 1.1* in runs/.
