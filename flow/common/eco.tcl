@@ -34,9 +34,18 @@ read_db $build_dir/6_route.odb
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+
+# Release 1.1's ECO reads the parasitics first, so that the port budgets'
+# reference register is picked on real clock arrivals; release 1.0's read the
+# constraints first, took a register 15.8 ps late at FF and read every input's
+# hold 15.8 ps high (eco_ref_1 to 3). Release 1.0 keeps its order, so that it
+# rebuilds as signed off.
+set parasitics_first [expr {[info exists ::env(ECO_PARASITICS_FIRST)] && $::env(ECO_PARASITICS_FIRST)}]
+if {!$parasitics_first} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
 
 # parasitics extracted from the routed database in a session of its own
 # (extract.tcl), since extraction here would drop the router's patches from the
@@ -44,8 +53,18 @@ set_propagated_clock [all_clocks]
 foreach scene {SS FF} {
   read_spef -corner $scene $build_dir/6_route.spef
 }
+if {$parasitics_first} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
 
+# setup margin of the threshold swaps; release 1.1 raises it to cover the
+# difference between this stage's view and sign-off's on the output paths
 set eco_setup_margin 2.0
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+}
 set eco_hold_margin 0.0
 set max_rounds 40
 set paths_per_round 200
