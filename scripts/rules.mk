@@ -5,6 +5,7 @@ CHECK_TOP_DB ?= $(TOP)/6_final.odb
 CHECK_SLICE_NETLIST ?= $(SLICE)/6_final.v
 CHECK_TOP_NETLIST ?= $(TOP)/6_final.v
 CHECK_SLICE_LIBS ?= $(BUILD)/rdu_slice_abstract/rdu_slice_%CORNER%.lib
+CHECK_DESIGN ?= design.json
 
 # flat timing reads the layouts and parasitics that signoff extracted at each level
 FLAT_SIGNOFF ?= $(BUILD)/signoff
@@ -27,7 +28,7 @@ own-checks-slice: scan-shift-slice hold-buffers-slice slvt-share-slice clock-sle
 own-checks-top: fourstate scan-shift-top flat-timing hold-buffers-top slvt-share-top clock-slew-top top-floorplan
 
 fourstate:
-	$(call own_check,fourstate,CHECK_WORK=$(CHECKS)/fourstate scripts/fourstate.sh)
+	$(call own_check,fourstate,CHECK_DESIGN=$(CHECK_DESIGN) CHECK_WORK=$(CHECKS)/fourstate scripts/fourstate.sh)
 
 # scan shift through every chain, the slices' chains inside the top's
 scan-shift-slice:
