@@ -24,6 +24,7 @@ def entry(path, name, commit):
 parser = argparse.ArgumentParser()
 parser.add_argument("folder")
 parser.add_argument("--references", nargs="*", default=[], help="repository files handed over by reference")
+parser.add_argument("--patches", nargs="*", help="the ECO's patches that the views were built with")
 args = parser.parse_args()
 
 # the checkout's commit, marked when its files differ from it
@@ -43,6 +44,12 @@ manifest = {
     "files": [entry(path, path.relative_to(folder).as_posix(), commit) for path in views],
     "references": [entry(Path(name), name, commit) for name in args.references],
 }
+if args.patches is not None:
+    if not args.patches:
+        sys.exit("handoff manifest: --patches names no patch")
+    manifest["patches"] = [{"path": name, "bytes": Path(name).stat().st_size, "sha256": digest(Path(name))}
+                           for name in args.patches]
 (folder / MANIFEST).write_text(json.dumps(manifest, indent=2) + "\n")
 total = sum(item["bytes"] for item in manifest["files"])
-print(f"handoff manifest: {len(views)} files, {total / 1e6:.1f} MB, {len(args.references)} references, commit {commit}")
+patches = f", {len(args.patches)} patches" if args.patches else ""
+print(f"handoff manifest: {len(views)} files, {total / 1e6:.1f} MB, {len(args.references)} references{patches}, commit {commit}")
