@@ -18,6 +18,7 @@
     "build/rdu_top_eco/src/rtl/rdu_status_cdc.sv",
     "build/rdu_top_eco/src/rtl/rdu_apb_regs.sv",
     "build/rdu_top_eco/src/rtl/rdu_round_ctrl.sv",
+    "build/rdu_top_eco/src/rtl/rdu_outside_field.sv",
     "build/rdu_top_eco/src/rtl/rdu_link_stage.sv",
     "build/rdu_top_eco/src/rtl/rdu_flit_summary.sv",
     "build/rdu_top_eco/src/rtl/rdu_decoder.sv",

@@ -95,7 +95,7 @@ reason = "request and acknowledge toggles of the status handshake, each through 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status_cdc.snapshot", "u_status_cdc.snapshot_events", "u_status_cdc.snapshot_index_info", "u_status_cdc.snapshot_peer_info"]
+from = ["u_status_cdc.snapshot", "u_status_cdc.snapshot_events", "u_status_cdc.snapshot_index_info", "u_status_cdc.snapshot_drop_peer"]
 reason = "the status snapshot, with the error information, is held from the request toggle until the acknowledge, and loaded or passed on only when the synchronized request differs from the received toggle"
 
 [[inserted]]

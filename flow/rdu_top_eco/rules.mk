@@ -51,7 +51,7 @@ $(TOP_ECO)/1_synth.v: $(TOP_ECO)/synth.stamp
 
 # the ECO stage on release 1.0's routed top. It must leave 6_eco.odb and the
 # parasitics extracted from it as 6_route.spef, which the final stage reads
-$(TOP_ECO)/eco.stamp: $(TOP)/6_final.odb $(TOP_ECO)/1_synth.v $(ECO_FLOW) flow/rdu_top_eco/eco.tcl flow/common/eco_route.tcl \
+$(TOP_ECO)/eco.stamp: $(TOP)/6_final.odb $(TOP_ECO)/1_synth.v $(ECO_FLOW) flow/rdu_top_eco/eco.tcl flow/common/eco_reroute.tcl flow/common/eco_route.tcl \
 		$(COMMON) $(TOP_SETUP) $(TOP_SDC_ALL) $(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
 	$(stamp)
 
