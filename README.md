@@ -156,6 +156,10 @@ Open:
 - cell counts above the requirements' estimates: 29,765 logic cells a slice
   against about 25,000, and 35,671 in the top against about 17,000, within
   sign-off's size limits
+- release 1.1 has no ECO stage script (flow/rdu_top_eco/eco.tcl) yet, so
+  its database, views and sign-off do not exist; its SDC views are to be
+  committed in views/rdu_top_eco/ from its first hand-off, and until then
+  its sign-off's rebuilt check has nothing to compare them with
 
 CI (`make test` through .ci/run) with an empty HOME and a bare environment:
 10 passed, 0 failed on clean clones of 85c89c6 (22 min 54 s on four cores
@@ -173,7 +177,8 @@ with numpy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 The test command is `make test` (`THREADS=8` in CI, whose .ci/run installs
 numpy and calls it). It checks the model and the generated
 cases, runs the adder's vectors, runs `signoff run --only lock,design,bench`,
-`--only coverage` and `--only mutants` on both levels, takes the slice through
+`--only coverage` and `--only mutants` on both levels, runs
+`--only lock,design,bench` on release 1.1's patched sources, takes the slice through
 global placement with the floorplan check, and runs `signoff run --early` on
 the placed slice and on the top's synthesized netlist.
 
@@ -195,6 +200,20 @@ another `BUILD` keeps its stamps.
 `--release` (nothing may be open), the hand-off views and their check among
 the own checks, and it fails unless both levels read SIGNOFF PASS. At 10
 threads on 14 cores it took 136 min 38 s (`release_1_0`).
+
+Release 1.1 is built from release 1.0's routed top by the rules in
+flow/rdu_top_eco/rules.mk, all in `build/rdu_top_eco/`. `make src-eco`
+copies rtl/ and tb/ to `src/` and applies every eco/*.patch in name order,
+and it fails on a hunk that does not apply exactly. `make synth-eco`
+synthesizes that copy with the unchanged synthesis script, `make
+eco-function` runs flow/rdu_top_eco/eco.tcl on release 1.0's `6_final.odb`,
+and `make final-eco` fills and streams the result with the top's final stage.
+The ECO stage must leave `6_eco.odb` and the parasitics extracted from it as
+`6_route.spef`, which the final stage reads. `make signoff` and `make
+release` build release 1.1 after release 1.0's two levels, sign it off with
+signoff/rdu_top_eco.toml beside the top, and run the top's own checks on it
+into `build/checks_eco/`, with flat timing on the ECO's extracted top and
+release 1.0's slices. `make release` fails unless all three sign-offs pass.
 
 The ECO stage routes only the nets that it cuts. When it adds hold buffers,
 a scratch session routes the cut nets from the ECO's DEF while every other
@@ -233,3 +252,12 @@ in `views/`, and each level's sign-off checks that they equal the ones just
 built, so `make signoff` builds each level's views before its sign-off and
 runs the check with the own checks. The *RDU integration* manual, Hand-off views, describes the views and
 how the delivered budgets count from the clock pins.
+
+`make handoff` also writes release 1.1's views into `build/handoff_1_1/`: the
+top's views from the ECO's final database, the slice's views of release 1.0,
+and a manifest that also names each eco/*.patch with its size and SHA-256.
+`make handoff-eco-check` reads that folder back. The ECO's sign-off compares
+the top's LEF built from the ECO with release 1.0's in `views/rdu_top/`,
+since no pin or outline may move. The SDC views carry the mean clock arrival
+at the top's registers, which the new registers move, so release 1.1's are
+compared with their own copies in `views/rdu_top_eco/`.
