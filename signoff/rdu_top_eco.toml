@@ -16,7 +16,7 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "build/rdu_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "ERROR_INFO adds registers to the APB block and the status crossing, so the logic is not kept, and the new registers take their clock from leaf buffers of the existing tree, so its sinks change as well. Ports, pins, their order, the outline and every placed cell of release 1.0 stay as they were, because the engine is already integrated with release 1.0's abstract"
+reason = "ERROR_INFO adds registers to the link stage, the status crossing and the APB block, so the logic is not kept, and the new registers take their clock from leaf buffers of the existing tree, so its sinks change as well. Ports, pins, their order, the outline and every placed cell of release 1.0 stay as they were, because the engine is already integrated with release 1.0's abstract"
 
 [[goal]]
 figure = "cells_removed"
