@@ -218,7 +218,7 @@
      wait_pclk(STATUS_DELAY);
      expect_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
  
-@@ -1614,6 +1664,300 @@
+@@ -1614,6 +1664,306 @@
      port_sweep(RESET_BOTH, "apb", 8);
    endtask
  
@@ -268,7 +268,7 @@
 +    link_valid = 1'b0;
 +  endtask
 +
-+  // after a clear in the stream, each part is either 0 with its bit or belongs to a flit that was sent
++  // each part is either 0 with its bit or belongs to a flit of the stream
 +  task automatic expect_stream_info(string what);
 +    logic [31:0] error_bits;
 +    logic [31:0] info;
@@ -353,8 +353,15 @@
 +                      $sformatf("first events after reset %0d", which));
 +  endtask
 +
-+  // a clear in the stream and a core reset some cycles after it
-+  task automatic clear_then_reset(int delay);
++  // Both bits clear, then a stream of events and a core reset that falls the given number of cycles
++  // after its first flit. Each trial starts from a core reset at the same phase of both clocks, so
++  // that delays 0 to 47 put the reset in every cycle from the first event to the arrival of its
++  // snapshot and beyond.
++  task automatic reset_after_first_event(int delay);
++    apb_write(REG_ERROR, 32'h3);
++    wait_pclk_drive();
++    #0.35;
++    reset_pulse(RESET_CORE, 40.0);
 +    stream_count = 0;
 +    fork
 +      begin
@@ -363,15 +370,14 @@
 +        traffic_threads--;
 +      end
 +      begin
-+        wait (stream_count >= 6);
-+        apb_write(REG_ERROR, 32'h3);
-+        repeat (delay + 1) @(posedge clk);
++        wait (stream_count >= 1);
++        repeat (delay) @(posedge clk);
 +        #(clk_period * 0.3);
 +        reset_pulse(RESET_CORE, 40.0);
 +      end
 +    join
 +    wait_pclk(STATUS_DELAY + 6);
-+    expect_stream_info($sformatf("core reset %0d cycles after a clear in the stream", delay));
++    expect_stream_info($sformatf("core reset %0d cycles after the first event of a stream", delay));
 +  endtask
 +
 +  // A write of 1 to the ERROR bit swept over the edges around the arrival of a new event, while
@@ -510,8 +516,8 @@
 +    clear_event_sweep(1'b0);
 +    clear_event_sweep(1'b1);
 +    reset_in_stream(RESET_CORE, 5, 15'h4321, 3'd2, 3'd7);
-+    for (int delay = 0; delay < 60; delay += 4) begin
-+      clear_then_reset(delay);
++    for (int delay = 0; delay < 48; delay++) begin
++      reset_after_first_event(delay);
 +    end
 +    reset_in_stream(RESET_APB, 7, 15'h7ACE, 3'd5, 3'd6);
 +  endtask
@@ -519,7 +525,7 @@
    // watchdog
    initial begin
      real limit_us;
-@@ -1632,6 +1976,10 @@
+@@ -1632,6 +1982,10 @@
      core_release_edges = 0;
      apb_reset_edges = 0;
      apb_release_edges = 0;
@@ -530,7 +536,7 @@
      watch_on = 0;
      watch = WATCH_CLEAR;
      watch_round = 0;
-@@ -1661,6 +2009,7 @@
+@@ -1661,6 +2015,7 @@
      out_mode = OUT_ALWAYS;
      gradient_gaps = 0;
      irq_checks = 0;
@@ -538,7 +544,7 @@
      mask_register = 8'hFF;
      enable_register = 1'b0;
      irq_enable_register = '0;
-@@ -1721,6 +2070,8 @@
+@@ -1721,6 +2076,8 @@
        test_reset(RESET_APB);
      end else if (test_name == "reset_both") begin
        test_reset_both();
