@@ -235,11 +235,11 @@
 +    return data;
 +  endfunction
 +
-+  // peers 6 and 7 are outside the directed part's mask 0x3F, so their flits are dropped
 +  task automatic send_index_event(logic [2:0] peer, logic [14:0] field);
 +    send_flit(peer, 1'b0, outside_flit(field, int'(field[2:0])));
 +  endtask
 +
++  // peers 6 and 7 are outside the directed part's mask 0x3F, so their flits are dropped
 +  task automatic send_drop_event(logic [2:0] peer);
 +    send_flit(peer, 1'b0, outside_flit(15'h7FFF, 0));
 +  endtask
