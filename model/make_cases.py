@@ -544,6 +544,18 @@ def error_info():
     flits += closing_flits(0xFF, skip=(0, 5))
     result.append(Round(0xFF, flits, sparse_gradient(rng, 16)))
 
+    # the same back-up with the first events of each kind at other places in the skid entries
+    for offset in range(3):
+        done = 3 + offset
+        flits = []
+        for i in range(40):
+            slots = [slot(element(2 + offset % 2, rng.below(2), offset, rng.below(6)), rng.value()) for _ in range(8)]
+            if i > 24 and i % 3 == offset:
+                slots[(i + offset) % 8] = outside(0x1000 | (i << 7) | offset)
+            flits.append(Flit(done if i == 0 else i % PEERS, slots, last=i == 0))
+        flits += closing_flits(0xFF, skip=(done,))
+        result.append(Round(0xFF, flits, sparse_gradient(rng, 16)))
+
     # two rounds checked together, the second offered while the first merges: its events come later
     # in link order, so the first round's index event and the second's peer event are kept
     flits = random_flits(rng, 0xFF, 2) + [Flit(6, [outside(0x5555)], gap=3)] + closing_flits(0xFF)
