@@ -64,3 +64,88 @@ removal that the stage before covers, and the second lies in the arbiter's
 second pass, which four banks never need. The slice's RTL and the bench have
 not changed since 1eb3ba9; its coverage at the freeze is 98.24 % of lines and
 97.83 % of branches. Coverage of both levels runs in CI from the freeze on.
+
+Release 1.1
+-----------
+
+Release 1.1's bench is release 1.0's with eco/02_error_info_tb.patch, and its
+RTL is release 1.0's with eco/01_error_info_rtl.patch, both applied by
+``make src-eco``. The bench gains ``+test=error_info``, whose case
+(tests/cases/error_info_*) carries the ERROR_INFO word that the model gives
+for each round, and the ``apb`` run expects ID version 2 and a read-only
+register at 0x028. The runs below are ``signoff run signoff/rdu_top_eco.toml``
+with ``--only lock,design,bench``, ``--only coverage`` and ``--only mutants``,
+each with its own output folder, on commit 5e23b4b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 12 of 12 runs pass, 3.9 s together; ``error_info`` simulates 60 us
+       in 0.8 s
+   * - coverage
+     - 99.00 % of lines (794 of 802), 98.86 % of branches (346 of 350); the
+       uncovered points are release 1.0's (the arbiter's second pass and the
+       gradient stage's skid entry), none in the five files of the patch
+   * - mutants
+     - 30 of 30 over all modules, 17 of 20 in control logic (3 proved
+       equivalent)
+   * - mutants, ``--seed 2``
+     - 24 of 30 over all modules, 18 of 20 in control logic
+
+The control survivors of the sign-off draw are those of the RTL freeze
+above::
+
+   survivor 91 (control): rtl/rdu_entry_mux.sv:81: bit 1 of the value after 'idle_cycles <= idle_cycles + 2'd1;' stuck at 1 in 'idle_cycles <= 2'd0;'
+   survivor 105 (control): rtl/rdu_bank_arbiter.sv:42: u_slice0.u_arbiter.ready[2] stuck at 0 in 'head_turn[b] & head_turn[b ^ 1] & ready[b ^ 1]'
+   survivor 109 (control): rtl/rdu_bank_pipe.sv:179: u_slice1.reset stuck at 0 as the condition of 'a2_valid <= 1'b0;'
+
+Release 1.0's own draw held only two of them, hence its 18 of 20. Survivor
+105 changes no output in any state. A bank's head can be at its turn only when
+it is a drain, and a pair whose heads are both drains is granted on the
+request of its even bank, so the odd bank's drain term is read only when the
+even bank's head is no drain, and its turn is then 0 anyway.
+
+In the ``--seed 2`` draw before 5e23b4b, 17 of 20 control mutants were
+caught. One survivor was in logic that ERROR_INFO reads::
+
+   survivor 103 (control): rtl/rdu_link_stage.sv:271: bit 0 of 'skid_outside[skid_write] <= input_outside' stuck at 1 as the condition of 'skid_outside[skid_write] <= input_outside'
+
+Skid entry 0 then takes the outside bit of every skid load, so an entry 0 at
+the head of a backed-up link stage can lose its index event or raise one for
+an in-window flit. In the case of that time, the first index event of every
+round came from the input register or from an entry whose bit was still
+right, and later events only meet a bit that is already set. Three rounds
+were added with the link backed up on one bank and the first events of each
+kind at other places, and the mutant now fails::
+
+   MISS at 9883.2 ns: ERROR_INFO after round 6: register 028 reads 03050000, expected 03061f00
+
+The other survivors of that draw are release 1.0's logic (adder, gradient
+stage, entry mux, ``STALL_COUNT`` bit 16, the return FIFO's clock gate in scan
+mode) and one mutant of the new outside check that cannot change it: bit 5 of
+a slot's field stuck at 0 in the compare against ``WINDOW``, which reads bits
+14 to 12 alone.
+
+The new run was seen to fail in these cases, none of them committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+test=error_info``
+   * - release 1.0 (no ERROR_INFO)
+     - 20 misses, the first ``read of 028 ends with pslverr``; ``apb``
+       fails on ID 0x52440104
+   * - patched, an ERROR_INFO part that loads only while its ERROR bit is 0
+     - 1 miss, at the edge where the clear meets the event:
+       ``write 0 edges from the event's arrival: ERROR 00000001 ERROR_INFO
+       00011234, expected 00000001 and 00046b5a``
+   * - patched, mutant 103 above
+     - 6 misses, from round 6
+
+Not run here: the bench on the ECO's netlist (sign-off's gatesim), since the
+ECO stage has not yet written a final database, and the lock check, which
+reads N/A from a worktree without the locked files beside it.
