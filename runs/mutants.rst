@@ -93,7 +93,11 @@ each with its own output folder, on commit 5e23b4b.
      - 30 of 30 over all modules, 17 of 20 in control logic (3 proved
        equivalent)
    * - mutants, ``--seed 2``
-     - 24 of 30 over all modules, 18 of 20 in control logic
+     - 24 of 30 over all modules, below the bar's 26, and 18 of 20 in
+       control logic; a second draw, not sign-off's
+   * - gatesim, ``--only gatesim``
+     - every run passes on the patched synthesis (``make synth-eco``) from
+       three random starts and from all ones; the final netlist is missing
 
 The control survivors of the sign-off draw are those of the RTL freeze
 above::
@@ -146,6 +150,7 @@ The new run was seen to fail in these cases, none of them committed:
    * - patched, mutant 103 above
      - 6 misses, from round 6
 
-Not run here: the bench on the ECO's netlist (sign-off's gatesim), since the
-ECO stage has not yet written a final database, and the lock check, which
-reads N/A from a worktree without the locked files beside it.
+Not run here: the bench on the ECO's final netlist, since the ECO stage has
+not yet written a final database (gatesim ends in error on
+``files.odb``), and the lock check, which reads N/A from a worktree without
+the locked files beside it.
