@@ -217,7 +217,7 @@ signoff:
 	$(MAKE) handoff-top handoff-manifest
 	$(MAKE) handoff-eco
 	$(MAKE) -k -j5 flat-timing-signed own-checks-eco-signed scan-shift-top own-checks-slice fourstate \
-		hold-buffers-top slvt-share-top clock-slew-top top-floorplan handoff-check handoff-eco-check
+		hold-buffers-top slvt-share-top clock-slew-top top-floorplan handoff-check handoff-eco-check eco-untouched
 
 levels-built: final-slice abstract-slice final-top
 

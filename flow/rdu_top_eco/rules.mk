@@ -4,7 +4,6 @@ ECO_SRC := $(TOP_ECO)/src
 ECO_DESIGN := designs/rdu_top_eco.json
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(shell find rtl tb eco -type f 2> /dev/null))
-ECO_FLOW := $(sort $(wildcard flow/rdu_top_eco/*))
 ECO_SIGNOFF := $(BUILD)/signoff/rdu_top_eco
 
 # the design description names the patched copy under build/, as sign-off reads it
@@ -49,20 +48,64 @@ $(TOP_ECO)/1_synth.v: $(TOP_ECO)/synth.stamp
 	@FLOW_BLOCK=rdu_top FLOW_BUILD=$(@D) FLOW_RTL="$(ECO_RTL)" $(YOSYS) -c flow/common/synth.tcl > $(@D)/logs/synth.log 2>&1
 	@cat $(@D)/synth_counts.txt
 
-# the ECO stage on release 1.0's routed top. It must leave 6_eco.odb and the
-# parasitics extracted from it as 6_route.spef, which the final stage reads
-$(TOP_ECO)/eco.stamp: $(TOP)/6_final.odb $(TOP_ECO)/1_synth.v $(ECO_FLOW) flow/rdu_top_eco/eco.tcl flow/common/eco_reroute.tcl flow/common/eco_route.tcl \
-		$(COMMON) $(TOP_SETUP) $(TOP_SDC_ALL) $(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
+# the read patch of the two registers whose input logic changes, mapped alone
+ECO_READ_PATCH := $(TOP_ECO)/read_patch
+
+$(ECO_READ_PATCH)/synth.stamp: flow/rdu_top_eco/read_patch.sv flow/rdu_top_eco/setup.tcl flow/common/synth.tcl flow/common/platform.tcl
+	$(stamp)
+
+$(ECO_READ_PATCH)/1_synth.v: $(ECO_READ_PATCH)/synth.stamp
+	@mkdir -p $(@D)
+	FLOW_BLOCK=rdu_top_eco FLOW_BUILD=$(@D) FLOW_RTL=flow/rdu_top_eco/read_patch.sv $(YOSYS) -c flow/common/synth.tcl > $(@D)/synth.log 2>&1
+
+# the netlist patch: the new registers' fan-in from the patched synthesis and
+# the read patch, joined to release 1.0's routed netlist
+$(TOP_ECO)/patch.stamp: $(TOP)/1_synth.v $(TOP_ECO)/1_synth.v $(TOP)/6_final.odb $(ECO_READ_PATCH)/1_synth.v \
+		flow/rdu_top_eco/read_patch.json flow/rdu_top_eco/netlist_patch.py
+	$(stamp)
+
+$(TOP_ECO)/6_patch.json: $(TOP_ECO)/patch.stamp
+	@mkdir -p $(TOP_ECO)/logs
+	$(PYTHON) flow/rdu_top_eco/netlist_patch.py patch --release-synth $(TOP)/1_synth.v --eco-synth $(TOP_ECO)/1_synth.v \
+		--routed $(TOP)/6_final.v --module $(ECO_READ_PATCH)/1_synth.v flow/rdu_top_eco/read_patch.json \
+		--work-dir $(TOP_ECO)/patch_work $@ 2>&1 | tee $(TOP_ECO)/logs/netlist_patch.log
+
+# the patch placed, clocked, stitched and routed on release 1.0's final top
+$(TOP_ECO)/route.stamp: $(TOP)/6_final.odb $(TOP_ECO)/6_patch.json flow/rdu_top_eco/patch.tcl flow/common/eco_reroute.tcl \
+		flow/common/eco_route.tcl $(COMMON) $(TOP_SETUP) $(TOP_SDC_ALL)
+	$(stamp)
+
+$(TOP_ECO)/6_route.odb: $(TOP_ECO)/route.stamp
+	@mkdir -p $(TOP_ECO)/logs
+	FLOW_BLOCK=rdu_top FLOW_BUILD=$(TOP_ECO) FLOW_START=$(TOP)/6_final.odb FLOW_PATCH=$(TOP_ECO)/6_patch.json FLOW_SDC=$(FLOW_SDC) \
+		$(OPENROAD) flow/rdu_top_eco/patch.tcl 2>&1 | tee $(TOP_ECO)/logs/patch.log
+
+# parasitics of the patched top, then the repair of release 1.0's ECO stage
+# with the parasitics read first and the setup margin of the specification
+$(TOP_ECO)/extract.stamp: $(TOP_ECO)/6_route.odb $(COMMON) flow/common/extract.tcl $(TOP_SETUP)
+	$(stamp)
+
+$(TOP_ECO)/6_route.spef: $(TOP_ECO)/extract.stamp
+	$(call run_stage,rdu_top,$(TOP_ECO),extract)
+
+$(TOP_ECO)/eco.stamp: $(TOP_ECO)/6_route.odb $(TOP_ECO)/6_route.spef $(COMMON) flow/common/eco.tcl flow/common/eco_reroute.tcl \
+		flow/common/eco_route.tcl $(TOP_SETUP) $(TOP_SDC_ALL) $(foreach corner,SS FF,$(ABSTRACT)/rdu_slice_$(corner).lib)
 	$(stamp)
 
 $(TOP_ECO)/6_eco.odb: $(TOP_ECO)/eco.stamp
 	@mkdir -p $(TOP_ECO)/logs
-	FLOW_BLOCK=rdu_top FLOW_BUILD=$(TOP_ECO) FLOW_START=$(TOP)/6_final.odb FLOW_SYNTH=$(TOP_ECO)/1_synth.v FLOW_SDC=$(FLOW_SDC) \
-		$(OPENROAD) flow/rdu_top_eco/eco.tcl 2>&1 | tee $(TOP_ECO)/logs/eco.log
-	@test -f $(TOP_ECO)/6_route.spef || { echo "eco-function: no 6_route.spef in $(TOP_ECO)"; exit 1; }
+	ECO_PARASITICS_FIRST=1 ECO_SETUP_MARGIN=7.0 FLOW_BLOCK=rdu_top FLOW_BUILD=$(TOP_ECO) FLOW_SDC=$(FLOW_SDC) \
+		$(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(TOP_ECO)/logs/eco.log
 
-$(TOP_ECO)/6_route.spef: $(TOP_ECO)/6_eco.odb
-	@test -f $@ || { echo "eco-function: $@ was not written"; exit 1; }
+# every net that neither the patch nor the repair touched keeps its routed
+# paths, and every start cell its place, against release 1.0 before fill
+.PHONY: eco-untouched
+eco-untouched: $(TOP_ECO)/6_eco.odb
+	CHECK_DB=$(TOP)/6_eco.odb CHECK_DEF=$(TOP_ECO)/release_eco.def $(OPENROAD) scripts/write_def.tcl > $(TOP_ECO)/logs/def.log 2>&1
+	CHECK_DB=$(TOP_ECO)/6_eco.odb CHECK_DEF=$(TOP_ECO)/6_eco.def $(OPENROAD) scripts/write_def.tcl >> $(TOP_ECO)/logs/def.log 2>&1
+	cat $(TOP_ECO)/6_patch_nets.txt $(TOP_ECO)/6_eco_nets.txt > $(TOP_ECO)/touched_nets.txt
+	$(PYTHON) scripts/untouched_wires.py $(TOP_ECO)/release_eco.def $(TOP_ECO)/6_eco.def \
+		--touched $(TOP_ECO)/touched_nets.txt 2>&1 | tee $(TOP_ECO)/logs/untouched_wires.log
 
 # fill, final database, DEF, netlist and parasitics by the top's final stage,
 # then the GDS with the slices' layout, as for release 1.0

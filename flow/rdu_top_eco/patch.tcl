@@ -1,0 +1,377 @@
+# Release 1.1's functional patch on release 1.0's final top: the new cells go
+# into free sites beside the logic that they join, with every start cell
+# locked, the new registers hang on existing leaf buffers of their clock and
+# join a scan chain of that clock, and the new and changed nets are routed
+# alone with every other net held. Writes 6_route.odb for the extraction and
+# the repair of the ECO stage.
+source flow/common/load.tcl
+source flow/common/eco_reroute.tcl
+package require json
+
+set db [ord::get_db]
+read_db $::env(FLOW_START)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build_dir/logs
+set report [open $report_dir/patch_summary.txt w]
+
+proc find_net {name} {
+  global block
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  error "patch: net $name is not in the database"
+}
+
+proc find_inst {name} {
+  global block
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "patch: instance $name is not in the database"
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# fill gives way: it leaves the whole die here, and the final stage fills the
+# gaps again around the new cells
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    incr fill_count
+  }
+}
+remove_fillers
+puts $report "fill cells removed: $fill_count"
+
+# the patch: new nets, new cells, and the data pins that move to new logic
+set patch_file [open $::env(FLOW_PATCH) r]
+set patch [json::json2dict [read $patch_file]]
+close $patch_file
+
+set touched [dict create]
+set new_nets [dict create]
+foreach name [dict get $patch nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    error "patch: net $name exists already"
+  }
+  set net [odb::dbNet_create $block $name]
+  dict set new_nets $name $net
+  dict set touched $name $net
+}
+
+set ties 0
+set new_insts {}
+proc ref_net {ref} {
+  global block new_nets touched ties db new_insts
+  if {[dict exists $ref new]} {
+    return [dict get $new_nets [dict get $ref new]]
+  }
+  if {[dict exists $ref net]} {
+    set net [find_net [dict get $ref net]]
+    dict set touched [$net getName] $net
+    return $net
+  }
+  # a constant gets a tie cell of its own
+  set master [expr {[dict get $ref const] ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+  set tie [odb::dbInst_create $block [$db findMaster $master] eco_tie_[incr ties]]
+  set net [odb::dbNet_create $block eco_tie_net_$ties]
+  [$tie findITerm [expr {[dict get $ref const] ? "H" : "L"}]] connect $net
+  dict set touched [$net getName] $net
+  lappend new_insts $tie
+  return $net
+}
+
+set registers [dict create]
+foreach cell [dict get $patch cells] {
+  # the database keeps bus brackets escaped, as the netlist reader leaves them
+  set name [string map {[ \\[ ] \\]} [dict get $cell name]]
+  if {[$block findInst $name] ne "NULL"} {
+    error "patch: instance $name exists already"
+  }
+  set master [$db findMaster [dict get $cell master]]
+  if {$master eq "NULL"} {
+    error "patch: no master [dict get $cell master] for $name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  dict for {pin ref} [dict get $cell pins] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "patch: [dict get $cell master] has no pin $pin"
+    }
+    $iterm connect [ref_net $ref]
+  }
+  lappend new_insts $inst
+  if {[dict get $cell kind] eq "register"} {
+    dict lappend registers [dict get $cell clock] $inst
+  }
+}
+set reconnected 0
+foreach change [dict get $patch reconnect] {
+  set iterm [[find_inst [dict get $change inst]] findITerm [dict get $change pin]]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect [ref_net [dict get $change net]]
+  incr reconnected
+}
+puts $report "patch: [llength $new_insts] cells, [dict size $new_nets] nets, $reconnected pins moved"
+
+# placement: each new cell starts at the mean of the pins that it joins,
+# cells that join only new cells settling over a few passes, and the
+# legaliser then takes it to the nearest free sites with every start cell
+# locked
+set targets [dict create]
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new [$inst getName] 1
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        set other_name [$other_inst getName]
+        if {[dict exists $is_new $other_name]} {
+          if {![dict exists $targets $other_name]} continue
+          lassign [dict get $targets $other_name] x y
+        } else {
+          lassign [center $other_inst] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] > 0} {
+      dict set targets [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+  }
+}
+foreach inst $new_insts {
+  if {![dict exists $targets [$inst getName]]} {
+    error "patch: [$inst getName] joins no placed pin"
+  }
+  $inst setLocation {*}[dict get $targets [$inst getName]]
+  $inst setPlacementStatus PLACED
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set largest 0.0
+set total 0.0
+foreach inst $new_insts {
+  lassign [dict get $targets [$inst getName]] x y
+  lassign [$inst getLocation] placed_x placed_y
+  set moved [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu)}]
+  set largest [expr {max($largest, $moved)}]
+  set total [expr {$total + $moved}]
+}
+puts $report [format "placement: %d new cells, %.2f um from the mean of their pins on average, %.2f um at most" \
+  [llength $new_insts] [expr {$total / [llength $new_insts]}] $largest]
+
+# clock: each new register joins the nearest leaf buffer of its own clock, a
+# buffer that drives register clock pins and reaches the port through
+# buffers alone, so that no new register sits behind a clock gate
+proc clock_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "CLK" && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
+      lappend sinks [$term getInst]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set port [clock_port $net]
+  if {$port eq ""} continue
+  set xs [lmap sink $sinks {lindex [center $sink] 0}]
+  set ys [lmap sink $sinks {lindex [center $sink] 1}]
+  dict lappend leaves $port [list $net [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [llength $sinks]]
+}
+
+# at most this many new sinks on one leaf, to keep its slew and arrival
+set leaf_added_limit 4
+set leaf_added [dict create]
+set leaf_used [dict create]
+dict for {clock members} $registers {
+  if {![dict exists $leaves $clock]} {
+    error "patch: no leaf buffer of $clock"
+  }
+  foreach inst $members {
+    lassign [center $inst] x y
+    set best ""
+    foreach leaf [dict get $leaves $clock] {
+      lassign $leaf net leaf_x leaf_y count
+      set name [$net getName]
+      if {[dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $leaf_added_limit} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    lassign $best net distance
+    [$inst findITerm CLK] connect $net
+    dict incr leaf_added [$net getName]
+    dict set leaf_used $clock [$net getName] 1
+    dict set touched [$net getName] $net
+  }
+  puts $report [format "clock %s: %d registers on %d leaf buffers" $clock [llength $members] \
+    [dict size [dict get $leaf_used $clock]]]
+}
+dict for {name count} $leaf_added {
+  puts $report "  leaf $name: $count new sinks"
+}
+
+# scan: each new register follows the nearest scan flop of its own clock in
+# that flop's chain, the new registers behind one flop in order of distance
+proc flop_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [clock_port $net]
+}
+
+proc scan_successor {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach term [$net getITerms] {
+    if {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "SI"} {
+      return $term
+    }
+  }
+  return ""
+}
+
+set links 0
+dict for {clock members} $registers {
+  set anchors [dict create]
+  set chain_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $is_new [$inst getName]]} continue
+    if {[flop_clock $inst] ne $clock || [scan_successor $inst] eq ""} continue
+    lappend chain_flops [list $inst {*}[center $inst]]
+  }
+  if {[llength $chain_flops] == 0} {
+    error "patch: no scan flop of $clock with a successor on its chain"
+  }
+  foreach inst $members {
+    lassign [center $inst] x y
+    set best ""
+    foreach flop $chain_flops {
+      lassign $flop anchor anchor_x anchor_y
+      set distance [expr {abs($anchor_x - $x) + abs($anchor_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $anchor $distance]
+      }
+    }
+    dict lappend anchors [[lindex $best 0] getName] [list $inst [lindex $best 1]]
+  }
+  dict for {anchor_name followers} $anchors {
+    set anchor [$block findInst $anchor_name]
+    set successor [scan_successor $anchor]
+    set previous [[$anchor findITerm QN] getNet]
+    dict set touched [$previous getName] $previous
+    set enable [[$anchor findITerm SE] getNet]
+    dict set touched [$enable getName] $enable
+    foreach follower [lsort -real -index 1 $followers] {
+      set inst [lindex $follower 0]
+      [$inst findITerm SI] connect $previous
+      [$inst findITerm SE] connect $enable
+      set previous [[$inst findITerm QN] getNet]
+      dict set touched [$previous getName] $previous
+      incr links
+    }
+    $successor disconnect
+    $successor connect $previous
+  }
+  puts $report "scan $clock: [llength $members] registers behind [dict size $anchors] chain flops"
+}
+
+# unconnected pins of the new cells stop the stage
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      error "patch: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+global_connect
+
+# the new and changed nets, routed alone
+set cut_nets [dict create]
+dict for {name net} $touched {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set cut_nets $name $net
+}
+set rerouted [eco_reroute cut_nets $new_insts $report]
+dict with rerouted {}
+puts $report "route: [dict size $cut_nets] nets ([llength $released] held nets released, [llength $moved] cell moves), router violations $violations, router sessions $route_seconds s"
+close $report
+exec cp $build_dir/6_eco_nets.txt $build_dir/6_patch_nets.txt
+puts [exec cat $report_dir/patch_summary.txt]
+if {$violations > 0} {
+  error "patch: $violations router violations left, see $report_dir/eco_drc.rpt"
+}
+
+write_db $build_dir/6_route.odb
