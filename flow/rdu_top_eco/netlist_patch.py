@@ -18,6 +18,7 @@ from collections import Counter
 # A key names a port or one bit of it (data[3]), and {bit} is that bit's index.
 # An input takes a register's QN (qn), its inverse (q), the net now on its D pin (d),
 # a top-level port or a constant. An output drives the D pin of an existing register.
+# An output that only buffers its own register's d binding is left out.
 
 CONST0 = "'0"
 CONST1 = "'1"
@@ -285,8 +286,6 @@ def pin_bits(pin, nets):
 
 
 class Design:
-    """A netlist with its drivers, registers, clock gates and hard macros."""
-
     def __init__(self, path, library):
         self.netlist = Netlist(path)
         self.library = library
@@ -335,6 +334,14 @@ class Design:
             if (name, pin) not in self.macro_inputs:
                 self.macro_outputs[(name, pin)] = net
                 self.drivers[net] = (name, pin)
+
+    def rename(self, old, new):
+        instance = self.netlist.instances.pop(old)
+        self.netlist.instances[new] = instance
+        self.registers[new] = self.registers.pop(old)
+        for pin, net in instance["bits"].items():
+            if self.drivers.get(net) == (old, pin):
+                self.drivers[net] = (new, pin)
 
     def pin_net(self, instance, pin):
         return self.netlist.instances[instance]["bits"].get(pin)
@@ -385,10 +392,9 @@ def comparison_points(design):
     return points
 
 
+# Nets of both designs are keyed by cell function and input keys, so that equal
+# keys are equal functions and only the rest goes to the SAT proof.
 class Structure:
-    """Keys nets of both designs by cell function and input keys, so that equal
-    keys are equal functions; buffers take the key of their input."""
-
     def __init__(self):
         self.table = {}
 
@@ -480,9 +486,9 @@ def comparison_module(design, module_name, inputs, points, prefix):
     return "\n".join(lines) + "\n"
 
 
+# registers are paired by name and cut at QN, so each D, clock pin, macro
+# input and output port is compared as a function of ports and register states
 def compare(gold, gate, work_dir):
-    """Proves every point present in both designs, with registers paired by name
-    and cut at their QN; returns the points that differ and the unpaired ones."""
     gold_points = comparison_points(gold)
     gate_points = comparison_points(gate)
     common = sorted(set(gold_points) & set(gate_points))
@@ -706,6 +712,17 @@ class Patch:
                 fail(f"{table_path}: {bit} drives {register}, which is not a release register")
             if any(entry["inst"] == register for entry in self.reconnect):
                 fail(f"{table_path}: {register} is reconnected twice")
+            # an output that only buffers its register's own D input is left out
+            source = netlist.resolve(bit)
+            while source in module.drivers and module.drivers[source][0] != "port":
+                instance_name, pin = module.drivers[source]
+                instance = netlist.instances[instance_name]
+                function = module.library[instance["master"]].get("functions", {}).get(pin)
+                if function not in instance["bits"]:
+                    break
+                source = instance["bits"][function]
+            if module.drivers.get(source, ("",))[0] == "port" and inputs.get(source) == {"d": register}:
+                continue
             net = self.reference(module, netlist.resolve(bit), boundary)
             self.reconnect.append({"inst": register, "pin": "D", "net": net})
         return outputs
@@ -781,6 +798,20 @@ def build(arguments, library, work_dir):
     release = Design(arguments.release_synth, library)
     eco = Design(arguments.eco_synth, library)
     routed = Design(arguments.routed, library)
+
+    # a register whose flop type changed keeps its RTL name with another
+    # suffix, so it is paired with the release register of the same RTL name
+    def rtl_name(name):
+        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+    release_only = {}
+    for name in set(release.registers) - set(eco.registers):
+        release_only.setdefault(rtl_name(name), []).append(name)
+    for name in sorted(set(eco.registers) - set(release.registers)):
+        partners = release_only.get(rtl_name(name), [])
+        if len(partners) == 1 and partners[0] not in eco.registers:
+            print(f"  finding: {name} is paired with release register {partners[0]}")
+            eco.rename(name, partners[0])
 
     differing, only_release, only_eco, count = compare(release, eco, work_dir)
     changed = sorted(point[2:] for point in differing if point.startswith("d:"))
