@@ -536,7 +536,33 @@ def compare(gold, gate, work_dir):
         fail(f"{log}: {unproven} unproven cells, {len(differing)} of them named")
     if total != len(candidates):
         fail(f"{log}: {total} comparison points in yosys against {len(candidates)} written")
+    if differing:
+        differing = prove_apart(source, sorted(differing), work_dir)
     return sorted(differing), only_gold, only_gate, len(common)
+
+
+# equiv_simple leaves some equal points unproven (prdata[0] of two read patches
+# that differ only in pslverr), so each of them is settled by its own SAT proof
+def prove_apart(source, points, work_dir):
+    script = os.path.join(work_dir, "prove.ys")
+    with open(script, "w") as handle:
+        for path in liberty_files():
+            if "_SEQ_" not in path:
+                handle.write(f"read_liberty -ignore_miss_func {path}\n")
+        handle.write(f"read_verilog {source}\nhierarchy -check\nflatten\n")
+        handle.write("miter -equiv -flatten -make_outputs gold gate miter\nhierarchy -top miter\n")
+        for point in points:
+            handle.write(f"sat -set-def-inputs -prove {escape('gold_' + point)} {escape('gate_' + point)} miter\n")
+    log = os.path.join(work_dir, "prove.log")
+    result = subprocess.run(["yosys", "-q", "-l", log, "-s", script],
+                            stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
+    if result.returncode != 0:
+        fail(f"yosys proof failed, see {log}: {result.stderr.strip()[-400:]}")
+    with open(log) as handle:
+        verdicts = re.findall(r"SAT proof finished - (no model found|model found)", handle.read())
+    if len(verdicts) != len(points):
+        fail(f"{log}: {len(verdicts)} verdicts for {len(points)} points")
+    return [point for point, verdict in zip(points, verdicts) if verdict == "model found"]
 
 
 # patch construction
