@@ -803,6 +803,22 @@ def write_verilog(routed, patch, path):
         handle.write("".join(pieces))
 
 
+# a register whose flop type changed keeps its RTL name with another suffix,
+# so it is paired with the register of the same RTL name in the other netlist
+def pair_registers(reference, other):
+    def rtl_name(name):
+        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+    reference_only = {}
+    for name in set(reference.registers) - set(other.registers):
+        reference_only.setdefault(rtl_name(name), []).append(name)
+    for name in sorted(set(other.registers) - set(reference.registers)):
+        partners = reference_only.get(rtl_name(name), [])
+        if len(partners) == 1 and partners[0] not in other.registers:
+            print(f"  finding: {name} is paired with {partners[0]}")
+            other.rename(name, partners[0])
+
+
 # command line
 
 def report_comparison(differing, only_gold, only_gate, count, ignore):
@@ -825,20 +841,7 @@ def build(arguments, library, work_dir):
     eco = Design(arguments.eco_synth, library)
     routed = Design(arguments.routed, library)
 
-    # a register whose flop type changed keeps its RTL name with another
-    # suffix, so it is paired with the release register of the same RTL name
-    def rtl_name(name):
-        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
-
-    release_only = {}
-    for name in set(release.registers) - set(eco.registers):
-        release_only.setdefault(rtl_name(name), []).append(name)
-    for name in sorted(set(eco.registers) - set(release.registers)):
-        partners = release_only.get(rtl_name(name), [])
-        if len(partners) == 1 and partners[0] not in eco.registers:
-            print(f"  finding: {name} is paired with release register {partners[0]}")
-            eco.rename(name, partners[0])
-
+    pair_registers(release, eco)
     differing, only_release, only_eco, count = compare(release, eco, work_dir)
     changed = sorted(point[2:] for point in differing if point.startswith("d:"))
     other = [point for point in differing if not point.startswith("d:")]
@@ -917,6 +920,7 @@ def main():
         return
     first = Design(arguments.first, library)
     second = Design(arguments.second, library)
+    pair_registers(first, second)
     differing, only_first, only_second, count = compare(first, second, work_dir)
     failing = report_comparison(differing, only_first, only_second, count, arguments.ignore)
     unpaired = [point for point in only_first + only_second if point.startswith(("d:", "c:"))]
