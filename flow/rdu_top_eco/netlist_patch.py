@@ -5,6 +5,7 @@ import glob
 import gzip
 import json
 import os
+import random
 import re
 import subprocess
 import sys
@@ -26,6 +27,7 @@ FLOP_PREFIXES = ("DFFHQN", "SDFH")
 TIE_VALUES = {"TIEHI": CONST1, "TIELO": CONST0}
 SCAN_FLOP = "SDFHx1_ASAP7_75t_{vt}"
 INVERTER = "INVx1_ASAP7_75t_R"
+BUFFER = "BUFx2_ASAP7_75t_R"
 TIE_CELLS = {CONST0: ("TIELOx1_ASAP7_75t_L", "L"), CONST1: ("TIEHIx1_ASAP7_75t_L", "H")}
 
 
@@ -360,6 +362,101 @@ class Design:
             net = self.pin_net(driver[0], "A")
 
 
+# random simulation for functional matching
+
+VECTORS = 1024
+ALL_ONES = (1 << VECTORS) - 1
+# functions with fewer ones or zeros than this collide too often to match by simulation
+RARE = VECTORS // 100
+
+
+def compile_function(function, pins):
+    text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    if not re.fullmatch(r"[A-Za-z0-9_~&|^() ]+", text):
+        fail(f"Liberty function {function} is not understood")
+    names = sorted(set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", text)))
+    if not set(names) <= set(pins):
+        fail(f"Liberty function {function} names pins outside {sorted(pins)}")
+    return names, eval(f"lambda {', '.join(names)}: ({text}) & {ALL_ONES}")
+
+
+class Simulation:
+    def __init__(self, seed=1):
+        self.seed = seed
+        self.words = {}
+        self.functions = {}
+
+    # seeded by name, so the values do not depend on the order of evaluation
+    def word(self, key):
+        if key not in self.words:
+            self.words[key] = random.Random(f"{self.seed}:{key}").getrandbits(VECTORS)
+        return self.words[key]
+
+    def function(self, design, master, pin):
+        key = (master, pin)
+        if key not in self.functions:
+            cell = design.library[master]
+            function = cell.get("functions", {}).get(pin)
+            if function is None or cell["sequential"]:
+                self.functions[key] = None
+            elif function in ("0", "1"):
+                self.functions[key] = ([], lambda: 0 if function == "0" else ALL_ONES)
+            else:
+                self.functions[key] = compile_function(function, cell["pins"])
+        return self.functions[key]
+
+    # values and logic depths of every net, with registers, ports, slice
+    # outputs and clock gates as the boundary
+    def run(self, design):
+        boundary = {}
+        for bit in design.netlist.port_bits("input"):
+            boundary[bit] = "i:" + bit
+        for name, instance in design.registers.items():
+            if instance["bits"].get("QN"):
+                boundary[instance["bits"]["QN"]] = "q:" + name
+        for (name, pin), net in design.macro_outputs.items():
+            boundary[net] = "m:" + name + "/" + pin
+        values = {CONST0: 0, CONST1: ALL_ONES, "'x": self.word(("fresh", design.netlist.path, "'x"))}
+        depths = dict.fromkeys(values, 0)
+        instances = design.netlist.instances
+        in_progress = set()
+        for net in design.net_names:
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in values:
+                    stack.pop()
+                    continue
+                compiled = None
+                if current in boundary:
+                    key = boundary[current]
+                else:
+                    key = ("fresh", design.netlist.path, current)
+                    driver = design.drivers.get(current)
+                    if driver is not None and driver[0] != "port":
+                        instance = instances[driver[0]]
+                        compiled = self.function(design, instance["master"], driver[1])
+                if compiled is None:
+                    values[current] = self.word(key)
+                    depths[current] = 0
+                    stack.pop()
+                    continue
+                names, evaluate = compiled
+                inputs = [instance["bits"].get(name, "'x") for name in names]
+                waiting = [input_net for input_net in inputs if input_net not in values]
+                if waiting:
+                    if current in in_progress:
+                        fail(f"{design.netlist.path}: combinational loop through {current}")
+                    in_progress.add(current)
+                    stack.extend(waiting)
+                    continue
+                in_progress.discard(current)
+                values[current] = evaluate(*(values[input_net] for input_net in inputs))
+                depths[current] = 1 + max((depths[input_net] for input_net in inputs), default=-1)
+                stack.pop()
+        return values, depths
+
+
 # formal comparison with yosys
 
 def cut_inputs(design):
@@ -499,70 +596,239 @@ def compare(gold, gate, work_dir):
     only_gold = sorted(set(gold_points) - set(gate_points))
     only_gate = sorted(set(gate_points) - set(gold_points))
     print(f"comparison: {len(common)} points, {len(common) - len(candidates)} equal by structure, "
-          f"{len(candidates)} for yosys")
+          f"{len(candidates)} left for SAT")
     if not candidates:
         return [], only_gold, only_gate, len(common)
 
+    differing = prove_points(gold, gate, {p: gold_points[p] for p in candidates},
+                             {p: gate_points[p] for p in candidates}, work_dir)
+    return differing, only_gold, only_gate, len(common)
+
+
+# the points of two designs, as functions of their ports and register states
+def prove_points(gold, gate, gold_points, gate_points, work_dir):
+    if not gold_points:
+        return []
+    os.makedirs(work_dir, exist_ok=True)
     inputs = sorted(set(cut_inputs(gold).values()) | set(cut_inputs(gate).values()))
-    source = os.path.join(work_dir, "compare.v")
-    with open(source, "w") as handle:
-        handle.write(comparison_module(gold, "gold", inputs, {p: gold_points[p] for p in candidates}, "g:"))
-        handle.write(comparison_module(gate, "gate", inputs, {p: gate_points[p] for p in candidates}, "n:"))
-    script = os.path.join(work_dir, "compare.ys")
-    with open(script, "w") as handle:
-        for path in liberty_files():
-            if "_SEQ_" not in path:
-                handle.write(f"read_liberty -ignore_miss_func {path}\n")
-        handle.write(f"read_verilog {source}\n")
-        handle.write("hierarchy -check\nflatten\nopt_clean\n")
-        handle.write("equiv_make gold gate equiv\nhierarchy -top equiv\n")
-        handle.write("equiv_simple\nequiv_status\n")
-    log = os.path.join(work_dir, "compare.log")
+
+    def write_source(path, points):
+        with open(path, "w") as handle:
+            handle.write(comparison_module(gold, "gold", inputs, {p: gold_points[p] for p in points}, "g:"))
+            handle.write(comparison_module(gate, "gate", inputs, {p: gate_points[p] for p in points}, "n:"))
+        return path
+
+    points = sorted(gold_points)
+    source = write_source(os.path.join(work_dir, "compare.v"), points)
+    unproven = sweep(source, inputs, points, work_dir)
+    print(f"comparison: {len(points) - len(unproven)} points proven equal by SAT sweeping, "
+          f"{len(unproven)} for single proofs")
+    if not unproven:
+        return []
+    return sorted(prove_apart(write_source(os.path.join(work_dir, "prove.v"), unproven), unproven, work_dir))
+
+
+def liberty_commands():
+    return "".join(f"read_liberty -ignore_miss_func {path}\n" for path in liberty_files() if "_SEQ_" not in path)
+
+
+def run_yosys(script, log, what):
     result = subprocess.run(["yosys", "-q", "-l", log, "-s", script],
                             stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
     if result.returncode != 0:
-        fail(f"yosys comparison failed, see {log}: {result.stderr.strip()[-400:]}")
+        fail(f"yosys {what} failed, see {log}: {result.stderr.strip()[-400:]}")
     with open(log) as handle:
-        text = handle.read()
-    found = re.search(r"Found (\d+) \$equiv cells in equiv:.*?Of those cells (\d+) are proven and (\d+) are unproven",
-                      text, re.S)
-    if found is None:
-        fail(f"no equiv_status summary in {log}")
-    total, proven, unproven = (int(group) for group in found.groups())
-    differing = set()
-    for match in re.finditer(r"Unproven \$equiv \S+: \\(\S+)_gold \\(\S+)_gate", text):
-        differing.add(match.group(1))
-    if len(differing) != unproven:
-        fail(f"{log}: {unproven} unproven cells, {len(differing)} of them named")
-    if total != len(candidates):
-        fail(f"{log}: {total} comparison points in yosys against {len(candidates)} written")
-    if differing:
-        differing = prove_apart(source, sorted(differing), work_dir)
-    return sorted(differing), only_gold, only_gate, len(common)
+        return handle.read()
 
 
-# equiv_simple leaves some equal points unproven (prdata[0] of two read patches
-# that differ only in pslverr), so each of them is settled by its own SAT proof
+# One miter with an exclusive-or output per point goes to ABC's SAT sweeping
+# (&fraig), which merges only nodes that it proves equal, so an output that
+# comes back as constant 0 is a proof. Every other point gets its own proof.
+def sweep(source, inputs, points, work_dir):
+    miter = os.path.join(work_dir, "sweep_miter.v")
+    with open(miter, "w") as handle:
+        handle.write("module miter (\n")
+        handle.write(",\n".join("  " + escape(port) for port in inputs + [f"point_{i}" for i in range(len(points))]))
+        handle.write(");\n")
+        handle.writelines(f"  input {escape(port)};\n" for port in inputs)
+        connections = ", ".join(f".{escape(port)}({escape(port)})" for port in inputs)
+        for side in ("gold", "gate"):
+            handle.writelines(f"  wire {escape(side + '_' + point)};\n" for point in points)
+            outputs = ", ".join(f".{escape(point)}({escape(side + '_' + point)})" for point in points)
+            handle.write(f"  {side} {side}_side ({connections}, {outputs});\n")
+        for index, point in enumerate(points):
+            handle.write(f"  output point_{index};\n")
+            handle.write(f"  assign point_{index} = {escape('gold_' + point)} ^ {escape('gate_' + point)};\n")
+        handle.write("endmodule\n")
+    aiger = os.path.join(work_dir, "sweep_miter.aig")
+    aiger_map = os.path.join(work_dir, "sweep_miter.map")
+    script = os.path.join(work_dir, "sweep.ys")
+    with open(script, "w") as handle:
+        handle.write(liberty_commands())
+        handle.write(f"read_verilog {source}\nread_verilog {miter}\nhierarchy -check -top miter\nflatten\n")
+        handle.write("check -assert -noinit\nopt_clean -purge\ntechmap\naigmap\n")
+        handle.write(f"write_aiger -map {aiger_map} {aiger}\n")
+    run_yosys(script, os.path.join(work_dir, "sweep_yosys.log"), "miter")
+
+    swept = os.path.join(work_dir, "sweep_swept.aig")
+    log = os.path.join(work_dir, "sweep_abc.log")
+    with open(log, "w") as handle:
+        result = subprocess.run(["yosys-abc", "-c", f"&r {aiger}; &ps; &fraig; &ps; &w {swept}"],
+                                stdout=handle, stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0 or not os.path.exists(swept):
+        fail(f"ABC sweep failed, see {log}")
+
+    order = {}
+    with open(aiger_map) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "output":
+                order[int(fields[1])] = fields[3]
+    literals = aiger_outputs(swept)
+    if len(literals) != len(points) or sorted(order) != list(range(len(points))):
+        fail(f"{swept}: {len(literals)} outputs for {len(points)} points")
+    unproven = []
+    for index, literal in enumerate(literals):
+        match = re.fullmatch(r"point_(\d+)", order[index])
+        if match is None:
+            fail(f"{aiger_map}: unexpected output {order[index]}")
+        if literal != 0:
+            unproven.append(points[int(match.group(1))])
+    return sorted(unproven)
+
+
+def aiger_outputs(path):
+    with open(path, "rb") as handle:
+        header = handle.readline().split()
+        if header[0] != b"aig" or len(header) < 6:
+            fail(f"{path}: not a binary AIGER file")
+        latches, outputs = int(header[3]), int(header[4])
+        for _ in range(latches):
+            handle.readline()
+        return [int(handle.readline().split()[0]) for _ in range(outputs)]
+
+
+# each point left by the sweep gets its own SAT proof on a miter of the points
+# left, so a point is reported different only with a model
 def prove_apart(source, points, work_dir):
     script = os.path.join(work_dir, "prove.ys")
     with open(script, "w") as handle:
-        for path in liberty_files():
-            if "_SEQ_" not in path:
-                handle.write(f"read_liberty -ignore_miss_func {path}\n")
+        handle.write(liberty_commands())
         handle.write(f"read_verilog {source}\nhierarchy -check\nflatten\n")
         handle.write("miter -equiv -flatten -make_outputs gold gate miter\nhierarchy -top miter\n")
         for point in points:
             handle.write(f"sat -set-def-inputs -prove {escape('gold_' + point)} {escape('gate_' + point)} miter\n")
     log = os.path.join(work_dir, "prove.log")
-    result = subprocess.run(["yosys", "-q", "-l", log, "-s", script],
-                            stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
-    if result.returncode != 0:
-        fail(f"yosys proof failed, see {log}: {result.stderr.strip()[-400:]}")
-    with open(log) as handle:
-        verdicts = re.findall(r"SAT proof finished - (no model found|model found)", handle.read())
+    verdicts = re.findall(r"SAT proof finished - (no model found|model found)", run_yosys(script, log, "proof"))
     if len(verdicts) != len(points):
         fail(f"{log}: {len(verdicts)} verdicts for {len(points)} points")
     return [point for point, verdict in zip(points, verdicts) if verdict == "model found"]
+
+
+# Nets of the patched synthesis are bound to routed nets of equal simulated
+# value. Clock nets, scan-only nets and rare functions are never candidates.
+class Matcher:
+    def __init__(self, source, routed):
+        self.source = source
+        simulation = Simulation()
+        self.values, _ = simulation.run(source)
+        routed_values, depths = simulation.run(routed)
+        clock = clock_nets(routed)
+        functional = functional_nets(routed)
+        self.table = {}
+        for net, value in routed_values.items():
+            if net.startswith("'") or net in clock or net not in functional or self.rare(value):
+                continue
+            self.table.setdefault(value, []).append(net)
+        for nets in self.table.values():
+            nets.sort(key=lambda net: (depths[net], net))
+        self.depths = depths
+        self.rejected = set()
+        self.start()
+
+    def start(self):
+        self.bound = {}
+        self.rare_count = 0
+
+    @staticmethod
+    def rare(value):
+        ones = value.bit_count()
+        return min(ones, VECTORS - ones) < RARE
+
+    def find(self, source, net):
+        if source is not self.source:
+            return None
+        value = self.values[net]
+        if self.rare(value):
+            self.rare_count += 1
+            return None
+        for routed_net in self.table.get(value, []):
+            if (net, routed_net) not in self.rejected:
+                self.bound[net] = routed_net
+                return routed_net
+        return None
+
+
+def clock_nets(design):
+    nets = set()
+    stack = []
+    for instance in design.registers.values():
+        stack.append(instance["bits"].get("CLK"))
+    for instance in design.clock_gates.values():
+        stack += [instance["bits"].get("CLK"), instance["bits"].get("GCLK")]
+    stack += [net for (name, pin), net in design.macro_inputs.items() if pin.lower() == "clk"]
+    while stack:
+        net = stack.pop()
+        if net is None or net in nets or net.startswith("'"):
+            continue
+        nets.add(net)
+        driver = design.drivers.get(net)
+        if driver is None or driver[0] == "port" or driver[0] in design.macros:
+            continue
+        instance = design.netlist.instances[driver[0]]
+        if driver[0] in design.clock_gates:
+            stack.append(instance["bits"].get("CLK"))
+        elif instance["master"].startswith(("BUF", "INV", "CKINV", "HB")):
+            stack.append(instance["bits"].get("A"))
+    return nets
+
+
+# a net is functional when it reaches a register D, a clock-gate enable, a
+# slice input or an output port other than scan_out
+def functional_nets(design):
+    loads = {}
+    for name, instance in design.netlist.instances.items():
+        cell = design.library.get(instance["master"])
+        for pin, net in instance["bits"].items():
+            if cell is None:
+                if (name, pin) in design.macro_inputs:
+                    loads.setdefault(net, []).append((name, pin))
+            elif cell["pins"].get(pin) == "input":
+                loads.setdefault(net, []).append((name, pin))
+    outputs = {design.netlist.resolve(bit) for bit in design.netlist.port_bits("output")
+               if not bit.startswith("scan_out")}
+    functional = set()
+    stack = list(outputs)
+    for net, pins in loads.items():
+        for name, pin in pins:
+            if name in design.macros or (name in design.registers and pin == "D") \
+                    or (name in design.clock_gates and pin == "ENA"):
+                stack.append(net)
+    inputs_of = {}
+    for net, pins in loads.items():
+        for name, pin in pins:
+            inputs_of.setdefault(name, []).append(net)
+    while stack:
+        net = stack.pop()
+        if net in functional:
+            continue
+        functional.add(net)
+        driver = design.drivers.get(net)
+        if driver is None or driver[0] == "port" or driver[0] in design.macros \
+                or driver[0] in design.registers or driver[0] in design.clock_gates:
+            continue
+        stack += inputs_of.get(driver[0], [])
+    return functional
 
 
 # patch construction
@@ -576,6 +842,7 @@ class Patch:
         self.registers = {}
         self.memo = {}
         self.ties = {}
+        self.matcher = None
 
     def new_net(self):
         name = f"eco_net_{len(self.nets) + 1}"
@@ -657,8 +924,11 @@ class Patch:
         else:
             instance = source.netlist.instances[instance_name]
             tie = TIE_VALUES.get(instance["master"][:5])
+            bound = self.matcher.find(source, net) if self.matcher and tie is None else None
             if tie is not None:
                 result = self.constant(tie)
+            elif bound is not None:
+                result = {"net": bound}
             else:
                 result = self.copy_gate(source, instance_name, boundary)[pin]
         self.memo[key] = result
@@ -819,6 +1089,50 @@ def pair_registers(reference, other):
             other.rename(name, partners[0])
 
 
+def report_bindings(patch):
+    matcher = patch.matcher
+    routed = patch.routed
+    print(f"matching: {len(matcher.bound)} nets of the patched synthesis bound to routed nets, "
+          f"{matcher.rare_count} rare functions copied")
+    for net, routed_net in sorted(matcher.bound.items(), key=lambda item: item[1]):
+        driver = routed.drivers.get(routed_net, ("?", "?"))
+        master = routed.netlist.instances[driver[0]]["master"] if driver[0] in routed.netlist.instances else driver[0]
+        print(f"  bound: {net} to {routed_net} ({driver[0]}/{driver[1]} {master}, depth {matcher.depths[routed_net]})")
+
+
+def gained_loads(patch):
+    loads = Counter()
+    for cell in patch.cells:
+        for reference in cell["pins"].values():
+            if "net" in reference:
+                loads[reference["net"]] += 1
+    for entry in patch.reconnect:
+        if "net" in entry["net"]:
+            loads[entry["net"]["net"]] += 1
+    return loads
+
+
+# A routed net that would gain more than a few loads drives them through one
+# new buffer, so that its own paths see a single added pin.
+def isolate_loads(patch, limit=4):
+    for net, count in sorted(gained_loads(patch).items()):
+        if count <= limit:
+            continue
+        buffer = patch.add_cell(BUFFER, "logic")
+        buffer["pins"]["A"] = {"net": net}
+        output = buffer["pins"]["Y"] = patch.new_net()
+        for cell in patch.cells:
+            if cell is buffer:
+                continue
+            for pin, reference in cell["pins"].items():
+                if reference.get("net") == net:
+                    cell["pins"][pin] = output
+        for entry in patch.reconnect:
+            if entry["net"].get("net") == net:
+                entry["net"] = output
+        print(f"  finding: {count} new loads of {net} moved behind buffer {buffer['name']}")
+
+
 # command line
 
 def report_comparison(differing, only_gold, only_gate, count, ignore):
@@ -855,10 +1169,29 @@ def build(arguments, library, work_dir):
     if missing:
         fail(f"{len(missing)} release registers are not in the routed netlist, first {missing[0]}")
 
-    patch = Patch(routed)
-    patch.old_registers = set(release.registers)
-    for name in sorted(set(eco.registers) - patch.old_registers):
-        patch.register(eco, name)
+    # equal simulated values are no proof, so every binding is proven and the
+    # patch is built again without the ones that fail
+    matcher = Matcher(eco, routed)
+    for attempt in range(1, 9):
+        matcher.start()
+        patch = Patch(routed)
+        patch.old_registers = set(release.registers)
+        patch.matcher = matcher
+        for name in sorted(set(eco.registers) - patch.old_registers):
+            patch.register(eco, name)
+        bindings = sorted(matcher.bound)
+        wrong = prove_points(eco, routed, {"b:" + net: net for net in bindings},
+                             {"b:" + net: matcher.bound[net] for net in bindings},
+                             os.path.join(work_dir, f"bindings_{attempt}"))
+        if not wrong:
+            break
+        for point in wrong:
+            print(f"  finding: binding of {point[2:]} to {matcher.bound[point[2:]]} is disproved")
+            matcher.rejected.add((point[2:], matcher.bound[point[2:]]))
+    else:
+        fail("bindings still disproved after 8 attempts")
+    report_bindings(patch)
+    isolate_loads(patch)
     for module_path, table_path in arguments.module or []:
         patch.add_module(Design(module_path, library), table_path)
 
@@ -868,6 +1201,10 @@ def build(arguments, library, work_dir):
         print(f"  warning: {name} is reconnected but its function did not change")
 
     logic = [cell for cell in patch.cells if cell["kind"] == "logic"]
+    loads = gained_loads(patch)
+    print(f"routed nets that gain loads: {len(loads)}, {sum(loads.values())} loads in all")
+    for net, count in loads.most_common():
+        print(f"  gains {count}: {net}")
     result = {
         "cells": patch.cells,
         "reconnect": patch.reconnect,
