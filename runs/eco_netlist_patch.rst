@@ -108,6 +108,10 @@ slice chains, which the patch leaves to the scan stitch::
    compared 20677 points, 3 differ (3 of them ignored)
    COMPARE PASS
 
+The same comparison of release 1.0's ``6_final.v`` against its own synthesis
+passes in 22 s (20,439 points, 327 left after the structural match, 3
+ignored ``scan_out`` ports).
+
 Failures seen
 -------------
 
