@@ -68,7 +68,11 @@ $(TOP_ECO)/6_patch.json: $(TOP_ECO)/patch.stamp
 	@mkdir -p $(TOP_ECO)/logs
 	$(PYTHON) flow/rdu_top_eco/netlist_patch.py patch --release-synth $(TOP)/1_synth.v --eco-synth $(TOP_ECO)/1_synth.v \
 		--routed $(TOP)/6_final.v --module $(ECO_READ_PATCH)/1_synth.v flow/rdu_top_eco/read_patch.json \
-		--work-dir $(TOP_ECO)/patch_work $@ 2>&1 | tee $(TOP_ECO)/logs/netlist_patch.log
+		--write-verilog $(TOP_ECO)/6_patch.v --work-dir $(TOP_ECO)/patch_work $@ 2>&1 | tee $(TOP_ECO)/logs/netlist_patch.log
+	@# the routed netlist with the patch equals the patched synthesis, register by
+	@# register, but for the top's own scan outputs, which synthesis ties low
+	$(PYTHON) flow/rdu_top_eco/netlist_patch.py compare $(TOP_ECO)/1_synth.v $(TOP_ECO)/6_patch.v --ignore 'o:scan_out*' \
+		--work-dir $(TOP_ECO)/compare_work 2>&1 | tee $(TOP_ECO)/logs/netlist_compare.log
 
 # the patch placed, clocked, stitched and routed on release 1.0's final top
 $(TOP_ECO)/route.stamp: $(TOP)/6_final.odb $(TOP_ECO)/6_patch.json flow/rdu_top_eco/patch.tcl flow/common/eco_reroute.tcl \
