@@ -75,7 +75,13 @@ RTL is release 1.0's with eco/01_error_info_rtl.patch, both applied by
 for each round, and the ``apb`` run expects ID version 2 and a read-only
 register at 0x028. The runs below are ``signoff run signoff/rdu_top_eco.toml``
 with ``--only lock,design,bench``, ``--only coverage`` and ``--only mutants``,
-each with its own output folder, on commit 5e23b4b.
+each with its own output folder, on commit 5e23b4b. They were run again on
+d80388e, after the ECO stages were merged, in the folders ``so6_bench``,
+``so6_cov`` and ``so6_mut``. The RTL and bench are the same there, and so are
+the figures and the draw (its mutants.csv matches that of ``so3_mut`` byte
+for byte), except that
+the twelve runs took 10.5 s together with four jobs sharing their cores, the
+longest ``reset_core`` at 2.6 s.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +117,73 @@ Release 1.0's own draw held only two of them, hence its 18 of 20. Survivor
 it is a drain, and a pair whose heads are both drains is granted on the
 request of its even bank, so the odd bank's drain term is read only when the
 even bank's head is no drain, and its turn is then 0 anyway.
+
+Survivors 91 and 109 change no output either, so no test through the ports
+can catch them and the bench patch was left as it was. Each is worked through
+below, then confirmed by a check on sign-off's own mutated netlist.
+
+Survivor 91 sits on the increment of the idle counter of spine station 3.
+While the slice is idle and no credit returns, the counter loads its
+incremented value with bit 1 forced to 1, so from reset it runs 0, 3, 2 where
+the RTL runs 0, 1, 2, and 2 holds in both. A credit return or a busy slice
+loads 0 in both. States 1 and 3 pair up: each goes to 2 when the slice stays
+idle and to 0 otherwise, and ``quiet`` is 0 in both because it needs the
+count at 2. ``quiet`` is the only output that reads the counter, so the entry
+mux gives the same outputs in every cycle after its first reset, for any
+inputs. An SBY proof (smtbmc with z3, k-induction to depth 8) on a miter of
+``rdu_entry_mux`` and a copy carrying the mutation, with free inputs and every
+output compared after the first reset, passes. The same miter with bit 0
+forced instead fails at step 3 on ``quiet``. Neither file is committed.
+
+Survivor 109 removes the reset of ``a2_valid`` in bank 0 of slice 1, so on a
+reset edge the flop loads ``a1_valid`` instead of 0. It differs only in the
+cycle after the slice's first reset edge, and only when an update stood in A1.
+That same edge resets ``a1_valid`` and sets ``clearing`` in the clear
+sequencer, so on the next edge ``a2_valid`` loads 0 with or without its reset.
+In the one cycle between, ``a2_valid`` reaches three places:
+
+- ``busy``, which enters ``slice_idle`` together with ``~clearing``, so the
+  slice reports not idle either way.
+- The in-flight compare of stage R, whose result enters A1 while
+  ``read_valid`` is already reset, so no add uses it.
+- ``write_valid``, ``write_drain`` and ``overflow`` of stage W, which the
+  slice's second reset edge resets.
+
+The slice's reset is the top's ``core_reset`` registered in the station and
+again in the slice, so it lasts as long as ``core_reset``. A reset input at
+the specified minimum of four clock cycles gives ``core_reset`` at least
+three, even when the first synchronizer stage misses the falling edge. Only a
+one-cycle reset would let stage W load a drain or an overflow from the kept
+``a2_valid``, and the specification allows none.
+
+The check for both is a comparison of port traces. A monitor bound into the
+bench of sign-off's mutant run (its mutated netlist, seed and 1 ns period)
+writes every change of ``rdu_top``'s outputs at each ``clk`` and ``pclk``
+edge, for all twelve runs, with mutant 91, mutant 109 and with none. Both
+mutated states are reached, and the traces match byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - state reached
+     - output traces
+   * - 91
+     - counter at 3 in 4 to 152 cycles per run
+     - same as without a mutant in all 12 runs
+   * - 109
+     - ``a2_valid`` kept over a reset edge 6 times in ``reset_core`` and
+       ``reset_apb`` and 7 times in ``reset_both`` (the first reset
+       included), once in every other run
+     - same as without a mutant in all 12 runs
+
+The monitor was seen to tell mutants apart: the traces of caught mutants 0 and
+1 differ from the trace without a mutant in ``workload`` and ``reset_core``,
+and those of mutant 108, which sign-off proved equivalent, do not. With
+``rst_n`` forced low over one, two or three clock edges in ``workload`` (below
+the minimum, while slice 1 bank 0 held an update in A1 during ACCUMULATE) the
+traces of 109 still matched, because the entry in A1 was neither a drain nor
+an overflow. That case was not set up, and the monitor is not committed.
 
 In the ``--seed 2`` draw before 5e23b4b, 17 of 20 control mutants were
 caught. One survivor was in logic that ERROR_INFO reads::
@@ -149,6 +222,12 @@ The new run was seen to fail in these cases, none of them committed:
        00011234, expected 00000001 and 00046b5a``
    * - patched, mutant 103 above
      - 6 misses, from round 6
+
+The control figure stays at 17 of 20 in sign-off's draw, below release
+1.0's 18 of 20, the bar set for release 1.1. All three survivors change no
+output, but sign-off's own proof does not show it, so it counts them as
+survivors. Release 1.0's draw held two of them, and release 1.1's draw holds
+105 as well. This stays open.
 
 Not run here: the bench on the ECO's final netlist, since the ECO stage has
 not yet written a final database (gatesim ends in error on
