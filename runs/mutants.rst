@@ -79,8 +79,7 @@ each with its own output folder, on commit 5e23b4b. They were run again on
 d80388e, after the ECO stages were merged, in the folders ``so6_bench``,
 ``so6_cov`` and ``so6_mut``. The RTL and bench are the same there, and so are
 the figures and the draw (its mutants.csv matches that of ``so3_mut`` byte
-for byte), except that
-the twelve runs took 10.5 s together with four jobs sharing their cores, the
+for byte), except that the twelve runs took 10.5 s together with four jobs sharing their cores, the
 longest ``reset_core`` at 2.6 s.
 
 .. list-table::
