@@ -101,6 +101,12 @@ global_route -allow_congestion -verbose
 set drc_report $report_dir/eco_drc.rpt
 file delete $drc_report
 set detail_args [list -output_drc $drc_report -verbose 1]
+# release 1.1's patch routes about 1,200 nets, whose last violations the
+# route loop clears faster by moving cells and releasing held nets than by
+# more passes of one session
+if {[info exists ::env(ECO_ROUTE_PASSES)] && $::env(ECO_ROUTE_PASSES) ne ""} {
+  set route_passes $::env(ECO_ROUTE_PASSES)
+}
 if {[info exists route_passes]} {
   lappend detail_args -droute_end_iter $route_passes
 }

@@ -128,6 +128,8 @@ foreach change [dict get $patch reconnect] {
 }
 puts $report "patch: [llength $new_insts] cells, [dict size $new_nets] nets, $reconnected pins moved"
 
+set new_cell_padding 2
+
 # placement: each new cell starts at the mean of the pins that it joins,
 # cells that join only new cells settling over a few passes, and the
 # legaliser then takes it to the nearest free sites with every start cell
@@ -186,6 +188,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# two free sites on either side of each new cell keep its pins reachable
+# between the held wires of its neighbours: abutted, the new cells of the
+# first trial left 1,738 router violations after three passes, most of them
+# shorts and end-of-line spacing on M2 and M3 beside new pins
+set padded {}
+foreach inst $new_insts {
+  lappend padded {*}[get_cells -quiet [$inst getName]]
+}
+set_placement_padding -instances $padded -left $new_cell_padding -right $new_cell_padding
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
