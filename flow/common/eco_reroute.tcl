@@ -1,11 +1,59 @@
 # The cut nets lose their wires, and the router in its own session routes
-# them alone against every other net's wires held as they are. A violation
-# against a held net after the router's last pass is a held wire over the
-# only access point of a pin: a new cell under it moves out of that spot,
-# else the held net, a signal net only, loses its wires too, and the router
-# runs again. Clock nets are not released, since that would move the clock
-# arrivals that the ECO was judged against. cut_nets names a dict of net
-# name to net in the caller, which gains the released nets.
+# them alone against every other net's wires held as they are, and its wires
+# are spliced into the cut nets. A violation against a held net after the
+# router's last pass is a held wire over the only access point of a pin: a
+# new cell under it moves out of that spot, else the held net, a signal net
+# only, loses its wires too. Clock nets are not released, since that would
+# move the clock arrivals that the ECO was judged against. The next session
+# routes only the nets of the violations, the released nets and the nets of
+# the moved cells, with every other net held, the cut nets just routed too.
+# cut_nets names a dict of net name to net in the caller, which gains the
+# released nets.
+proc eco_splice {routed} {
+  global block db build_dir
+  set tech [$db getTech]
+  set routes [open $build_dir/6_eco_routes.txt r]
+  set spliced 0
+  set encoder ""
+  foreach line [split [read $routes] "\n"] {
+    if {$line eq ""} continue
+    set fields [lrange $line 1 end]
+    switch [lindex $line 0] {
+      net {
+        if {$encoder ne ""} {
+          $encoder end
+        }
+        set name [lindex $fields 0]
+        if {![dict exists $routed $name]} {
+          error "eco: the router wrote wires for $name, which the ECO did not cut"
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create [dict get $routed $name]]
+        incr spliced
+      }
+      path { $encoder newPath [$tech findLayer [lindex $fields 0]] [lindex $fields 1] }
+      point { $encoder addPoint {*}$fields }
+      techvia { $encoder addTechVia [$tech findVia [lindex $fields 0]] }
+      via {
+        set via [$block findVia [lindex $fields 0]]
+        if {$via eq "NULL"} {
+          error "eco: via [lindex $fields 0] of the router's wires is not in the database"
+        }
+        $encoder addVia $via
+      }
+      rect { $encoder addRect {*}$fields }
+      default { error "eco: [lindex $line 0] in the router's wires is not understood" }
+    }
+  }
+  if {$encoder ne ""} {
+    $encoder end
+  }
+  close $routes
+  if {$spliced != [dict size $routed]} {
+    error "eco: the router's wires cover $spliced of [dict size $routed] cut nets"
+  }
+}
+
 proc eco_reroute {cut_nets_name hold_added report} {
   upvar $cut_nets_name cut_nets
   global block db build_dir report_dir
@@ -17,9 +65,10 @@ proc eco_reroute {cut_nets_name hold_added report} {
   set route_log $build_dir/logs/eco_route.log
   set drc_report $report_dir/eco_drc.rpt
   set route_start [clock seconds]
+  set routed $cut_nets
   for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     set net_list [open $build_dir/6_eco_nets.txt w]
-    dict for {name net} $cut_nets {
+    dict for {name net} $routed {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
@@ -33,10 +82,12 @@ proc eco_reroute {cut_nets_name hold_added report} {
     exec cp $route_log $build_dir/logs/eco_route_$attempt.log
     exec cp $drc_report $report_dir/eco_drc_$attempt.rpt
     set passes [regexp -all -inline {Number of violations = (\d+)} [exec cat $route_log]]
-    puts $report [format "router attempt %d: %d nets, violations by pass %s" $attempt [dict size $cut_nets] \
+    puts $report [format "router attempt %d: %d nets, violations by pass %s" $attempt [dict size $routed] \
       [join [lmap {match count} $passes {set count}] ", "]]
+    eco_splice $routed
     set held {}
     set buffers {}
+    set offenders {}
     set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
       [exec cat $drc_report]]
     foreach {match sources x1 y1 x2 y2} $markers {
@@ -46,7 +97,10 @@ proc eco_reroute {cut_nets_name hold_added report} {
         if {$net eq "NULL"} {
           set net [$block findNet [string map {\\ ""} $name]]
         }
-        if {$net ne "NULL" && ![dict exists $cut_nets [$net getName]]} {
+        if {$net eq "NULL"} continue
+        if {[dict exists $cut_nets [$net getName]]} {
+          dict set offenders [$net getName] $net
+        } else {
           lappend held_here $net
         }
       }
@@ -68,9 +122,11 @@ proc eco_reroute {cut_nets_name hold_added report} {
         }
       }
     }
-    if {([dict size $held] == 0 && [dict size $buffers] == 0) || $attempt == $eco_route_attempts} break
+    if {([dict size $held] == 0 && [dict size $buffers] == 0 && [dict size $offenders] == 0) || $attempt == $eco_route_attempts} break
+    set routed $offenders
     dict for {name net} $held {
       dict set cut_nets $name $net
+      dict set routed $name $net
       lappend released $name
     }
     if {[dict size $held] > 0} {
@@ -78,7 +134,7 @@ proc eco_reroute {cut_nets_name hold_added report} {
     }
 
     # a buffer moves out of blockages over this spot and its earlier ones,
-    # the other cells locked
+    # the other cells locked, and its nets are routed again
     if {[dict size $buffers] > 0} {
       set locked {}
       foreach inst [$block getInsts] {
@@ -95,6 +151,12 @@ proc eco_reroute {cut_nets_name hold_added report} {
           lappend blockages [odb::dbBlockage_create $block {*}$spot]
         }
         lappend moved $name
+        foreach iterm [$buffer getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [dict exists $cut_nets [$net getName]]} {
+            dict set routed [$net getName] $net
+          }
+        }
       }
       detailed_placement
       foreach blockage $blockages {
@@ -108,49 +170,6 @@ proc eco_reroute {cut_nets_name hold_added report} {
     }
   }
   set route_seconds [expr {[clock seconds] - $route_start}]
-
-  # the router's wires spliced into the cut nets
-  set tech [$db getTech]
-  set routes [open $build_dir/6_eco_routes.txt r]
-  set spliced 0
-  set encoder ""
-  foreach line [split [read $routes] "\n"] {
-    if {$line eq ""} continue
-    set fields [lrange $line 1 end]
-    switch [lindex $line 0] {
-      net {
-        if {$encoder ne ""} {
-          $encoder end
-        }
-        set name [lindex $fields 0]
-        if {![dict exists $cut_nets $name]} {
-          error "eco: the router wrote wires for $name, which the ECO did not cut"
-        }
-        set encoder [odb::dbWireEncoder]
-        $encoder begin [odb::dbWire_create [dict get $cut_nets $name]]
-        incr spliced
-      }
-      path { $encoder newPath [$tech findLayer [lindex $fields 0]] [lindex $fields 1] }
-      point { $encoder addPoint {*}$fields }
-      techvia { $encoder addTechVia [$tech findVia [lindex $fields 0]] }
-      via {
-        set via [$block findVia [lindex $fields 0]]
-        if {$via eq "NULL"} {
-          error "eco: via [lindex $fields 0] of the router's wires is not in the database"
-        }
-        $encoder addVia $via
-      }
-      rect { $encoder addRect {*}$fields }
-      default { error "eco: [lindex $line 0] in the router's wires is not understood" }
-    }
-  }
-  if {$encoder ne ""} {
-    $encoder end
-  }
-  close $routes
-  if {$spliced != [dict size $cut_nets]} {
-    error "eco: the router's wires cover $spliced of [dict size $cut_nets] cut nets"
-  }
   if {![file exists $drc_report]} {
     error "eco: the router wrote no violation report"
   }
