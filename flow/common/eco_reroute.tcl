@@ -59,6 +59,9 @@ proc eco_reroute {cut_nets_name hold_added report} {
   global block db build_dir report_dir
   set dbu [$block getDbUnitsPerMicron]
   set eco_route_attempts 4
+  if {[info exists ::env(ECO_ROUTE_ATTEMPTS)] && $::env(ECO_ROUTE_ATTEMPTS) ne ""} {
+    set eco_route_attempts $::env(ECO_ROUTE_ATTEMPTS)
+  }
   set released {}
   set moved {}
   set spots [dict create]

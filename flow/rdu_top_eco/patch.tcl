@@ -383,7 +383,8 @@ close $report
 exec cp $build_dir/6_eco_nets.txt $build_dir/6_patch_nets.txt
 puts [exec cat $report_dir/patch_summary.txt]
 if {$violations > 0} {
-  error "patch: $violations router violations left, see $report_dir/eco_drc.rpt"
+  write_db $build_dir/6_route_violations.odb
+  error "patch: $violations router violations left, see $report_dir/eco_drc.rpt and 6_route_violations.odb"
 }
 
 write_db $build_dir/6_route.odb

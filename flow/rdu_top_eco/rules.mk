@@ -81,7 +81,7 @@ $(TOP_ECO)/route.stamp: $(TOP)/6_final.odb $(TOP_ECO)/6_patch.json flow/rdu_top_
 
 $(TOP_ECO)/6_route.odb: $(TOP_ECO)/route.stamp
 	@mkdir -p $(TOP_ECO)/logs
-	ECO_ROUTE_PASSES=8 FLOW_BLOCK=rdu_top FLOW_BUILD=$(TOP_ECO) FLOW_START=$(TOP)/6_final.odb FLOW_PATCH=$(TOP_ECO)/6_patch.json \
+	ECO_ROUTE_PASSES=8 ECO_ROUTE_ATTEMPTS=8 FLOW_BLOCK=rdu_top FLOW_BUILD=$(TOP_ECO) FLOW_START=$(TOP)/6_final.odb FLOW_PATCH=$(TOP_ECO)/6_patch.json \
 		FLOW_SDC=$(FLOW_SDC) $(OPENROAD) flow/rdu_top_eco/patch.tcl 2>&1 | tee $(TOP_ECO)/logs/patch.log
 
 # parasitics of the patched top, then the repair of release 1.0's ECO stage
