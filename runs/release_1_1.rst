@@ -1,0 +1,106 @@
+Release 1.1
+===========
+
+Release 1.1 adds the read-only register ``ERROR_INFO`` at 0x028 and reads
+``ID`` as version 2 (*RDU interface*, Error information). It is a functional
+ECO of release 1.0's routed top. The slice, its database and its views are
+release 1.0's, and rtl/ and tb/ stay release 1.0's, so that make rebuilds
+release 1.0 exactly. The RTL and testbench changes are
+eco/01_error_info_rtl.patch and eco/02_error_info_tb.patch, which make
+applies to a copy of the sources.
+
+The runs below were made in a build folder copied from release 1.0's
+(``release_1_0``), whose stages make found up to date. Both levels' ECO
+stages, rerun at 10 threads after each change to the shared ECO route
+(c2fd34f, 7a08a0d, cba8a49, be60545 and 6a0f2ce), wrote
+``6_eco.odb`` byte for byte as release 1.0 (slice 57afb445, top 19ff808d).
+
+The change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - RTL patch
+     - five files, one of them new (rtl/rdu_outside_field.sv)
+   * - testbench patch
+     - a twelfth run, ``+test=error_info``, and the ``apb`` run on version 2
+   * - patched synthesis
+     - 39,534 cells against 38,589, 9,904 flops against 9,785
+   * - registers whose next state changes
+     - 22: ``prdata`` bits 0 to 14, 16 to 18 and 24 to 26, and ``pslverr``
+   * - new registers
+     - 119, 98 on ``clk`` and 21 on ``pclk``
+   * - netlist patch
+     - 867 cells (119 registers, 748 gates), 22 data pins moved to the read
+       patch, 269 routed nets with new loads (runs/eco_netlist_patch.rst)
+
+Placement and route
+-------------------
+
+The patch stage removes release 1.0's 217,934 fill cells, places the new
+cells at the mean of the pins that they join and legalises them with every
+start cell locked. The new registers join 30 leaf buffers of ``clk`` and 7
+of ``pclk``, at most four new sinks a leaf, and follow 44 and 12 scan flops
+of their own clock's chains. The new and changed nets, 1,243 of them, are
+routed alone in a scratch session with every other net held.
+
+The first trial (``eco_route_1``, 10 threads) routed all of them in each of
+its sessions. Its first session was at 77 violations after 14 passes, at
+7 minutes and 29 GB a pass, and was stopped. The violations after three
+passes of that placement (``eco_diag``) lay where the new cells were
+densest, in the spine's centre and at the link pins, most of them M2 and M3
+shorts and end-of-line spacing between new and held nets::
+
+       674 violation type: Short
+       559 violation type: Lef58EolKeepOut
+       278 violation type: Metal Spacing
+
+Two sites of padding on each side of every new cell took that figure from
+1,738 to 1,440 after three passes and from 179 to 99 after six
+(``eco_diag3``). The route loop then spliced each session's wires and routed
+again only the nets of the violations, the released nets and the nets of
+the cells that it moved, with the rest held. With four sessions at 5
+threads (``eco_route_4``) the patch ended at 2 violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - nets
+     - violations by pass
+     - moves and releases after it
+   * - 1
+     - 1,246
+     - 8,221, 1,878, 1,440, 290, 144, 99, 75, 60, 59
+     - 33 new cells moved, 1 held net released
+   * - 2
+     - 130
+     - 1,746, 494, 375, 134, 39, 22, 22, 13, 13
+     - 6 new cells moved
+   * - 3
+     - 35
+     - 438, 149, 90, 44, 37, 37, 4, 4, 4
+     - 2 new cells moved
+   * - 4
+     - 10
+     - 67, 31, 23, 16, 9, 4, 4, 2, 2
+     - stage stopped with 2 violations
+
+Both of the last violations are M2 shorts beside new cells at the link pins.
+The stage now allows eight sessions and keeps its database when violations
+are left. No run with eight sessions has ended at the time of this record,
+so release 1.1 has no routed database, sign-off, own checks or hand-off
+views yet.
+
+Not run
+-------
+
+- the layout of release 1.1 and everything after it: extraction, repair,
+  final stage, sign-off of ``rdu_top-eco``, the own checks on the ECO's top,
+  the untouched-wires check and the hand-off views
+- ``make release`` of release 1.1 on a clean clone. One was started on a
+  clean clone of 08d040c and stopped in release 1.0's top route, to give the
+  ECO's route the machine's cores

@@ -23,6 +23,13 @@ release 1.0, run `release_1_0`, no router violation) with the four slices left b
 the spine's wiring, the bus pins on the south and north edges and the M8
 and M9 mesh.
 
+**Release 1.1** adds the read-only register `ERROR_INFO` at 0x028, which
+names the peer and slot of the first out-of-window index and the peer of the
+first dropped flit, and reads `ID` as version 2 (*RDU interface*, Error
+information). It is a functional ECO of release 1.0's routed top: rtl/ and
+tb/ stay release 1.0's, the RTL and testbench changes are the patches in
+eco/, and flow/rdu_top_eco/ holds the ECO stage. Its state is under Status.
+
 **RTL freeze**: the RTL of commit 6819afb is frozen (doc/spec.rst). Since then
 an RTL change carries the report, review or failing test that calls for it in
 its commit message: 5ac5e28 and 2c50b29, assertions that wait for the first
@@ -79,6 +86,13 @@ both levels **SIGNOFF PASS** under `--release` (slice 29 checks, top 30
 checks, nothing pending), flat timing, the scan shift, the four-state
 simulation and every other own check PASS, and the hand-off views complete
 with their check passing.
+
+Release 1.1 is not signed off. Its patches, specification, review, bench,
+model and cases, netlist patch and ECO stage are on main, and its bench,
+coverage and mutants and the netlist patch's proof pass (runs/mutants.rst,
+runs/eco_netlist_patch.rst); the ECO stage has not yet written a routed
+database, so its layout, sign-off, own checks and hand-off views do not
+exist (runs/release_1_1.rst).
 
 Closed:
 - specification, interface and integration notes (doc/), reference model
@@ -156,10 +170,16 @@ Open:
 - cell counts above the requirements' estimates: 29,765 logic cells a slice
   against about 25,000, and 35,671 in the top against about 17,000, within
   sign-off's size limits
-- release 1.1 has no ECO stage script (flow/rdu_top_eco/eco.tcl) yet, so
-  its database, views and sign-off do not exist; its SDC views are to be
-  committed in views/rdu_top_eco/ from its first hand-off, and until then
-  its sign-off's rebuilt check has nothing to compare them with
+- release 1.1's ECO route: with four router sessions the patch's 1,247
+  nets ended at 2 violations (59, 13, 4, 2 after each session, 62 min at 5
+  threads, runs/release_1_1.rst); the stage now allows eight sessions, and
+  no run of it has ended yet
+- release 1.1's layout, sign-off (rdu_top-eco), own checks on the ECO's top
+  and hand-off views; its SDC views are to be committed in views/rdu_top_eco/
+  from its first hand-off
+- release 1.1's control mutants: 17 of 20 against release 1.0's 18 of 20,
+  the three survivors shown to change no output (runs/mutants.rst)
+- `make release` of release 1.1 on a clean clone: none has run
 
 CI (`make test` through .ci/run) with an empty HOME and a bare environment:
 10 passed, 0 failed on clean clones of 85c89c6 (22 min 54 s on four cores
@@ -205,11 +225,14 @@ Release 1.1 is built from release 1.0's routed top by the rules in
 flow/rdu_top_eco/rules.mk, all in `build/rdu_top_eco/`. `make src-eco`
 copies rtl/ and tb/ to `src/` and applies every eco/*.patch in name order,
 and it fails on a hunk that does not apply exactly. `make synth-eco`
-synthesizes that copy with the unchanged synthesis script, `make
-eco-function` runs flow/rdu_top_eco/eco.tcl on release 1.0's `6_final.odb`,
-and `make final-eco` fills and streams the result with the top's final stage.
-The ECO stage must leave `6_eco.odb` and the parasitics extracted from it as
-`6_route.spef`, which the final stage reads. `make signoff` and `make
+synthesizes that copy with the unchanged synthesis script. `make
+eco-function` then writes the netlist patch (flow/rdu_top_eco/netlist_patch.py,
+proven equal to the patched synthesis before it is used), places, clocks,
+stitches and routes it on release 1.0's `6_final.odb`
+(flow/rdu_top_eco/patch.tcl), extracts the patched top and repairs it with
+release 1.0's ECO stage, the parasitics read first. `make final-eco` fills
+and streams the result with the top's final stage, and `make eco-untouched`
+shows every other net and cell as release 1.0 left them. `make signoff` and `make
 release` build release 1.1 after release 1.0's two levels, sign it off with
 signoff/rdu_top_eco.toml beside the top, and run the top's own checks on it
 into `build/checks_eco/`, with flat timing on the ECO's extracted top and
