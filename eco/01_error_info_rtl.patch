@@ -233,19 +233,23 @@ diff -ruN a/rtl/rdu_status_cdc.sv b/rtl/rdu_status_cdc.sv
    logic                     request;
    logic                     receive_toggle;
    logic                     arrived;
-@@ -54,6 +63,28 @@
+@@ -54,6 +63,32 @@
      end
    end
  
-+  // fields of the first index and peer event since the last snapshot
++  // fields of the first index and peer event since the last snapshot: each
++  // follows the head while no event of its kind is pending, so that it holds
++  // the first one's from the edge that takes it. An event as load enable
++  // missed setup at SS by 443 ps, since it comes from the decoder's room
++  // check at the far end of the spine
 +  always_ff @(posedge clk) begin
-+    if (!idle && events[0] && !pending_events[0]) begin
++    if (!idle && !pending_events[0]) begin
 +      pending_index_info <= index_info;
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (!idle && events[1] && !pending_events[1]) begin
++    if (!idle && !pending_events[1]) begin
 +      pending_drop_peer <= drop_peer;
 +    end
 +  end
@@ -262,7 +266,7 @@ diff -ruN a/rtl/rdu_status_cdc.sv b/rtl/rdu_status_cdc.sv
    rdu_sync u_sync_status_acknowledge (
      .clk(clk),
      .reset(reset),
-@@ -72,6 +103,11 @@
+@@ -72,6 +107,11 @@
    assign arrived = request != receive_toggle;
    assign status_events = arrived ? snapshot_events : 5'd0;
  
