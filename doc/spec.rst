@@ -138,10 +138,14 @@ select nor the room check gains a load. An index event carries the head's peer
 and field, and a peer event the head's peer.
 
 In the core domain the status crossing keeps the fields of the first event of
-each kind since the last snapshot. A pending register of each kind loads at an
-event while the existing pending event bit of that kind is 0, and the snapshot
-takes the pending fields, or the current cycle's when no event of that kind is
-pending. The snapshot is 21 bits wider and crosses as before: it is loaded
+each kind since the last snapshot. A pending register of each kind follows
+the head's fields in every cycle while the existing pending event bit of that
+kind is 0, so that from the edge that takes the first event it holds that
+event's fields, and the snapshot takes the pending fields, or the current
+cycle's when no event of that kind is pending. The event itself is not a load
+enable: it comes from the decoder's room check at the centre of the spine,
+and as the enable of the pending registers at the south end it missed setup
+at SS by 443 ps. The snapshot is 21 bits wider and crosses as before: it is loaded
 only while no transfer is in flight and read in the APB domain only at the
 edge where the request toggle arrives, so the new bits belong to the existing
 qualified crossing and need no synchronizer of their own. A core reset forces
