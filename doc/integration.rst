@@ -527,3 +527,19 @@ The local gradient source sends exactly 256 beats in each MERGE, in order of
 the element index, as ``grad_ready`` allows. The window holds 4,096 elements,
 because the block is built with four banks per slice (*RDU specification*,
 Size).
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``ERROR_INFO`` at 0x028 and reads ``ID`` as 0x5244_0204
+(*RDU interface*, Error information). It is an ECO of release 1.0's routed
+top, so the block's outline, pins, pin order and every placed cell of
+release 1.0 stay where they are, and the LEF of release 1.0 serves both
+releases. The netlist, SPEF, GDS, Liberty and SDC views of the top are
+renewed and written by ``make handoff`` into ``build/handoff_1_1/``, whose
+manifest names the two patches of eco/ with their SHA-256. The slice's views
+are release 1.0's.
+
+Scan shift leaves arbitrary values in ``ERROR`` and ``ERROR_INFO``, as in
+every other register, and ``rst_n`` alone keeps both, so ``presetn`` must be
+asserted after a scan test before the block is used.
