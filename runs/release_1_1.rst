@@ -91,16 +91,42 @@ threads (``eco_route_4``) the patch ended at 2 violations:
 
 Both of the last violations are M2 shorts beside new cells at the link pins.
 The stage now allows eight sessions and keeps its database when violations
-are left. No run with eight sessions has ended at the time of this record,
-so release 1.1 has no routed database, sign-off, own checks or hand-off
-views yet.
+are left. At 10 threads (``eco_route_5``) the sessions repeated the figures
+above and a fifth one, of 10 nets, ended at 0 (57, 32, 12, 0), after 2,073 s
+of router sessions.
+
+Setup of the first patch
+------------------------
+
+On the routed patch of ``eco_route_5``, release 1.0's ECO stage read setup
+at SS of -443.3 ps before its swaps, on the load enable of the pending
+index fields::
+
+   u_link_stage.input_data[157]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)   584.6
+   _43545_/Y (AOI21x1_ASAP7_75t_R)                                  1018.9
+   eco_145/Y (AND4x1_ASAP7_75t_L)     20.1 fF   274.4 ps slew      1204.9
+   eco_111/Y (NAND2x1_ASAP7_75t_R)    24.2 fF   309.1 ps slew      1452.5
+   u_status_cdc.pending_index_info[5]$_DFFE_PP_/D                   1855.4
+   -443.3   slack (VIOLATED)
+
+The index event comes from the decoder's room check at the centre of the
+spine, release 1.0's worst path, and the pending registers sit at the south
+end. The RTL patch was changed so that the pending fields follow the head in
+every cycle while no event of their kind is pending, which holds the first
+event's fields from the edge that takes it with no event as load enable.
+The bench passes all twelve runs on it (``dev_eco_function``), coverage and
+mutants read as before (``dev_eco_coverage``: 99.00 % of lines, 98.86 % of
+branches, no uncovered point in the patched files; ``dev_eco_mutants``: 30 of
+30 and 17 of 20), and the netlist patch fell from 748 to 665 gates with no
+rare function left to copy, its comparison passing at 20,677 points.
 
 Not run
 -------
 
-- the layout of release 1.1 and everything after it: extraction, repair,
-  final stage, sign-off of ``rdu_top-eco``, the own checks on the ECO's top,
-  the untouched-wires check and the hand-off views
+- the layout of release 1.1 with the corrected RTL patch and everything
+  after it: extraction, repair, final stage, sign-off of ``rdu_top-eco``, the
+  own checks on the ECO's top, the untouched-wires check and the hand-off
+  views
 - ``make release`` of release 1.1 on a clean clone. One was started on a
   clean clone of 08d040c and stopped in release 1.0's top route, to give the
   ECO's route the machine's cores

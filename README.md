@@ -171,9 +171,10 @@ Open:
   against about 25,000, and 35,671 in the top against about 17,000, within
   sign-off's size limits
 - release 1.1's ECO route: with four router sessions the patch's 1,247
-  nets ended at 2 violations (59, 13, 4, 2 after each session, 62 min at 5
-  threads, runs/release_1_1.rst); the stage now allows eight sessions, and
-  no run of it has ended yet
+  nets ended at 2 violations, and with eight at 0 after five (`eco_route_5`,
+  runs/release_1_1.rst); that layout missed setup at SS by 443 ps on the
+  pending fields' load enable, which the RTL patch then removed, and the
+  corrected patch has not been laid out to the end yet
 - release 1.1's layout, sign-off (rdu_top-eco), own checks on the ECO's top
   and hand-off views; its SDC views are to be committed in views/rdu_top_eco/
   from its first hand-off
