@@ -120,6 +120,26 @@ branches, no uncovered point in the patched files; ``dev_eco_mutants``: 30 of
 30 and 17 of 20), and the netlist patch fell from 748 to 665 gates with no
 rare function left to copy, its comparison passing at 20,677 points.
 
+Route of the corrected patch
+----------------------------
+
+The corrected patch is 784 cells (119 registers, 665 gates) and routes 1,203
+nets at first. At 10 threads (``eco_route_6``) its sessions ended at 55, 23
+and 15 violations. Ten of the last 15 are shorts and spacing violations of
+new nets against the VDD and VSS straps at x = 77.6 um, where new cells sit
+under the straps near the spine's west edge::
+
+   Short 77.8320 80.9830 net:VDD net:eco_net_265
+   Short 77.5550 80.1730 net:VSS net:eco_net_541
+   Metal Spacing 77.7420 78.8230 net:VDD net:eco_net_14
+
+The route loop moves a new cell only when a violation lies over it, and
+releases only held signal nets, so it routes those nets again beside the
+same straps in every session. Moving the cells on an offending net away from
+the supply straps, or keeping new cells out from under them at placement,
+is the next step. The run was stopped in its fourth session when this
+working session ended, so the corrected patch has no routed database yet.
+
 Not run
 -------
 

@@ -173,8 +173,11 @@ Open:
 - release 1.1's ECO route: with four router sessions the patch's 1,247
   nets ended at 2 violations, and with eight at 0 after five (`eco_route_5`,
   runs/release_1_1.rst); that layout missed setup at SS by 443 ps on the
-  pending fields' load enable, which the RTL patch then removed, and the
-  corrected patch has not been laid out to the end yet
+  pending fields' load enable, which the RTL patch then removed; the
+  corrected patch's route was at 15 violations after three sessions
+  (`eco_route_6`), most of them new nets against the supply straps at the
+  spine's west edge, which the route loop neither moves nor releases, and
+  was stopped, so it has no routed database yet
 - release 1.1's layout, sign-off (rdu_top-eco), own checks on the ECO's top
   and hand-off views; its SDC views are to be committed in views/rdu_top_eco/
   from its first hand-off
