@@ -90,9 +90,12 @@ with their check passing.
 Release 1.1 is not signed off. Its patches, specification, review, bench,
 model and cases, netlist patch and ECO stage are on main, and its bench,
 coverage and mutants and the netlist patch's proof pass (runs/mutants.rst,
-runs/eco_netlist_patch.rst); the ECO stage has not yet written a routed
-database, so its layout, sign-off, own checks and hand-off views do not
-exist (runs/release_1_1.rst).
+runs/eco_netlist_patch.rst). The ECO stage routed the first form of the RTL
+patch to no violation but missed setup by 443 ps, and the route of the
+corrected patch had not ended, so release 1.1 has no final layout,
+sign-off, own checks or hand-off views (runs/release_1_1.rst). Release 1.0's
+two ECO stages, which share the changed route loop, still write their
+databases byte for byte as signed off.
 
 Closed:
 - specification, interface and integration notes (doc/), reference model
@@ -188,9 +191,12 @@ Open:
 CI (`make test` through .ci/run) with an empty HOME and a bare environment:
 10 passed, 0 failed on clean clones of 85c89c6 (22 min 54 s on four cores
 beside the release), c6fcaa5 (20 min 10 s) and 3319e68 (14 min 4 s on 14
-cores). Since 85c89c6 the flow has changed only by e2f300b and its revert
-(2dd9c60), so main builds release 1.0. The later commits add records,
-documents and a diagnostic script (scripts/eco_reference.tcl).
+cores), and with release 1.1's step 11 passed, 0 failed on be60545 (17 min
+58 s on eight cores). Since 85c89c6 the stages of release 1.0 have changed
+only by the shared ECO route (flow/common/eco_reroute.tcl, eco_route.tcl
+and eco.tcl, whose new settings are unset for release 1.0), and both
+levels' ECO stages rerun at 10 threads wrote the signed-off databases byte
+for byte, so main builds release 1.0.
 
 ## Building and testing
 
