@@ -364,3 +364,9 @@ specification and the manual state the change with every fix in place.
        table of the integration notes is renewed from the ECO's netlist.
      - scan shift of the ECO's final netlist
 
+
+Of the tests and runs in the last column, ``+test=error_info`` has run and
+passes; the sign-off checks of ``rdu_top-eco`` (equivalence, slack,
+crossings, frozen), the untouched-wires check and the scan shift of the
+ECO's netlist have not run, because the ECO has no final layout yet
+(*Release 1.1* in runs/).
