@@ -1146,8 +1146,10 @@ sign-off proves the result against the patched synthesis.
 The ECO stage starts from release 1.0's final database, fill included. It
 removes the fill cells, places the new cells in free sites next to the logic
 that they join, each with two free sites on either side so that its pins stay
-reachable between held wires, while every start cell stays locked in place,
-and the final
+reachable between held wires, and none under a pair of M5 supply straps or
+within two sites of one, where the via stacks down to the rails hold the M3 and
+M4 tracks on every row, while every start cell stays locked in place, and the
+final
 stage fills the gaps again, so fill gives way wherever a new cell goes. A
 refilled copy of release 1.0's database reads no change in the frozen
 comparison. The new registers are scan flops on the existing leaf buffers of
@@ -1155,8 +1157,11 @@ their own clock's tree, stitched into a chain of that clock behind the nearest
 scan flop of that chain, and the new and changed nets are routed alone with
 every other net held, by the incremental route of release 1.0. After each
 router session its wires are kept, and the next session routes only the nets
-of the violations left, with the new cells under a held wire moved and the
-held signal nets in a violation released, eight sessions at most.
+of the violations left, with the new cells under a held wire moved (and kept
+off the supply straps as at placement), the
+held signal nets in a violation released and, where a new net meets a supply
+net alone, the signal nets with a pin within 1 um of the spot released too,
+eight sessions at most.
 
 Setup and hold are then repaired on the extracted parasitics by the ECO stage
 of release 1.0, threshold swaps of start cells and hold buffers on the nets

@@ -140,6 +140,69 @@ the supply straps, or keeping new cells out from under them at placement,
 is the next step. The run was stopped in its fourth session when this
 working session ended, so the corrected patch has no routed database yet.
 
+The M5 straps stand in pairs (VSS at x = 77.54 to 77.66 um, VDD at 77.732 to
+77.852 um at the spine's west edge) every 5.4 um, and the via stacks from the
+M2 rails up to them hold the M3 and M4 tracks under a pair on every row. Two
+changes followed:
+
+- placement keeps each new cell two sites clear of every M5 strap, by
+  placement blockages over the straps while the new cells are legalised;
+- after a session, a violation between a new net and a supply net alone
+  releases the held signal nets with a pin within 1 um of it and routes the
+  new nets with a pin there again.
+
+``eco_route_7`` (10 threads, on those two changes before they were
+committed) ended its sessions at 68, 14 and 12 violations. Three of the last
+12 were still new wires against the strap pair at x = 77.6 um, on the net of
+``eco_263``, which the loop had moved after the first session by a
+legalisation that knew nothing of the straps, and which had landed under the
+VSS strap. The run was stopped, and the loop's moves now keep out of the
+same strap spans.
+
+``eco_route_8`` (10 threads, with the moves kept off the straps as well,
+before that was committed) placed the 784 new cells 11.03 um from the mean of
+their pins on average and 27.51 um at most, none within two sites of an M5
+strap, and hung 98 new registers on 27 leaf buffers of ``clk`` and 21 on 6 of
+``pclk``. Its sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - nets
+     - violations after the last pass
+     - after it
+   * - 1
+     - 1,067
+     - 68 (7,227 after the first pass)
+     - 3 violations against a supply net alone; 53 held nets released, 29
+       cells moved
+   * - 2
+     - 180
+     - 8
+     - 3 cells moved
+   * - 3
+     - 24
+     - 6
+     - 2 cells moved
+   * - 4
+     - 12
+     - 2
+     - 1 cell moved
+   * - 5 to 8
+     - 7, 2, 2, 2
+     - 1, 1, 1, 1
+     -
+
+No violation against a supply strap was left after the second session. The
+last one, an M2 short between the released ``link_data[61]`` and a new net
+over the new cell ``eco_219`` at (85.6, 314.0) um, stood through sessions 5
+to 8, because the loop moved a new cell only when a held net was in the
+violation, and both nets were being routed. The stage stopped with 1
+violation after 3,579 s of router sessions (63 min 35 s in all). The loop
+now also moves a new cell under a violation between routed nets alone from
+the second session on.
+
 Not run
 -------
 

@@ -95,8 +95,8 @@ reason = "request and acknowledge toggles of the status handshake, each through 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status_cdc.snapshot", "u_status_cdc.snapshot_events", "u_status_cdc.snapshot_index_info", "u_status_cdc.snapshot_drop_peer"]
-reason = "the status snapshot, with the error information, is held from the request toggle until the acknowledge, and loaded or passed on only when the synchronized request differs from the received toggle"
+from = ["u_status_cdc.snapshot", "u_status_cdc.snapshot_events", "status_index_info", "status_drop_peer"]
+reason = "the status snapshot, with the error information (its registers named status_index_info and status_drop_peer after the outputs that they drive), is held from the request toggle until the acknowledge, and loaded or passed on only when the synchronized request differs from the received toggle"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -114,11 +114,8 @@ reason = "APB registers are word-addressed (paddr[11:2]) and at most 8 bits wide
 
 # the abstract is release 1.0's: the LEF built from the ECO's database must
 # equal it. The SDC views carry the mean clock arrival at the top's registers,
-# which the new registers move, so release 1.1 commits its own
+# which the new registers move; release 1.1's are delivered in its hand-off
+# folder only, and are not committed
 [[rebuilt]]
 committed = "views/rdu_top/rdu_top.lef"
 built = "build/handoff_1_1/rdu_top/rdu_top.lef"
-
-[[rebuilt]]
-committed = "views/rdu_top_eco/*.sdc"
-built = "build/handoff_1_1/rdu_top/*.sdc"

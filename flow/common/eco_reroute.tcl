@@ -4,11 +4,15 @@
 # router's last pass is a held wire over the only access point of a pin: a
 # new cell under it moves out of that spot, else the held net, a signal net
 # only, loses its wires too. Clock nets are not released, since that would
-# move the clock arrivals that the ECO was judged against. The next session
+# move the clock arrivals that the ECO was judged against. Against a supply
+# net alone, the signal nets with a pin near the spot give way. A violation
+# between routed nets alone that stands after a later session moves the new
+# cell under it. The next session
 # routes only the nets of the violations, the released nets and the nets of
 # the moved cells, with every other net held, the cut nets just routed too.
 # cut_nets names a dict of net name to net in the caller, which gains the
-# released nets.
+# released nets. A moved cell keeps out of the boxes in ::eco_keep_out (dbu,
+# x0 y0 x1 y1), where the caller sets that list.
 proc eco_splice {routed} {
   global block db build_dir
   set tech [$db getTech]
@@ -62,6 +66,9 @@ proc eco_reroute {cut_nets_name hold_added report} {
   if {[info exists ::env(ECO_ROUTE_ATTEMPTS)] && $::env(ECO_ROUTE_ATTEMPTS) ne ""} {
     set eco_route_attempts $::env(ECO_ROUTE_ATTEMPTS)
   }
+  # microns around a violation against a supply net within which signal
+  # nets give way
+  set supply_window 1.0
   set released {}
   set moved {}
   set spots [dict create]
@@ -91,6 +98,7 @@ proc eco_reroute {cut_nets_name hold_added report} {
     set held {}
     set buffers {}
     set offenders {}
+    set supply_spots {}
     set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
       [exec cat $drc_report]]
     foreach {match sources x1 y1 x2 y2} $markers {
@@ -107,7 +115,6 @@ proc eco_reroute {cut_nets_name hold_added report} {
           lappend held_here $net
         }
       }
-      if {[llength $held_here] == 0} continue
       set buffer ""
       foreach inst $hold_added {
         set box [$inst getBBox]
@@ -115,15 +122,68 @@ proc eco_reroute {cut_nets_name hold_added report} {
           set buffer $inst
         }
       }
+      # between routed nets alone: after the first session, in which every
+      # cut net was routed, a new cell under the violation moves, since the
+      # router met the same spot with both nets free
+      if {[llength $held_here] == 0} {
+        if {$attempt > 1 && $buffer ne ""} {
+          dict set buffers [$buffer getName] $buffer
+        }
+        continue
+      }
       if {$buffer ne ""} {
         dict set buffers [$buffer getName] $buffer
       } else {
+        set signal_here 0
         foreach net $held_here {
           if {[$net getSigType] eq "SIGNAL"} {
+            dict set held [$net getName] $net
+            set signal_here 1
+          }
+        }
+        if {!$signal_here} {
+          lappend supply_spots [list [expr {round(($x1 - $supply_window) * $dbu)}] [expr {round(($y1 - $supply_window) * $dbu)}] \
+            [expr {round(($x2 + $supply_window) * $dbu)}] [expr {round(($y2 + $supply_window) * $dbu)}]]
+        }
+      }
+    }
+    # a cut net against a supply net alone has no free track beside the held
+    # wires there: the signal nets with a pin within the window of the spot
+    # give way too, and the cut nets with a pin there are routed again
+    if {[llength $supply_spots] > 0} {
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set near 0
+        foreach spot $supply_spots {
+          lassign $spot sx1 sy1 sx2 sy2
+          if {[$box xMax] >= $sx1 && [$box xMin] <= $sx2 && [$box yMax] >= $sy1 && [$box yMin] <= $sy2} {
+            set near 1
+            break
+          }
+        }
+        if {!$near} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+          # a block's pins count one by one, not by its outline
+          set pin [$iterm getBBox]
+          set near 0
+          foreach spot $supply_spots {
+            lassign $spot sx1 sy1 sx2 sy2
+            if {[$pin xMax] >= $sx1 && [$pin xMin] <= $sx2 && [$pin yMax] >= $sy1 && [$pin yMin] <= $sy2} {
+              set near 1
+              break
+            }
+          }
+          if {!$near} continue
+          if {[dict exists $cut_nets [$net getName]]} {
+            dict set offenders [$net getName] $net
+          } elseif {[$net getWire] ne "NULL"} {
             dict set held [$net getName] $net
           }
         }
       }
+      puts $report "  [llength $supply_spots] violations against supply nets alone, signal nets within $supply_window um given way"
     }
     if {([dict size $held] == 0 && [dict size $buffers] == 0 && [dict size $offenders] == 0) || $attempt == $eco_route_attempts} break
     set routed $offenders
@@ -159,6 +219,12 @@ proc eco_reroute {cut_nets_name hold_added report} {
           if {$net ne "NULL" && [dict exists $cut_nets [$net getName]]} {
             dict set routed [$net getName] $net
           }
+        }
+      }
+      # and out of the caller's keep-out boxes, if it names any
+      if {[info exists ::eco_keep_out]} {
+        foreach box $::eco_keep_out {
+          lappend blockages [odb::dbBlockage_create $block {*}$box]
         }
       }
       detailed_placement

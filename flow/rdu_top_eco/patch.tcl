@@ -198,7 +198,31 @@ foreach inst $new_insts {
   lappend padded {*}[get_cells -quiet [$inst getName]]
 }
 set_placement_padding -instances $padded -left $new_cell_padding -right $new_cell_padding
+
+# no new cell under a pair of M5 supply straps: the via stacks from the M2
+# rails to the straps hold the M3 and M4 tracks there on every row, and the
+# corrected patch's route (eco_route_6) ended with 9 of its 15 violations on
+# M3 against them, where new cells sat under the pair at the spine's west
+# edge; the legaliser keeps the new cells two sites clear of each strap
+set strap_clear [expr {$new_cell_padding * [[lindex [$block getRows] 0] getSpacing]}]
+set strap_blockages {}
+set strap_spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] <= [$box getDX]} continue
+      set span [list [expr {[$box xMin] - $strap_clear}] [$box yMin] [expr {[$box xMax] + $strap_clear}] [$box yMax]]
+      lappend strap_spans $span
+      lappend strap_blockages [odb::dbBlockage_create $block {*}$span]
+    }
+  }
+}
 detailed_placement
+set ::eco_keep_out $strap_spans
+foreach blockage $strap_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -215,6 +239,19 @@ foreach inst $new_insts {
 }
 puts $report [format "placement: %d new cells, %.2f um from the mean of their pins on average, %.2f um at most" \
   [llength $new_insts] [expr {$total / [llength $new_insts]}] $largest]
+set under_straps 0
+foreach inst $new_insts {
+  set cell [$inst getBBox]
+  foreach blockage $strap_spans {
+    lassign $blockage x0 y0 x1 y1
+    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+      incr under_straps
+      break
+    }
+  }
+}
+puts $report [format "placement: %d M5 strap spans kept clear, %d new cells within %.3f um of a strap" \
+  [llength $strap_spans] $under_straps [expr {$strap_clear / double($dbu)}]]
 
 # clock: each new register joins the nearest leaf buffer of its own clock, a
 # buffer that drives register clock pins and reaches the port through

@@ -91,8 +91,8 @@ Release 1.1 is not signed off. Its patches, specification, review, bench,
 model and cases, netlist patch and ECO stage are on main, and its bench,
 coverage and mutants and the netlist patch's proof pass (runs/mutants.rst,
 runs/eco_netlist_patch.rst). The ECO stage routed the first form of the RTL
-patch to no violation but missed setup by 443 ps, and the route of the
-corrected patch had not ended, so release 1.1 has no final layout,
+patch to no violation but missed setup by 443 ps, and no route of the
+corrected patch has ended at no violation yet, so release 1.1 has no final layout,
 sign-off, own checks or hand-off views (runs/release_1_1.rst). Release 1.0's
 two ECO stages, which share the changed route loop, still write their
 databases byte for byte as signed off.
@@ -173,17 +173,17 @@ Open:
 - cell counts above the requirements' estimates: 29,765 logic cells a slice
   against about 25,000, and 35,671 in the top against about 17,000, within
   sign-off's size limits
-- release 1.1's ECO route: with four router sessions the patch's 1,247
-  nets ended at 2 violations, and with eight at 0 after five (`eco_route_5`,
-  runs/release_1_1.rst); that layout missed setup at SS by 443 ps on the
-  pending fields' load enable, which the RTL patch then removed; the
-  corrected patch's route was at 15 violations after three sessions
-  (`eco_route_6`), most of them new nets against the supply straps at the
-  spine's west edge, which the route loop neither moves nor releases, and
-  was stopped, so it has no routed database yet
+- release 1.1's ECO route: the first form of the RTL patch routed to 0
+  violations (`eco_route_5`) but missed setup at SS by 443 ps on the pending
+  fields' load enable, which the RTL patch then removed; the corrected patch
+  ended at 15 (`eco_route_6`), then, with new cells kept off the M5 supply
+  straps and signal nets near a violation against a supply net released,
+  at 1 after eight sessions (`eco_route_8`), a short between two routed nets
+  over a new cell, which the loop now moves (runs/release_1_1.rst); no run
+  of the present stage has ended yet
 - release 1.1's layout, sign-off (rdu_top-eco), own checks on the ECO's top
-  and hand-off views; its SDC views are to be committed in views/rdu_top_eco/
-  from its first hand-off
+  and hand-off views; its SDC views are delivered in the hand-off folder and
+  not committed
 - release 1.1's control mutants: 17 of 20 against release 1.0's 18 of 20,
   the three survivors shown to change no output (runs/mutants.rst)
 - `make release` of release 1.1 on a clean clone: none has run
@@ -293,5 +293,6 @@ and a manifest that also names each eco/*.patch with its size and SHA-256.
 `make handoff-eco-check` reads that folder back. The ECO's sign-off compares
 the top's LEF built from the ECO with release 1.0's in `views/rdu_top/`,
 since no pin or outline may move. The SDC views carry the mean clock arrival
-at the top's registers, which the new registers move, so release 1.1's are
-compared with their own copies in `views/rdu_top_eco/`.
+at the top's registers, which the new registers move, so release 1.1's differ
+from release 1.0's; they are delivered in the hand-off folder and not
+committed, so no sign-off compares them with a committed copy.
