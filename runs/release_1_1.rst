@@ -203,6 +203,38 @@ violation after 3,579 s of router sessions (63 min 35 s in all). The loop
 now also moves a new cell under a violation between routed nets alone from
 the second session on.
 
+Targets
+-------
+
+The ECO's own targets are goals on the frozen figures of its sign-off
+(rdu_top-eco), derived from the patch's size before the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - derivation
+   * - cells_removed
+     - 0
+     - no start cell is removed; fill, which the stage removes and the final
+       stage puts back, is not a start cell in the comparison
+   * - cells_moved
+     - 0
+     - every start cell stays locked while the new cells are legalised
+   * - cells_added
+     - 1,108 at most
+     - the patch's 784 cells, and up to two hold buffers on each of the 162
+       scan hops that its 119 registers make behind 43 chain flops (39 of
+       ``clk``, 4 of ``pclk``), since a new hop from one flop's output to
+       the next flop's scan input has no logic on it
+   * - nets_rerouted
+     - 1,822 at most
+     - the 1,067 nets that the patch routes (its new nets and the nets that
+       gain loads), a tenth of that (107) for held nets that the route loop
+       releases (53 in ``eco_route_8``), and two nets for each of the 324
+       repair buffers allowed above
+
 Not run
 -------
 

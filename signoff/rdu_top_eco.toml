@@ -26,11 +26,18 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# from the patch's size (runs/release_1_1.rst, Targets): its 784 cells and
+# up to two repair buffers on each of the 162 scan hops that its 119 registers
+# make behind 43 chain flops
 [[goal]]
 figure = "cells_added"
+max = 1108
 
+# its 1,067 routed nets, a tenth more released by the route loop, and two
+# nets for each repair buffer allowed above
 [[goal]]
 figure = "nets_rerouted"
+max = 1822
 
 [[mode]]
 name = "func"
