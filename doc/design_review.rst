@@ -329,9 +329,12 @@ specification and the manual state the change with every fix in place.
        enable of decoder FIFO 1) and 14 paths under 10 ps. One more gate
        input costs about 3.5 ps on those bits.
      - minor
-     - The field and the peer are taken from the link pins into flops of
-       their own beside the input register (the paths from ``link_data`` have
-       164 ps at SS).
+     - The peer and each slot's field, masked with its bit 31, are taken
+       from the link pins into flops of their own beside the input register,
+       and the first outside field is formed after them. Forming the field
+       itself from the pins, the first fix, left the comparisons and the
+       priority select in the 164 ps that the paths from ``link_data`` have
+       at SS, and read -319.2 ps there at placement (``eco_place_1``).
      - ``slack`` of ``rdu_top-eco`` at SS
    * - E5
      - The new snapshot bits are not named ``u_status_cdc.snapshot``, so the

@@ -127,15 +127,24 @@ the decoder raises the index and peer events, and travel to the APB domain in
 the status snapshot beside the event bits.
 
 The link stage keeps the peer of each flit and the field of its first slot
-outside the window beside the flit, as it keeps the room check's summary. Both
-are taken from the link pins into flops of their own beside the input
-register, so that the input register's outputs, which start the room check
-with 2.6 ps of setup slack in release 1.0, gain no load, while the paths from
-``link_data`` to the input register have 164 ps. They are copied into the skid
-entry with the flit, and the head's peer and field are selected by two select
-registers of their own, copies of the summary's, so that neither the head data
-select nor the room check gains a load. An index event carries the head's peer
-and field, and a peer event the head's peer.
+outside the window beside the flit, as it keeps the room check's summary. The
+peer, and each slot's field {bits 30:29, index} with zero where the slot's bit
+31 is clear, are taken from the link pins into flops of their own beside the
+input register, and the field of the first slot outside the window is formed
+after those flops. The input register's outputs, which start the room check
+with 2.6 ps of setup slack in release 1.0, thus gain no load. The field's
+logic, eight comparisons and a priority select, does not fit between the
+pins and a register: the paths from ``link_data`` to the input register have
+164 ps at SS, and with the field formed from the pins the first layout of the
+corrected patch read -319.2 ps at SS into the field's register, at
+placement (``eco_place_1`` in *Release 1.1* in runs/). The masking with
+bit 31 keeps the field flops apart from the
+input register's own flops, which synthesis would otherwise merge with them.
+The peer and the field are copied into the skid entry with the flit, and the
+head's peer and field are selected by two select registers of their own,
+copies of the summary's, so that neither the head data select nor the room
+check gains a load. An index event carries the head's peer and field, and a
+peer event the head's peer.
 
 In the core domain the status crossing keeps the fields of the first event of
 each kind since the last snapshot. A pending register of each kind follows
@@ -167,10 +176,12 @@ edge.
    * - registers
      - domain
      - flops
-   * - peer and first outside field of the input register and of both skid
-       entries
+   * - peer and the eight slots' masked fields beside the input register
      - ``clk``
-     - 54
+     - 123
+   * - peer and first outside field of both skid entries
+     - ``clk``
+     - 36
    * - copies of the summary's two select registers
      - ``clk``
      - 2
@@ -1149,8 +1160,11 @@ that they join, each with two free sites on either side so that its pins stay
 reachable between held wires, and none under a pair of M5 supply straps or
 within two sites of one, where the via stacks down to the rails hold the M3 and
 M4 tracks on every row, while every start cell stays locked in place, and the
-final
-stage fills the gaps again, so fill gives way wherever a new cell goes. A
+final stage fills the gaps again, so fill gives way wherever a new cell goes.
+A new register is placed by the pins of its data input's net alone. A start net with a new
+load more than 10 um from all of its start pins drives its new loads through
+a new buffer at its start pin nearest to them, and the new nets alone are then
+repaired electrically, with every start cell and net marked do-not-touch. A
 refilled copy of release 1.0's database reads no change in the frozen
 comparison. The new registers are scan flops on the existing leaf buffers of
 their own clock's tree, stitched into a chain of that clock behind the nearest

@@ -78,17 +78,18 @@ diff -ruN a/rtl/rdu_link_stage.sv b/rtl/rdu_link_stage.sv
    input  logic             head_take,
    output logic             empty
  );
-@@ -46,6 +48,9 @@
+@@ -46,6 +48,10 @@
    logic [SLICES-1:0] input_need_two;
    logic [3:0]       input_inside_count;
    logic             input_outside;
 +  logic [2:0]       input_peer;
 +  logic [14:0]      input_outside_field;
-+  logic [14:0]      link_outside_field;
++  logic [119:0]     input_fields;
++  logic [119:0]     link_fields;
  
    logic [255:0]     skid_data [2];
    logic [1:0]       skid_drop;
-@@ -53,6 +58,10 @@
+@@ -53,6 +59,10 @@
    logic [SLICES-1:0] skid_need_two [2];
    logic [3:0]       skid_inside_count [2];
    logic [1:0]       skid_outside;
@@ -99,7 +100,7 @@ diff -ruN a/rtl/rdu_link_stage.sv b/rtl/rdu_link_stage.sv
    logic [1:0]       skid_count_next;
    logic             head_in_skid;
    logic             summary_read;
-@@ -141,6 +150,11 @@
+@@ -141,6 +151,11 @@
    assign head_outside = head_in_skid ? skid_outside[summary_read] : input_outside;
    assign empty = ~head_valid;
  
@@ -111,31 +112,41 @@ diff -ruN a/rtl/rdu_link_stage.sv b/rtl/rdu_link_stage.sv
    assign skid_pop = head_take & (skid_count != 2'd0);
    assign input_consumed = head_take & (skid_count == 2'd0);
    // the input register moves only into a free skid entry; with both entries
-@@ -164,6 +178,14 @@
+@@ -164,6 +179,24 @@
      end
    end
  
-+  // the field of the first slot outside the window comes from the pins, so
-+  // that the input register's outputs, which start the room check, gain no
-+  // load
-+  rdu_outside_field u_link_outside_field (
-+    .data(link_data),
-+    .field(link_outside_field)
++  // each slot's field {bits 30:29, index}, zero where bit 31 is clear, is
++  // kept beside the input register, and the field of the first slot outside
++  // the window is found after it: from the pins, the comparisons and the
++  // priority select took more than the input budget leaves, and from the
++  // input register's outputs, which start the room check, they would load
++  // them. The masking keeps these registers apart from the input register's
++  // own, which synthesis would otherwise merge with them
++  always_comb begin
++    for (int i = 0; i < 8; i++) begin
++      link_fields[15 * i +: 15] = link_data[32 * i + 16 +: 15] & {15{link_data[32 * i + 31]}};
++    end
++  end
++
++  rdu_outside_field u_input_outside_field (
++    .fields(input_fields),
++    .field(input_outside_field)
 +  );
 +
    // input register
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -177,6 +199,8 @@
+@@ -177,6 +210,8 @@
      if (accept) begin
        input_data <= link_data;
        input_drop <= accept_drop;
 +      input_peer <= link_peer;
-+      input_outside_field <= link_outside_field;
++      input_fields <= link_fields;
      end
    end
  
-@@ -217,10 +241,23 @@
+@@ -217,10 +252,23 @@
      end
    end
  
@@ -159,7 +170,7 @@ diff -ruN a/rtl/rdu_link_stage.sv b/rtl/rdu_link_stage.sv
      end
    end
  
-@@ -232,6 +269,8 @@
+@@ -232,6 +280,8 @@
        skid_need_two[skid_write] <= input_need_two;
        skid_inside_count[skid_write] <= input_inside_count;
        skid_outside[skid_write] <= input_outside;
@@ -171,11 +182,13 @@ diff -ruN a/rtl/rdu_link_stage.sv b/rtl/rdu_link_stage.sv
 diff -ruN a/rtl/rdu_outside_field.sv b/rtl/rdu_outside_field.sv
 --- a/rtl/rdu_outside_field.sv
 +++ b/rtl/rdu_outside_field.sv
-@@ -0,0 +1,26 @@
+@@ -0,0 +1,28 @@
 +module rdu_outside_field
 +  import rdu_pkg::*;
 +(
-+  input  logic [255:0] data,
++  // each slot's 15-bit field {bits 30:29, index}, zero where the slot's bit
++  // 31 is clear; zero is inside the window, since WINDOW is above zero
++  input  logic [119:0] fields,
 +  output logic [14:0]  field
 +);
 +
@@ -183,7 +196,7 @@ diff -ruN a/rtl/rdu_outside_field.sv b/rtl/rdu_outside_field.sv
 +
 +  always_comb begin
 +    for (int i = 0; i < 8; i++) begin
-+      outside[i] = data[32 * i + 31] & (data[32 * i + 16 +: 15] >= 15'(WINDOW));
++      outside[i] = fields[15 * i +: 15] >= 15'(WINDOW);
 +    end
 +  end
 +
@@ -192,7 +205,7 @@ diff -ruN a/rtl/rdu_outside_field.sv b/rtl/rdu_outside_field.sv
 +    field = 15'd0;
 +    for (int i = 7; i >= 0; i--) begin
 +      if (outside[i]) begin
-+        field = data[32 * i + 16 +: 15];
++        field = fields[15 * i +: 15];
 +      end
 +    end
 +  end

@@ -203,11 +203,107 @@ violation after 3,579 s of router sessions (63 min 35 s in all). The loop
 now also moves a new cell under a violation between routed nets alone from
 the second session on.
 
+Timing of the corrected patch
+-----------------------------
+
+Routing the last violation: a session from ``eco_route_8``'s database (5
+threads, ``eco_route_9_dev``, outside the make stage) with the loop's new
+rule moved ``eco_219`` and ended at 0 violations after two router sessions
+(255 s). Its extraction and release 1.0's repair (``eco_9``) read setup at SS
+of -432.9 ps before the threshold swaps, which did not improve it (402 swaps,
+151 taken back), and hold at FF of -37.4 ps. 59 hold buffers in three rounds,
+routed alone to 0 violations in four sessions (1,170 s), left hold at FF at
+-0.8 ps with their new nets unextracted, and 5 endpoints unbuffered, the
+gradient input registers ``u_grad_stage.input_data``, whose 22.5 to 24.6 ps
+of setup slack at SS is under the 30 ps that a buffer needs there::
+
+   link_data[222] (in)                              886.3
+   eco_89 ... eco_418  (ten new gates)              1379.1
+   eco_417/Y (AO21x1_ASAP7_75t_R)   27.8 fF 451.4 ps slew   1562.5
+   eco_416/Y (OA21x2_ASAP7_75t_R)                   1789.6
+   u_link_stage.input_outside_field[6]$_DFFE_PP_/D  1802.6
+   -432.9   slack (VIOLATED)
+
+The field's register sat 213 um south of the link pins, drawn there by the
+loads of its output, and its logic starts from pins whose data arrive 400 ps
+into the cycle. A first run of the stage's repair read a parasitics file of
+the first patch, since the extraction was not run again by hand, and its
+figures (-167.9 ps) are not used.
+
+The patch stage then gained three steps, judged at placement with
+estimated parasitics at SS (``eco_place_*``, the stage cut before its route
+and a timing session on its database):
+
+- a new register is placed by the pins of its data input's net alone;
+- a start net with a new load more than 10 um from all of its start pins
+  drives its new loads through a new BUFx4 at its start pin nearest to them;
+- the new nets alone are repaired electrically (repair_design, wires split
+  over 60 um) with every start cell and net marked do-not-touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - patch
+     - added at placement
+     - setup at SS, estimated
+   * - ``eco_place_1``
+     - field formed from the pins (784 cells)
+     - 73 isolation, 103 repair buffers
+     - -319.2 ps, ``link_data[156]`` to ``input_outside_field[10]``, 13
+       stages of which 9 are the field's logic
+   * - ``eco_place_2``
+     - masked fields registered, field formed after them (1,230 cells)
+     - 160 isolation, 603 repair buffers
+     - -222.6 ps, ``input_fields[104]`` to ``status_index_info[7]`` (16
+       stages, launched from a leaf 149 ps later than the capture's);
+       -220.4 ps, ``link_valid`` through the input register's load enable
+       and a new tree to the field registers' enable logic
+   * - ``eco_place_3``
+     - as ``eco_place_2``, new loads moved onto the start buffer tree's
+       nearest net
+     - 157 isolation, 598 repair buffers
+     - -294.4 ps on the same enable path; not kept
+   * - ``eco_place_4``
+     - as ``eco_place_3``, a start net counted by its driver alone at
+       placement
+     - 163 isolation, 565 repair buffers
+     - -373.0 ps on the same enable path; not kept
+
+The field's logic, eight comparisons and a priority select, does not fit in
+the 164 ps that the paths from ``link_data`` to the input register leave, so
+the RTL patch was changed: each slot's field, masked with its bit 31, is taken
+into registers of its own beside the input register, and the first outside
+field is formed after them (*Error information* in the specification). The
+value is the same in every cycle, and the bench, coverage and mutants read as
+before on it: ``dev_eco_function_2`` (lock, design and bench of
+``rdu_top-eco``, 16 of 16 bench items), ``dev_eco_coverage_2`` (99.01 % of
+lines, 98.86 % of branches, the four uncovered points in release 1.0's
+files) and ``dev_eco_mutants_2`` (30 of 30, 17 of 20 in control logic, the
+same three survivors). The netlist patch is now 1,230 cells (224 registers,
+1,006 gates) with the same 22 changed registers, and its comparison passes
+at 20,439 points.
+
+With it the field's register paths from the pins are gone, and two paths
+bind at placement: the 120 field registers' load enable, which the input
+register's enable tree reaches only through a new tree about 250 ps deep and
+with their enable logic placed far from them, and the path from the field
+registers through the field's logic and the head select to the snapshot at
+the south end, launched from a late leaf. The stage keeps the form of
+``eco_place_2``. What the next step needs: placement that keeps each field
+register beside its enable logic and the link pins, a load enable of the
+field registers taken from the input register's own enable nets, a clock
+leaf chosen by its arrival as well as its distance, and then a route of the
+whole stage.
+
 Targets
 -------
 
 The ECO's own targets are goals on the frozen figures of its sign-off
-(rdu_top-eco), derived from the patch's size before the release run:
+(rdu_top-eco), derived from the size of the present patch (1,230 cells,
+1,230 new nets, 191 start nets that gain loads, 22 moved pins, 224 registers
+behind 85 chain flops in ``eco_place_2``). They are wide, since the repair's
+share is not known before a run of the whole stage:
 
 .. list-table::
    :header-rows: 1
@@ -223,25 +319,29 @@ The ECO's own targets are goals on the frozen figures of its sign-off
      - 0
      - every start cell stays locked while the new cells are legalised
    * - cells_added
-     - 1,108 at most
-     - the patch's 784 cells, and up to two hold buffers on each of the 162
-       scan hops that its 119 registers make behind 43 chain flops (39 of
-       ``clk``, 4 of ``pclk``), since a new hop from one flop's output to
-       the next flop's scan input has no logic on it
+     - 3,269 at most
+     - the patch's 1,230 cells, an isolation buffer for each of the 191
+       start nets that gain loads, a repair buffer for each of the 1,230 new
+       nets, and two hold buffers on each of the 309 scan hops that the 224
+       registers make behind 85 chain flops
    * - nets_rerouted
-     - 1,822 at most
-     - the 1,067 nets that the patch routes (its new nets and the nets that
-       gain loads), a tenth of that (107) for held nets that the route loop
-       releases (53 in ``eco_route_8``), and two nets for each of the 324
-       repair buffers allowed above
+     - 5,666 at most
+     - the 1,230 new nets, the 191 start nets that gain loads and the 22 that
+       lose a moved pin (1,443), two nets for each of the 2,039 cells allowed
+       above the patch's own, and a tenth of 1,443 (145) for held nets that
+       the route loop releases
 
 Not run
 -------
 
-- the layout of release 1.1 with the corrected RTL patch and everything
-  after it: extraction, repair, final stage, sign-off of ``rdu_top-eco``, the
-  own checks on the ECO's top, the untouched-wires check and the hand-off
-  views
+- a route of the present patch (masked field registers, ``eco_place_2``'s
+  stage) and everything after it: extraction, repair, final stage, sign-off
+  of ``rdu_top-eco``, the own checks on the ECO's top (the scan shift
+  through 11 chains with the new flops among them), the untouched-wires
+  check and the hand-off views; the chain lengths of release 1.1 in the
+  integration notes wait for that layout
 - ``make release`` of release 1.1 on a clean clone. One was started on a
   clean clone of 08d040c and stopped in release 1.0's top route, to give the
-  ECO's route the machine's cores
+  ECO's route the machine's cores; two more, on 047decc and 5485224, were
+  stopped in release 1.0's slice synthesis once the ECO's timing was found
+  to miss, since their ECO stage would have failed

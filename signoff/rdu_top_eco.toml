@@ -26,18 +26,21 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# from the patch's size (runs/release_1_1.rst, Targets): its 784 cells and
-# up to two repair buffers on each of the 162 scan hops that its 119 registers
-# make behind 43 chain flops
+# from the patch's size (runs/release_1_1.rst, Targets): its 1,230 cells,
+# an isolation buffer for each of the 191 start nets that gain new loads, a
+# repair buffer for each of its 1,230 new nets, and two hold buffers on each
+# of the 309 scan hops that its 224 registers make behind 85 chain flops
 [[goal]]
 figure = "cells_added"
-max = 1108
+max = 3269
 
-# its 1,067 routed nets, a tenth more released by the route loop, and two
-# nets for each repair buffer allowed above
+# its 1,230 new nets, the 191 start nets that gain loads and the 22 nets that
+# lose a moved pin, two nets for each of the 2,039 cells allowed above the
+# patch's own, and a tenth of the first three for nets that the route loop
+# releases
 [[goal]]
 figure = "nets_rerouted"
-max = 1822
+max = 5666
 
 [[mode]]
 name = "func"

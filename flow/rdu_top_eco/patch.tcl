@@ -133,11 +133,21 @@ set new_cell_padding 2
 # placement: each new cell starts at the mean of the pins that it joins,
 # cells that join only new cells settling over a few passes, and the
 # legaliser then takes it to the nearest free sites with every start cell
-# locked
+# locked. A new register counts only the pins of its data input's net: with
+# its output's loads counted too, input_outside_field[6] sat 213 um south of
+# the link pins that its logic starts from, and setup at SS read -432.9 ps
+# on that logic, whose inputs arrive 400 ps into the cycle; from the
+# register, the wire to its loads has a whole cycle
 set targets [dict create]
 set is_new [dict create]
+set is_register [dict create]
 foreach inst $new_insts {
   dict set is_new [$inst getName] 1
+}
+dict for {clock insts} $registers {
+  foreach inst $insts {
+    dict set is_register [$inst getName] 1
+  }
 }
 for {set pass 0} {$pass < 6} {incr pass} {
   foreach inst $new_insts {
@@ -146,6 +156,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[dict exists $is_register [$inst getName]] && [[$iterm getMTerm] getName] ne "D"} continue
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
@@ -252,6 +263,201 @@ foreach inst $new_insts {
 }
 puts $report [format "placement: %d M5 strap spans kept clear, %d new cells within %.3f um of a strap" \
   [llength $strap_spans] $under_straps [expr {$strap_clear / double($dbu)}]]
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    return [center [$iterm getInst]]
+  }
+  return [list $x $y]
+}
+
+# isolation: a start net whose new loads lie far from every start pin of it
+# would drive their wire from its start driver, which was sized for its start
+# loads alone, on start paths with 3.1 ps of setup slack at SS in release
+# 1.0. Such a net drives its new loads through a new buffer placed at its
+# start pin nearest to them, so that its start driver sees one more pin and a
+# short stub; new loads near a start pin are left on the net
+set iso_distance [expr {10 * $dbu}]
+set iso_master [$db findMaster BUFx4_ASAP7_75t_R]
+set iso_insts {}
+set iso_stubs {}
+foreach name [lsort [dict keys $touched]] {
+  set net [dict get $touched $name]
+  if {[dict exists $new_nets $name] || [$net getSigType] ne "SIGNAL"} continue
+  set start_pins {}
+  set new_loads {}
+  set new_driver 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $is_new [[$iterm getInst] getName]]} {
+      if {[$iterm isOutputSignal]} {
+        set new_driver 1
+      }
+      lappend new_loads $iterm
+    } else {
+      lappend start_pins [pin_xy $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend start_pins [list $x $y]
+    }
+  }
+  if {$new_driver || [llength $new_loads] == 0 || [llength $start_pins] == 0} continue
+  set far 0
+  set xs {}
+  set ys {}
+  foreach iterm $new_loads {
+    lassign [pin_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    set nearest {}
+    foreach pin $start_pins {
+      lassign $pin px py
+      lappend nearest [expr {abs($px - $x) + abs($py - $y)}]
+    }
+    if {[tcl::mathfunc::min {*}$nearest] > $iso_distance} {
+      set far 1
+    }
+  }
+  if {!$far} continue
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set best ""
+  foreach pin $start_pins {
+    lassign $pin px py
+    set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  set index [llength $iso_insts]
+  set buffer [odb::dbInst_create $block $iso_master eco_iso_$index]
+  set iso_net [odb::dbNet_create $block eco_iso_net_$index]
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $iso_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $iso_net
+  $buffer setLocation [lindex $best 1] [lindex $best 2]
+  $buffer setPlacementStatus PLACED
+  dict set touched [$iso_net getName] $iso_net
+  dict set is_new [$buffer getName] 1
+  lappend new_insts $buffer
+  lappend iso_insts $buffer
+  lappend iso_stubs [expr {[lindex $best 0] / double($dbu)}]
+}
+if {[llength $iso_insts] > 0} {
+  set iso_names [dict create]
+  foreach inst $iso_insts {
+    dict set iso_names [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $iso_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set padded {}
+  foreach inst $iso_insts {
+    lappend padded {*}[get_cells -quiet [$inst getName]]
+  }
+  set_placement_padding -instances $padded -left $new_cell_padding -right $new_cell_padding
+  set strap_blockages {}
+  foreach span $strap_spans {
+    lappend strap_blockages [odb::dbBlockage_create $block {*}$span]
+  }
+  detailed_placement
+  foreach blockage $strap_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+puts $report [format "isolation: %d start nets drive their new loads through a new %s (a new load over %.1f um from every start pin), placed up to %.1f um from the centroid of its new loads" \
+  [llength $iso_insts] [$iso_master getName] [expr {$iso_distance / double($dbu)}] \
+  [expr {[llength $iso_stubs] > 0 ? [tcl::mathfunc::max {*}$iso_stubs] : 0.0}]]
+
+# electrical repair of the new nets alone: the start cells and nets are
+# marked do-not-touch, so that the repair buffers and resizes only what the
+# patch added, with wires estimated from placement and the limits of the slow
+# corner's libraries; wires longer than the limit below are split too. The
+# marks are taken off again, and the repair's cells are legalised with every
+# other cell locked
+set repair_wire_length 60
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  if {![dict exists $is_new [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {[dict exists $new_nets [$net getName]] || [string match eco_iso_net_* [$net getName]] || \
+      [string match eco_tie_net_* [$net getName]]} continue
+  dict set start_nets [$net getName] 1
+  $net setDoNotTouch 1
+}
+set_layers
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+repair_design -max_wire_length $repair_wire_length
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+  if {![dict exists $start_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+    dict set touched [$net getName] $net
+  }
+}
+set repair_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set is_new [$inst getName] 1
+    lappend new_insts $inst
+    lappend repair_insts $inst
+  }
+}
+if {[llength $repair_insts] > 0} {
+  # the new cells stay free too, since the repair may have resized them
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set padded {}
+  foreach inst $repair_insts {
+    lappend padded {*}[get_cells -quiet [$inst getName]]
+  }
+  set_placement_padding -instances $padded -left $new_cell_padding -right $new_cell_padding
+  set strap_blockages {}
+  foreach span $strap_spans {
+    lappend strap_blockages [odb::dbBlockage_create $block {*}$span]
+  }
+  detailed_placement
+  foreach blockage $strap_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+set repair_kinds [dict create]
+foreach inst $repair_insts {
+  dict incr repair_kinds [[$inst getMaster] getName]
+}
+puts $report [format "repair of the new nets: %d cells added (%s), wires split over %d um" [llength $repair_insts] \
+  [join [lmap {kind count} $repair_kinds {format "%d %s" $count $kind}] ", "] $repair_wire_length]
 
 # clock: each new register joins the nearest leaf buffer of its own clock, a
 # buffer that drives register clock pins and reaches the port through

@@ -90,12 +90,15 @@ with their check passing.
 Release 1.1 is not signed off. Its patches, specification, review, bench,
 model and cases, netlist patch and ECO stage are on main, and its bench,
 coverage and mutants and the netlist patch's proof pass (runs/mutants.rst,
-runs/eco_netlist_patch.rst). The ECO stage routed the first form of the RTL
-patch to no violation but missed setup by 443 ps, and no route of the
-corrected patch has ended at no violation yet, so release 1.1 has no final layout,
-sign-off, own checks or hand-off views (runs/release_1_1.rst). Release 1.0's
-two ECO stages, which share the changed route loop, still write their
-databases byte for byte as signed off.
+runs/eco_netlist_patch.rst, runs/release_1_1.rst). The ECO stage routed the
+corrected patch to no violation (`eco_route_9_dev`), but setup at SS missed
+by 432.9 ps on the field of ERROR_INFO formed from the link pins (`eco_9`);
+the RTL patch now registers the slots' fields first, and at placement the
+stage still misses setup at SS by about 220 ps on the field registers' load
+enable and on the path to the snapshot (`eco_place_2`). Release 1.1 so has no
+final layout, sign-off, own checks or hand-off views. Release 1.0's two ECO
+stages, which share the changed route loop, still write their databases
+byte for byte as signed off.
 
 Closed:
 - specification, interface and integration notes (doc/), reference model
@@ -173,17 +176,21 @@ Open:
 - cell counts above the requirements' estimates: 29,765 logic cells a slice
   against about 25,000, and 35,671 in the top against about 17,000, within
   sign-off's size limits
-- release 1.1's ECO route: the first form of the RTL patch routed to 0
-  violations (`eco_route_5`) but missed setup at SS by 443 ps on the pending
-  fields' load enable, which the RTL patch then removed; the corrected patch
-  ended at 15 (`eco_route_6`), then, with new cells kept off the M5 supply
-  straps and signal nets near a violation against a supply net released,
-  at 1 after eight sessions (`eco_route_8`), a short between two routed nets
-  over a new cell, which the loop now moves (runs/release_1_1.rst); no run
-  of the present stage has ended yet
-- release 1.1's layout, sign-off (rdu_top-eco), own checks on the ECO's top
-  and hand-off views; its SDC views are delivered in the hand-off folder and
-  not committed
+- release 1.1's ECO route and timing: the first form of the RTL patch
+  routed to 0 violations (`eco_route_5`) but missed setup at SS by 443 ps
+  on the pending fields' load enable, which the RTL patch then removed; the
+  corrected patch routed to 0 with new cells kept off the M5 supply straps,
+  signal nets near a violation against a supply net released and a new cell
+  under a violation between routed nets moved (`eco_route_8`,
+  `eco_route_9_dev`), but missed setup at SS by 432.9 ps on the field formed
+  from the link pins (`eco_9`); with the fields registered first the stage
+  misses by 222.6 ps at placement (`eco_place_2`), on the field registers'
+  load enable and on the path to the snapshot (runs/release_1_1.rst); no run
+  of the present stage has been routed
+- release 1.1's layout, sign-off (rdu_top-eco), own checks on the ECO's top,
+  chain lengths and hand-off views; its SDC views are delivered in the
+  hand-off folder and not committed; its goals on cells_added and
+  nets_rerouted are wide bounds from the patch's size
 - release 1.1's control mutants: 17 of 20 against release 1.0's 18 of 20,
   the three survivors shown to change no output (runs/mutants.rst)
 - `make release` of release 1.1 on a clean clone: none has run
@@ -192,8 +199,9 @@ CI (`make test` through .ci/run) with an empty HOME and a bare environment:
 10 passed, 0 failed on clean clones of 85c89c6 (22 min 54 s on four cores
 beside the release), c6fcaa5 (20 min 10 s) and 3319e68 (14 min 4 s on 14
 cores), and with release 1.1's step 11 passed, 0 failed on be60545 (17 min
-58 s on eight cores) and on 27e18d8 (19 min 17 s); the commits after
-27e18d8 change the README and the design review's text only. Since 85c89c6 the stages of release 1.0 have changed
+58 s on eight cores) and on 27e18d8 (19 min 17 s); CI of the commit that
+changed the RTL patch to register the slots' fields is running as this is
+written (its result is given in the next commit). Since 85c89c6 the stages of release 1.0 have changed
 only by the shared ECO route (flow/common/eco_reroute.tcl, eco_route.tcl
 and eco.tcl, whose new settings are unset for release 1.0), and both
 levels' ECO stages rerun at 10 threads wrote the signed-off databases byte
