@@ -131,3 +131,13 @@ constant under uniform random register values. A net that is the inverse of
 a routed net is copied as well. The bound events are named here by their
 routed nets, since the routed netlist keeps no RTL names for its logic. The
 timing of the ECO with this patch has not been run.
+
+Present patch
+-------------
+
+With the RTL patch that registers each slot's masked field beside the input
+register (bb51d71), the generator gives 1,230 cells: 224 registers and 1,006
+gates, 132 of them AND3x1 of the fields' masking and load enable, with the
+same 22 changed registers (``prdata`` bits and ``pslverr``). The routed
+netlist with the patch proves equal to the patched synthesis at 20,439
+points (COMPARE PASS, make's 6_patch.json rule on the main build).

@@ -104,6 +104,16 @@ longest ``reset_core`` at 2.6 s.
      - every run passes on the patched synthesis (``make synth-eco``) from
        three random starts and from all ones; the final netlist is missing
 
+After the RTL patch was changed to register each slot's masked field
+beside the input register (*Release 1.1* in runs/), the three runs were
+repeated on the working tree of 5485224 with that patch, which bb51d71
+commits (``dev_eco_function_2``, ``dev_eco_coverage_2``,
+``dev_eco_mutants_2``): the bench's 16 items pass, coverage reads 99.01 % of
+lines and 98.86 % of branches with the same four uncovered points in release
+1.0's files, and mutants 30 of 30 and 17 of 20 in control logic with the
+same three survivors (516 s at four jobs). The ``--seed 2`` draw and
+gatesim were not run again on it.
+
 The control survivors of the sign-off draw are those of the RTL freeze
 above::
 

@@ -290,8 +290,22 @@ register's enable tree reaches only through a new tree about 250 ps deep and
 with their enable logic placed far from them, and the path from the field
 registers through the field's logic and the head select to the snapshot at
 the south end, launched from a late leaf. The stage keeps the form of
-``eco_place_2``. What the next step needs: placement that keeps each field
-register beside its enable logic and the link pins, a load enable of the
+``eco_place_2``.
+
+A route of that stage (``eco_route_10``, 4d5f635, 10 threads) routed 2,354
+nets in its first session and stood at 32,233, 15,261, 12,233 and 9,885
+violations after four passes, at 10 minutes and 13 GB a pass, against 1,035
+after three for the 784-cell patch. After the fourth pass 3,074 of them were
+M3 shorts and 2,904 end-of-line keep-outs on M2 to M5, where the 1,230 patch
+cells, 160 isolation and 603 repair buffers crowd the link pins at the
+north edge. It was stopped as not converging. Release 1.0's two ECO stages,
+rerun in it with the present route loop, wrote their databases byte for
+byte as before (slice 57afb445, top 19ff808d).
+
+What the next step needs: fewer new cells at the link pins (the 120 field
+registers and their enable logic, and repair buffers, which the wire limit
+of 60 um multiplies), placement that keeps each field
+register beside its enable logic, a load enable of the
 field registers taken from the input register's own enable nets, a clock
 leaf chosen by its arrival as well as its distance, and then a route of the
 whole stage.

@@ -95,7 +95,8 @@ corrected patch to no violation (`eco_route_9_dev`), but setup at SS missed
 by 432.9 ps on the field of ERROR_INFO formed from the link pins (`eco_9`);
 the RTL patch now registers the slots' fields first, and at placement the
 stage still misses setup at SS by about 220 ps on the field registers' load
-enable and on the path to the snapshot (`eco_place_2`). Release 1.1 so has no
+enable and on the path to the snapshot (`eco_place_2`), and its route did
+not converge (`eco_route_10`, stopped at 9,885 violations). Release 1.1 so has no
 final layout, sign-off, own checks or hand-off views. Release 1.0's two ECO
 stages, which share the changed route loop, still write their databases
 byte for byte as signed off.
@@ -185,8 +186,10 @@ Open:
   `eco_route_9_dev`), but missed setup at SS by 432.9 ps on the field formed
   from the link pins (`eco_9`); with the fields registered first the stage
   misses by 222.6 ps at placement (`eco_place_2`), on the field registers'
-  load enable and on the path to the snapshot (runs/release_1_1.rst); no run
-  of the present stage has been routed
+  load enable and on the path to the snapshot, and its route, with 1,230
+  patch cells and about 760 isolation and repair buffers at the link pins,
+  stood at 9,885 violations after four passes and was stopped
+  (`eco_route_10`, runs/release_1_1.rst)
 - release 1.1's layout, sign-off (rdu_top-eco), own checks on the ECO's top,
   chain lengths and hand-off views; its SDC views are delivered in the
   hand-off folder and not committed; its goals on cells_added and
