@@ -232,7 +232,10 @@ figures (-167.9 ps) are not used.
 
 The patch stage then gained three steps, judged at placement with
 estimated parasitics at SS (``eco_place_*``, the stage cut before its route
-and a timing session on its database):
+and a timing session on its database). The same session on release 1.0's
+final top reads -17.5 ps worst and -620.7 ps total at SS
+(``eco_place_base``), against +3.1 ps routed and extracted, so the estimate
+runs about 20 ps pessimistic on the start paths:
 
 - a new register is placed by the pins of its data input's net alone;
 - a start net with a new load more than 10 um from all of its start pins
