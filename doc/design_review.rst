@@ -329,12 +329,15 @@ specification and the manual state the change with every fix in place.
        enable of decoder FIFO 1) and 14 paths under 10 ps. One more gate
        input costs about 3.5 ps on those bits.
      - minor
-     - The peer and each slot's field, masked with its bit 31, are taken
-       from the link pins into flops of their own beside the input register,
-       and the first outside field is formed after them. Forming the field
-       itself from the pins, the first fix, left the comparisons and the
-       priority select in the 164 ps that the paths from ``link_data`` have
-       at SS, and read -319.2 ps there at placement (``eco_place_1``).
+     - The field is still formed from ``input_data``, but every start net
+       whose driver has under 50 ps of setup slack at SS drives its new
+       loads through one new buffer beside the driver. On the estimate at
+       placement the worst path lost 6.0 ps to that buffer's pin
+       (``eco_place_10``), which the repair on the routed database is to
+       recover. The first fix, the field formed from the link pins, read
+       -319.2 ps at placement (``eco_place_1``); the second, each slot's
+       masked field registered beside the input register, read -222.6 ps
+       (``eco_place_2``) and its route did not converge (``eco_route_10``).
      - ``slack`` of ``rdu_top-eco`` at SS
    * - E5
      - The new snapshot bits are not named ``u_status_cdc.snapshot``, so the

@@ -128,18 +128,25 @@ the status snapshot beside the event bits.
 
 The link stage keeps the peer of each flit and the field of its first slot
 outside the window beside the flit, as it keeps the room check's summary. The
-peer, and each slot's field {bits 30:29, index} with zero where the slot's bit
-31 is clear, are taken from the link pins into flops of their own beside the
-input register, and the field of the first slot outside the window is formed
-after those flops. The input register's outputs, which start the room check
-with 2.6 ps of setup slack in release 1.0, thus gain no load. The field's
-logic, eight comparisons and a priority select, does not fit between the
-pins and a register: the paths from ``link_data`` to the input register have
-164 ps at SS, and with the field formed from the pins the first layout of the
-corrected patch read -319.2 ps at SS into the field's register, at
-placement (``eco_place_1`` in *Release 1.1* in runs/). The masking with
-bit 31 keeps the field flops apart from the
-input register's own flops, which synthesis would otherwise merge with them.
+peer is taken from the link pins into three flops beside the input register.
+The field {bits 30:29, index} of the first slot outside the window is formed
+from the input register's own field bits, bits 16 to 31 of each slot: a slot
+is outside where bit 31 is set and its field is ``WINDOW`` (4,096) or more,
+which is bit 31 and any of bits 28 to 30, and a one-hot select of the eight
+fields, zero where no slot is outside, gives the lowest such slot's field.
+Those input register outputs start the room check, with 2.6 ps of setup slack
+in release 1.0. The ECO stage therefore drives the new loads of every start
+net whose driver has under 50 ps of setup slack at SS through a new buffer
+beside that driver, so that the net gains one buffer's pin and a short stub;
+on the estimate at placement the room check's worst path lost 6.0 ps to them
+(``eco_place_10`` in *Release 1.1* in runs/), which the ECO stage's repair
+recovers on the routed database. Two earlier forms of the patch were laid
+out and left: with the field formed from the link pins into a register of its
+own, the paths from ``link_data`` have 164 ps at SS for the comparisons and
+the select, and the first layout read -319.2 ps at placement
+(``eco_place_1``); with each slot's masked field registered beside the input
+register, 123 more registers on the enable of ``accept`` read -222.6 ps
+(``eco_place_2``), and their route did not converge (``eco_route_10``).
 The peer and the field are copied into the skid entry with the flit, and the
 head's peer and field are selected by two select registers of their own,
 copies of the summary's, so that neither the head data select nor the room
@@ -176,9 +183,9 @@ edge.
    * - registers
      - domain
      - flops
-   * - peer and the eight slots' masked fields beside the input register
+   * - peer beside the input register
      - ``clk``
-     - 123
+     - 3
    * - peer and first outside field of both skid entries
      - ``clk``
      - 36
@@ -1161,13 +1168,24 @@ reachable between held wires, and none under a pair of M5 supply straps or
 within two sites of one, where the via stacks down to the rails hold the M3 and
 M4 tracks on every row, while every start cell stays locked in place, and the
 final stage fills the gaps again, so fill gives way wherever a new cell goes.
-A new register is placed by the pins of its data input's net alone. A start net with a new
-load more than 10 um from all of its start pins drives its new loads through
-a new buffer at its start pin nearest to them, and the new nets alone are then
-repaired electrically, with every start cell and net marked do-not-touch. A
-refilled copy of release 1.0's database reads no change in the frozen
-comparison. The new registers are scan flops on the existing leaf buffers of
-their own clock's tree, stitched into a chain of that clock behind the nearest
+A new cell starts at the mean of the pins that it joins, each pin of a net
+of p pins weighing 1/(p-1) so that every net pulls as one, and a new register
+counts the pins of its data input's net alone. A start net with more than
+300 ps of setup slack at SS at its driver, such as the status crossing's
+control nets at the south end, does not pull, so that the new logic sits by
+the start nets that are short of time. A start net whose driver has under
+50 ps of setup slack drives its new loads through a new buffer beside that
+driver, and any other start net with a new load more than 10 um from all of
+its start pins through a new buffer at its start pin nearest to them. Each
+new register takes, of the leaf buffers of its clock within 40 um of it, at
+most four new sinks a leaf, the one whose arrival at SS lies nearest the
+latest arrival of the registers that launch into its data input, or the
+nearest leaf where none of those is of its clock. The new nets alone are then
+repaired electrically and for setup at placement, to a margin of 20 ps, with
+every start cell and net marked do-not-touch. A refilled copy of release
+1.0's database reads no change in the frozen
+comparison. The new registers are scan flops, stitched into a chain of their
+own clock behind the nearest
 scan flop of that chain, and the new and changed nets are routed alone with
 every other net held, by the incremental route of release 1.0. After each
 router session its wires are kept, and the next session routes only the nets

@@ -1,6 +1,6 @@
-diff -ruN a/rtl/rdu_apb_regs.sv b/rtl/rdu_apb_regs.sv
+diff -ruN a/rtl/rdu_apb_regs.sv e/rtl/rdu_apb_regs.sv
 --- a/rtl/rdu_apb_regs.sv
-+++ b/rtl/rdu_apb_regs.sv
++++ e/rtl/rdu_apb_regs.sv
 @@ -25,7 +25,10 @@
    input  logic [31:0]      status_round_count,
    input  logic [31:0]      status_entry_count,
@@ -66,9 +66,9 @@ diff -ruN a/rtl/rdu_apb_regs.sv b/rtl/rdu_apb_regs.sv
 +  end
 +
  endmodule
-diff -ruN a/rtl/rdu_link_stage.sv b/rtl/rdu_link_stage.sv
+diff -ruN a/rtl/rdu_link_stage.sv e/rtl/rdu_link_stage.sv
 --- a/rtl/rdu_link_stage.sv
-+++ b/rtl/rdu_link_stage.sv
++++ e/rtl/rdu_link_stage.sv
 @@ -25,6 +25,8 @@
    output logic [SLICES-1:0] head_need_two,
    output logic [3:0]       head_inside_count,
@@ -78,18 +78,16 @@ diff -ruN a/rtl/rdu_link_stage.sv b/rtl/rdu_link_stage.sv
    input  logic             head_take,
    output logic             empty
  );
-@@ -46,6 +48,10 @@
+@@ -46,6 +48,8 @@
    logic [SLICES-1:0] input_need_two;
    logic [3:0]       input_inside_count;
    logic             input_outside;
 +  logic [2:0]       input_peer;
 +  logic [14:0]      input_outside_field;
-+  logic [119:0]     input_fields;
-+  logic [119:0]     link_fields;
  
    logic [255:0]     skid_data [2];
    logic [1:0]       skid_drop;
-@@ -53,6 +59,10 @@
+@@ -53,6 +57,10 @@
    logic [SLICES-1:0] skid_need_two [2];
    logic [3:0]       skid_inside_count [2];
    logic [1:0]       skid_outside;
@@ -100,7 +98,7 @@ diff -ruN a/rtl/rdu_link_stage.sv b/rtl/rdu_link_stage.sv
    logic [1:0]       skid_count_next;
    logic             head_in_skid;
    logic             summary_read;
-@@ -141,6 +151,11 @@
+@@ -141,6 +149,11 @@
    assign head_outside = head_in_skid ? skid_outside[summary_read] : input_outside;
    assign empty = ~head_valid;
  
@@ -112,41 +110,30 @@ diff -ruN a/rtl/rdu_link_stage.sv b/rtl/rdu_link_stage.sv
    assign skid_pop = head_take & (skid_count != 2'd0);
    assign input_consumed = head_take & (skid_count == 2'd0);
    // the input register moves only into a free skid entry; with both entries
-@@ -164,6 +179,24 @@
+@@ -164,6 +177,14 @@
      end
    end
  
-+  // each slot's field {bits 30:29, index}, zero where bit 31 is clear, is
-+  // kept beside the input register, and the field of the first slot outside
-+  // the window is found after it: from the pins, the comparisons and the
-+  // priority select took more than the input budget leaves, and from the
-+  // input register's outputs, which start the room check, they would load
-+  // them. The masking keeps these registers apart from the input register's
-+  // own, which synthesis would otherwise merge with them
-+  always_comb begin
-+    for (int i = 0; i < 8; i++) begin
-+      link_fields[15 * i +: 15] = link_data[32 * i + 16 +: 15] & {15{link_data[32 * i + 31]}};
-+    end
-+  end
-+
++  // the field {bits 30:29, index} of the first slot outside the window, from
++  // the input register's field bits; the field logic is small and placed
++  // beside those bits, so the room check's summary gains one gate load a bit
 +  rdu_outside_field u_input_outside_field (
-+    .fields(input_fields),
++    .data(input_data),
 +    .field(input_outside_field)
 +  );
 +
    // input register
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -177,6 +210,8 @@
+@@ -177,6 +198,7 @@
      if (accept) begin
        input_data <= link_data;
        input_drop <= accept_drop;
 +      input_peer <= link_peer;
-+      input_fields <= link_fields;
      end
    end
  
-@@ -217,10 +252,23 @@
+@@ -217,10 +239,23 @@
      end
    end
  
@@ -170,7 +157,7 @@ diff -ruN a/rtl/rdu_link_stage.sv b/rtl/rdu_link_stage.sv
      end
    end
  
-@@ -232,6 +280,8 @@
+@@ -232,6 +267,8 @@
        skid_need_two[skid_write] <= input_need_two;
        skid_inside_count[skid_write] <= input_inside_count;
        skid_outside[skid_write] <= input_outside;
@@ -179,41 +166,50 @@ diff -ruN a/rtl/rdu_link_stage.sv b/rtl/rdu_link_stage.sv
      end
    end
  
-diff -ruN a/rtl/rdu_outside_field.sv b/rtl/rdu_outside_field.sv
+diff -ruN a/rtl/rdu_outside_field.sv e/rtl/rdu_outside_field.sv
 --- a/rtl/rdu_outside_field.sv
-+++ b/rtl/rdu_outside_field.sv
-@@ -0,0 +1,28 @@
++++ e/rtl/rdu_outside_field.sv
+@@ -0,0 +1,37 @@
 +module rdu_outside_field
 +  import rdu_pkg::*;
 +(
-+  // each slot's 15-bit field {bits 30:29, index}, zero where the slot's bit
-+  // 31 is clear; zero is inside the window, since WINDOW is above zero
-+  input  logic [119:0] fields,
++  input  logic [255:0] data,
 +  output logic [14:0]  field
 +);
 +
++  // a slot is outside the window where bit 31 is set and its field
++  // {bits 30:29, index} is WINDOW or more
 +  logic [7:0] outside;
++  logic [7:0] first;
 +
 +  always_comb begin
 +    for (int i = 0; i < 8; i++) begin
-+      outside[i] = fields[15 * i +: 15] >= 15'(WINDOW);
++      outside[i] = data[32 * i + 31] && (data[32 * i + 16 +: 15] >= 15'(WINDOW));
 +    end
 +  end
 +
-+  // the lowest slot wins
++  // the lowest slot outside wins; a one-hot select of the fields, so that
++  // the select is a shallow tree and not a chain of eight muxes
 +  always_comb begin
-+    field = 15'd0;
-+    for (int i = 7; i >= 0; i--) begin
-+      if (outside[i]) begin
-+        field = fields[15 * i +: 15];
++    for (int i = 0; i < 8; i++) begin
++      first[i] = outside[i];
++      for (int j = 0; j < i; j++) begin
++        first[i] = first[i] & ~outside[j];
 +      end
 +    end
 +  end
 +
++  always_comb begin
++    field = 15'd0;
++    for (int i = 0; i < 8; i++) begin
++      field = field | (data[32 * i + 16 +: 15] & {15{first[i]}});
++    end
++  end
++
 +endmodule
-diff -ruN a/rtl/rdu_status_cdc.sv b/rtl/rdu_status_cdc.sv
+diff -ruN a/rtl/rdu_status_cdc.sv e/rtl/rdu_status_cdc.sv
 --- a/rtl/rdu_status_cdc.sv
-+++ b/rtl/rdu_status_cdc.sv
++++ e/rtl/rdu_status_cdc.sv
 @@ -9,6 +9,8 @@
    input  logic [31:0]      entry_count,
    input  logic [31:0]      stall_count,
@@ -291,9 +287,9 @@ diff -ruN a/rtl/rdu_status_cdc.sv b/rtl/rdu_status_cdc.sv
    always_ff @(posedge pclk) begin
      if (pclk_reset) begin
        receive_toggle <= 1'b0;
-diff -ruN a/rtl/rdu_top.sv b/rtl/rdu_top.sv
+diff -ruN a/rtl/rdu_top.sv e/rtl/rdu_top.sv
 --- a/rtl/rdu_top.sv
-+++ b/rtl/rdu_top.sv
++++ e/rtl/rdu_top.sv
 @@ -144,6 +144,8 @@
    logic [SLICES-1:0]        head_need_two;
    logic [3:0]               head_inside_count;

@@ -135,9 +135,17 @@ timing of the ECO with this patch has not been run.
 Present patch
 -------------
 
-With the RTL patch that registers each slot's masked field beside the input
-register (bb51d71), the generator gives 1,230 cells: 224 registers and 1,006
-gates, 132 of them AND3x1 of the fields' masking and load enable, with the
-same 22 changed registers (``prdata`` bits and ``pslverr``). The routed
-netlist with the patch proves equal to the patched synthesis at 20,439
-points (COMPARE PASS, make's 6_patch.json rule on the main build).
+With the RTL patch that forms the first outside field from the input
+register's own field bits by a one-hot select, the generator gives 703
+cells: 104 registers (83 of ``clk``, 21 of ``pclk``) and 599 gates, with the
+same 22 changed registers (``prdata`` bits and ``pslverr``). 194 routed nets
+gain 244 loads, 50 nets of the patched synthesis are bound to routed nets and
+two rare functions are copied. The routed netlist with the patch proves
+equal to the patched synthesis at 20,647 points, three scan outputs ignored
+as synthesis ties them low (COMPARE PASS, make's 6_patch.json rule in a build
+folder copied from release 1.0's stages).
+
+The previous RTL patch, which registered each slot's masked field beside the
+input register (bb51d71), gave 1,230 cells: 224 registers and 1,006 gates,
+132 of them AND3x1 of the fields' masking and load enable, and proved equal
+at 20,439 points.

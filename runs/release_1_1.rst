@@ -305,22 +305,70 @@ north edge. It was stopped as not converging. Release 1.0's two ECO stages,
 rerun in it with the present route loop, wrote their databases byte for
 byte as before (slice 57afb445, top 19ff808d).
 
-What the next step needs: fewer new cells at the link pins (the 120 field
-registers and their enable logic, and repair buffers, which the wire limit
-of 60 um multiplies), placement that keeps each field
-register beside its enable logic, a load enable of the
-field registers taken from the input register's own enable nets, a clock
-leaf chosen by its arrival as well as its distance, and then a route of the
-whole stage.
+The field from the input register
+---------------------------------
+
+The RTL patch now forms the first outside field from the input register's
+own field bits again, by a one-hot select, with no field registers (703
+cells: 104 registers, 599 gates; *Error information* in the specification).
+The bench passes on it (``dev_eco_function_3``, 16 of 16 items). The ECO
+stage changed with it, each change made for a cause read in the paths and
+places of the run before; ``eco_place_6`` to ``eco_place_9`` ran a select
+tree of pairs, quads and the flit (763 cells) in place of the one-hot select,
+which timed the same at the end and was not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup at SS, estimated
+   * - ``eco_place_5``
+     - stage of ``eco_place_2``, one-hot field from the input register
+     - -89.0 ps into the snapshot registers, a path spread over 220 um of
+       the spine by the status crossing's control nets, captured 106 ps
+       before its launch; the room check's start nets lost 30 ps to three
+       new loads each (``input_data[221]``: 3.7 to 7.3 fF)
+   * - ``eco_place_6``
+     - select tree; pins weighed 1/(p-1); start nets under 50 ps of setup
+       slack isolated beside their driver; leaf of the nearest launching
+       register
+     - -74.9 ps; the logic still spread, and clock slews of 331 ps and more
+       where a leaf reached across the spine
+   * - ``eco_place_6a``
+     - select tree on the stage of ``eco_place_2``
+     - -167.4 ps
+   * - ``eco_place_7``
+     - as ``eco_place_6``, start nets with over 300 ps of setup slack not
+       pulling, leaves within 30 um
+     - -145.7 ps; the logic compact at the link stage, captured 80 ps before
+       its launch, 12 stages of R and x1 cells
+   * - ``eco_place_8``
+     - as ``eco_place_7``, the leaf within 40 um whose arrival is nearest
+       the latest launch into the register
+     - -133.3 ps, 67 ps of skew left
+   * - ``eco_place_9``
+     - as ``eco_place_8``, setup repair of the new cells at placement to a
+       margin of 20 ps
+     - -22.9 ps, on release 1.0's path from ``input_data[157]``; every new
+       endpoint above +20 ps
+   * - ``eco_place_10``
+     - as ``eco_place_9``, one-hot select (the present stage)
+     - -23.5 ps on the same path (-17.5 ps in ``eco_place_base``), TNS
+       -1,100.0 ps; every new endpoint above +20 ps
+
+The remaining loss on release 1.0's paths, 6.0 ps on the worst, is the
+isolation buffers' pins on the room check's start nets, which the repair on
+the routed database is to recover.
 
 Targets
 -------
 
 The ECO's own targets are goals on the frozen figures of its sign-off
-(rdu_top-eco), derived from the size of the present patch (1,230 cells,
-1,230 new nets, 191 start nets that gain loads, 22 moved pins, 224 registers
-behind 85 chain flops in ``eco_place_2``). They are wide, since the repair's
-share is not known before a run of the whole stage:
+(rdu_top-eco), derived from the size of the present patch (703 cells, 703
+new nets, 194 start nets that gain loads, 22 moved pins, 104 registers behind
+41 chain flops in ``eco_place_10``). They are wide, since the repair's share
+is not known before a run of the whole stage:
 
 .. list-table::
    :header-rows: 1
@@ -336,17 +384,17 @@ share is not known before a run of the whole stage:
      - 0
      - every start cell stays locked while the new cells are legalised
    * - cells_added
-     - 3,269 at most
-     - the patch's 1,230 cells, an isolation buffer for each of the 191
-       start nets that gain loads, a repair buffer for each of the 1,230 new
-       nets, and two hold buffers on each of the 309 scan hops that the 224
-       registers make behind 85 chain flops
+     - 1,890 at most
+     - the patch's 703 cells, an isolation buffer for each of the 194 start
+       nets that gain loads, a repair buffer for each of the 703 new nets,
+       and two hold buffers on each of the 145 scan hops that the 104
+       registers make behind 41 chain flops
    * - nets_rerouted
-     - 5,666 at most
-     - the 1,230 new nets, the 191 start nets that gain loads and the 22 that
-       lose a moved pin (1,443), two nets for each of the 2,039 cells allowed
-       above the patch's own, and a tenth of 1,443 (145) for held nets that
-       the route loop releases
+     - 3,385 at most
+     - the 703 new nets, the 194 start nets that gain loads and the 22 that
+       lose a moved pin (919), two nets for each of the 1,187 cells allowed
+       above the patch's own, and a tenth of 919 (92) for held nets that the
+       route loop releases
 
 Not run
 -------

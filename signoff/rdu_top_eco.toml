@@ -26,21 +26,21 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# from the patch's size (runs/release_1_1.rst, Targets): its 1,230 cells,
-# an isolation buffer for each of the 191 start nets that gain new loads, a
-# repair buffer for each of its 1,230 new nets, and two hold buffers on each
-# of the 309 scan hops that its 224 registers make behind 85 chain flops
+# from the patch's size (runs/release_1_1.rst, Targets): its 703 cells, an
+# isolation buffer for each of the 194 start nets that gain new loads, a
+# repair buffer for each of its 703 new nets, and two hold buffers on each
+# of the 145 scan hops that its 104 registers make behind 41 chain flops
 [[goal]]
 figure = "cells_added"
-max = 3269
+max = 1890
 
-# its 1,230 new nets, the 191 start nets that gain loads and the 22 nets that
-# lose a moved pin, two nets for each of the 2,039 cells allowed above the
+# its 703 new nets, the 194 start nets that gain loads and the 22 nets that
+# lose a moved pin, two nets for each of the 1,187 cells allowed above the
 # patch's own, and a tenth of the first three for nets that the route loop
 # releases
 [[goal]]
 figure = "nets_rerouted"
-max = 5666
+max = 3385
 
 [[mode]]
 name = "func"

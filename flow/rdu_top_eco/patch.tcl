@@ -58,6 +58,47 @@ set patch_file [open $::env(FLOW_PATCH) r]
 set patch [json::json2dict [read $patch_file]]
 close $patch_file
 
+# setup slack at SS, from placement parasitics before the patch, at the
+# driver of each start net that the patch loads: a start net whose paths are
+# near critical gets its new loads through a buffer beside its driver (see
+# isolation below)
+set_layers
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set start_slack [dict create]
+proc note_start_net {ref} {
+  global start_slack block
+  if {![dict exists $ref net] || [dict exists $start_slack [dict get $ref net]]} return
+  set net [find_net [dict get $ref net]]
+  set slack ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        error "patch: no timing pin for the driver of [$net getName]"
+      }
+      set slack [get_property $pin slack_max]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set slack [get_property [get_ports -quiet [$bterm getName]] slack_max]
+  }
+  if {$slack eq ""} {
+    error "patch: start net [$net getName] has no driver"
+  }
+  dict set start_slack [dict get $ref net] $slack
+}
+foreach cell [dict get $patch cells] {
+  dict for {pin ref} [dict get $cell pins] {
+    note_start_net $ref
+  }
+}
+foreach change [dict get $patch reconnect] {
+  note_start_net [dict get $change net]
+}
+
 set touched [dict create]
 set new_nets [dict create]
 foreach name [dict get $patch nets] {
@@ -149,14 +190,29 @@ dict for {clock insts} $registers {
     dict set is_register [$inst getName] 1
   }
 }
+set pull_slack 300.0
 for {set pass 0} {$pass < 6} {incr pass} {
   foreach inst $new_insts {
-    set xs {}
-    set ys {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_w 0.0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       if {[dict exists $is_register [$inst getName]] && [[$iterm getMTerm] getName] ne "D"} continue
+      # each pin of a net of p pins weighs 1/(p-1), so that every net pulls
+      # as one: a control net with many loads (idle, the load enables)
+      # would otherwise drag the data logic towards the status registers at
+      # the far end of the spine
+      set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      if {$pins < 2} continue
+      # a start net with a wide setup margin does not pull: its wire to the
+      # new loads is isolated and buffered, while the new logic sits by the
+      # start nets that are short of time. The status crossing's control
+      # nets at the south end (idle, the pending event bits) had stretched
+      # the fields' logic over 220 um of the spine (eco_place_5 and 6)
+      if {[dict exists $start_slack [$net getName]] && [dict get $start_slack [$net getName]] > $pull_slack} continue
+      set weight [expr {1.0 / ($pins - 1)}]
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
@@ -167,21 +223,42 @@ for {set pass 0} {$pass < 6} {incr pass} {
         } else {
           lassign [center $other_inst] x y
         }
-        lappend xs $x
-        lappend ys $y
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        set sum_w [expr {$sum_w + $weight}]
       }
       foreach bterm [$net getBTerms] {
         lassign [$bterm getFirstPinLocation] found x y
         if {$found} {
-          lappend xs $x
-          lappend ys $y
+          set sum_x [expr {$sum_x + $weight * $x}]
+          set sum_y [expr {$sum_y + $weight * $y}]
+          set sum_w [expr {$sum_w + $weight}]
         }
       }
     }
-    if {[llength $xs] > 0} {
-      dict set targets [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    if {$sum_w > 0} {
+      dict set targets [$inst getName] [list [expr {round($sum_x / $sum_w)}] [expr {round($sum_y / $sum_w)}]]
     }
+  }
+}
+# a cell that joins only start nets with a wide margin takes their mean
+foreach inst $new_insts {
+  if {[dict exists $targets [$inst getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst || [dict exists $is_new [[$other getInst] getName]]} continue
+      lassign [center [$other getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] > 0} {
+    dict set targets [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
   }
 }
 foreach inst $new_insts {
@@ -279,6 +356,8 @@ proc pin_xy {iterm} {
 # start pin nearest to them, so that its start driver sees one more pin and a
 # short stub; new loads near a start pin are left on the net
 set iso_distance [expr {10 * $dbu}]
+set iso_slack 50.0
+set iso_critical 0
 set iso_master [$db findMaster BUFx4_ASAP7_75t_R]
 set iso_insts {}
 set iso_stubs {}
@@ -321,7 +400,8 @@ foreach name [lsort [dict keys $touched]] {
       set far 1
     }
   }
-  if {!$far} continue
+  set critical [expr {[dict exists $start_slack $name] && [dict get $start_slack $name] < $iso_slack}]
+  if {!$far && !$critical} continue
   set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set best ""
@@ -331,6 +411,23 @@ foreach name [lsort [dict keys $touched]] {
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $px $py]
     }
+  }
+  if {$critical} {
+    # beside the driver, so that the near-critical start paths see one
+    # buffer's pin and a short stub in place of the new loads and their wires
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [pin_xy $iterm] px py
+        set best [list [expr {abs($px - $cx) + abs($py - $cy)}] $px $py]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found px py
+      if {$found} {
+        set best [list [expr {abs($px - $cx) + abs($py - $cy)}] $px $py]
+      }
+    }
+    incr iso_critical
   }
   set index [llength $iso_insts]
   set buffer [odb::dbInst_create $block $iso_master eco_iso_$index]
@@ -379,9 +476,151 @@ if {[llength $iso_insts] > 0} {
   }
   check_placement -verbose
 }
-puts $report [format "isolation: %d start nets drive their new loads through a new %s (a new load over %.1f um from every start pin), placed up to %.1f um from the centroid of its new loads" \
-  [llength $iso_insts] [$iso_master getName] [expr {$iso_distance / double($dbu)}] \
+puts $report [format "isolation: %d start nets drive their new loads through a new %s (%d with setup slack under %.0f ps at their driver, placed beside it; the others with a new load over %.1f um from every start pin), placed up to %.1f um from the centroid of its new loads" \
+  [llength $iso_insts] [$iso_master getName] $iso_critical $iso_slack [expr {$iso_distance / double($dbu)}] \
   [expr {[llength $iso_stubs] > 0 ? [tcl::mathfunc::max {*}$iso_stubs] : 0.0}]]
+
+# clock: each new register joins the nearest leaf buffer of its own clock, a
+# buffer that drives register clock pins and reaches the port through
+# buffers alone, so that no new register sits behind a clock gate
+proc clock_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaves [dict create]
+set leaf_arrival [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "CLK" && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
+      lappend sinks [$term getInst]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set port [clock_port $net]
+  if {$port eq ""} continue
+  set xs [lmap sink $sinks {lindex [center $sink] 0}]
+  set ys [lmap sink $sinks {lindex [center $sink] 1}]
+  dict lappend leaves $port [list $net [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [llength $sinks]]
+  # the leaf's clock arrival at SS, at its first sink, before any new sink
+  dict set leaf_arrival [$net getName] [get_property [get_pins "[[lindex $sinks 0] getName]/CLK"] arrival_max_rise]
+}
+
+# at most this many new sinks on one leaf, to keep its slew and arrival
+set leaf_added_limit 4
+set leaf_added [dict create]
+set leaf_used [dict create]
+set leaf_by_cone [dict create]
+# the leaves that a new register may take by arrival lie this near it, so
+# that no leaf net stretches across the spine to a new sink (clock slews of
+# 331 ps and more at the snapshot registers, eco_place_6)
+set leaf_cone_reach [expr {40 * $dbu}]
+dict for {clock members} $registers {
+  if {![dict exists $leaves $clock]} {
+    error "patch: no leaf buffer of $clock"
+  }
+  set leaf_names [dict create]
+  foreach leaf [dict get $leaves $clock] {
+    dict set leaf_names [[lindex $leaf 0] getName] 1
+  }
+  foreach inst $members {
+    lassign [center $inst] x y
+    set best ""
+    # of the leaves near the register, the one whose arrival is nearest the
+    # latest launch among the start registers of its data input, so that the
+    # new path's launch and capture arrive together: on the nearest leaf, the
+    # snapshot registers captured 80 to 106 ps before their link-stage
+    # launch (eco_place_5 and 7)
+    set cone_flops {}
+    set seen [dict create]
+    set frontier [list [[$inst findITerm D] getNet]]
+    while {[llength $frontier] > 0} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set driver [$term getInst]
+        if {[dict exists $is_new [$driver getName]]} {
+          if {[dict exists $is_register [$driver getName]]} continue
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend frontier [$input getNet]
+            }
+          }
+        } elseif {[$driver findITerm CLK] ne "NULL" && [[$driver findITerm CLK] getNet] ne "NULL" && \
+            [clock_port [[$driver findITerm CLK] getNet]] eq $clock} {
+          lappend cone_flops [get_property [get_pins "[$driver getName]/CLK"] arrival_max_rise]
+        }
+      }
+    }
+    if {[llength $cone_flops] > 0} {
+      set launch [tcl::mathfunc::max {*}$cone_flops]
+      foreach leaf [dict get $leaves $clock] {
+        lassign $leaf net leaf_x leaf_y count
+        set name [$net getName]
+        if {[dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $leaf_added_limit} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance > $leaf_cone_reach} continue
+        set gap [expr {abs([dict get $leaf_arrival $name] - $launch)}]
+        if {$best eq "" || $gap < [lindex $best 2]} {
+          set best [list $net $distance $gap]
+        }
+      }
+      if {$best ne ""} {
+        dict incr leaf_by_cone $clock
+      }
+    }
+    if {$best ne ""} {
+      lassign $best net distance
+      [$inst findITerm CLK] connect $net
+      dict incr leaf_added [$net getName]
+      dict set leaf_used $clock [$net getName] 1
+      dict set touched [$net getName] $net
+      continue
+    }
+    foreach leaf [dict get $leaves $clock] {
+      lassign $leaf net leaf_x leaf_y count
+      set name [$net getName]
+      if {[dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $leaf_added_limit} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    lassign $best net distance
+    [$inst findITerm CLK] connect $net
+    dict incr leaf_added [$net getName]
+    dict set leaf_used $clock [$net getName] 1
+    dict set touched [$net getName] $net
+  }
+  puts $report [format "clock %s: %d registers on %d leaf buffers, %d on a leaf chosen by the arrival of their launching registers" \
+    $clock [llength $members] [dict size [dict get $leaf_used $clock]] \
+    [expr {[dict exists $leaf_by_cone $clock] ? [dict get $leaf_by_cone $clock] : 0}]]
+}
+dict for {name count} $leaf_added {
+  puts $report "  leaf $name: $count new sinks"
+}
 
 # electrical repair of the new nets alone: the start cells and nets are
 # marked do-not-touch, so that the repair buffers and resizes only what the
@@ -390,6 +629,8 @@ puts $report [format "isolation: %d start nets drive their new loads through a n
 # marks are taken off again, and the repair's cells are legalised with every
 # other cell locked
 set repair_wire_length 60
+set repair_setup_margin 20.0
+set repair_timing_passes 50
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -408,6 +649,14 @@ set_layers
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design -max_wire_length $repair_wire_length
+# setup repair of the new logic at placement, on the same terms: the patched
+# synthesis maps the field's logic with R and x1 cells, and the first layouts
+# read -133 to -146 ps at SS into the snapshot registers on them
+# (eco_place_7 and 8)
+set repair_timing_start [clock seconds]
+repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -max_passes $repair_timing_passes
+set repair_timing_seconds [expr {[clock seconds] - $repair_timing_start}]
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
@@ -456,83 +705,9 @@ set repair_kinds [dict create]
 foreach inst $repair_insts {
   dict incr repair_kinds [[$inst getMaster] getName]
 }
-puts $report [format "repair of the new nets: %d cells added (%s), wires split over %d um" [llength $repair_insts] \
-  [join [lmap {kind count} $repair_kinds {format "%d %s" $count $kind}] ", "] $repair_wire_length]
-
-# clock: each new register joins the nearest leaf buffer of its own clock, a
-# buffer that drives register clock pins and reaches the port through
-# buffers alone, so that no new register sits behind a clock gate
-proc clock_port {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-set leaves [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set sinks {}
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    } elseif {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "CLK" && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
-      lappend sinks [$term getInst]
-    }
-  }
-  if {$driver eq "" || [llength $sinks] == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
-  set port [clock_port $net]
-  if {$port eq ""} continue
-  set xs [lmap sink $sinks {lindex [center $sink] 0}]
-  set ys [lmap sink $sinks {lindex [center $sink] 1}]
-  dict lappend leaves $port [list $net [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [llength $sinks]]
-}
-
-# at most this many new sinks on one leaf, to keep its slew and arrival
-set leaf_added_limit 4
-set leaf_added [dict create]
-set leaf_used [dict create]
-dict for {clock members} $registers {
-  if {![dict exists $leaves $clock]} {
-    error "patch: no leaf buffer of $clock"
-  }
-  foreach inst $members {
-    lassign [center $inst] x y
-    set best ""
-    foreach leaf [dict get $leaves $clock] {
-      lassign $leaf net leaf_x leaf_y count
-      set name [$net getName]
-      if {[dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $leaf_added_limit} continue
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $net $distance]
-      }
-    }
-    lassign $best net distance
-    [$inst findITerm CLK] connect $net
-    dict incr leaf_added [$net getName]
-    dict set leaf_used $clock [$net getName] 1
-    dict set touched [$net getName] $net
-  }
-  puts $report [format "clock %s: %d registers on %d leaf buffers" $clock [llength $members] \
-    [dict size [dict get $leaf_used $clock]]]
-}
-dict for {name count} $leaf_added {
-  puts $report "  leaf $name: $count new sinks"
-}
+puts $report [format "repair of the new nets: %d cells added (%s), wires split over %d um; setup repair of the new cells to a margin of %.0f ps in %d s" [llength $repair_insts] \
+  [join [lmap {kind count} $repair_kinds {format "%d %s" $count $kind}] ", "] $repair_wire_length $repair_setup_margin $repair_timing_seconds]
+report_worst_slack -max
 
 # scan: each new register follows the nearest scan flop of its own clock in
 # that flop's chain, the new registers behind one flop in order of distance
