@@ -243,5 +243,14 @@ proc eco_reroute {cut_nets_name hold_added report} {
     error "eco: the router wrote no violation report"
   }
   set eco_violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+  # the list of every net that a session routed, the released nets among
+  # them, for the untouched-wires check: each session rewrote the file with
+  # its own nets alone, so that the last session's few nets were all that the
+  # check read (release 1.1's first routed patch: 17 of 1,299 nets)
+  set net_list [open $build_dir/6_eco_nets.txt w]
+  foreach name [lsort [dict keys $cut_nets]] {
+    puts $net_list $name
+  }
+  close $net_list
   return [dict create released $released moved $moved route_seconds $route_seconds violations $eco_violations]
 }
