@@ -538,9 +538,10 @@ release 1.0 stay where they are, and the LEF of release 1.0 serves both
 releases. The netlist, SPEF, GDS, Liberty and SDC views of the top are
 renewed and written by ``make handoff`` into ``build/handoff_1_1/``, whose
 manifest names the two patches of eco/ with their SHA-256. The slice's views
-are release 1.0's. Release 1.1 is not signed off and no layout of it has met
-timing, so none of its views has been delivered yet, and its scan chain
-lengths are not given here (README, Open).
+are release 1.0's. Release 1.1 is not signed off: its one routed layout met setup after the
+repair but failed the routing, LVS, slew and clock checks of sign-off. None
+of its views has been delivered yet, and its scan chain lengths are not
+given here (README, Open).
 
 Scan shift leaves arbitrary values in ``ERROR`` and ``ERROR_INFO``, as in
 every other register, and ``rst_n`` alone keeps both, so ``presetn`` must be

@@ -114,6 +114,15 @@ lines and 98.86 % of branches with the same four uncovered points in release
 same three survivors (516 s at four jobs). The ``--seed 2`` draw and
 gatesim were not run again on it.
 
+With the present RTL patch, which forms the first outside field from the
+input register's field bits by a one-hot select, coverage and mutants were
+run again in a second work tree of ebeccb2 with that patch, which bb26d3d
+commits (``dev_eco_coverage_3``, ``dev_eco_mutants_3``): coverage reads
+99.01 % of lines and 98.85 % of branches with the same four uncovered points
+in release 1.0's files, none in the patched lines, and mutants 30 of 30 and
+18 of 20 in control logic (618 s at three jobs), the survivors 91 and 109
+below; 105 was caught in that draw.
+
 The control survivors of the sign-off draw are those of the RTL freeze
 above::
 

@@ -361,6 +361,73 @@ The remaining loss on release 1.0's paths, 6.0 ps on the worst, is the
 isolation buffers' pins on the room check's start nets, which the repair on
 the routed database is to recover.
 
+Route, repair and sign-off of the present stage
+-----------------------------------------------
+
+The present stage and patch (bb26d3d) were run to the final layout in a
+second work tree whose build folder was copied from release 1.0's stages, at
+10 threads (``eco_route_11``, ``eco_11``, ``final_eco_11``):
+
+- patch and placement: 703 cells, 183 isolation buffers (44 beside a driver
+  with under 50 ps of setup slack), 128 repair buffers and 16 cells resized
+  by the setup repair at placement; the 83 ``clk`` registers on 24 leaf
+  buffers, 72 of them chosen by arrival, and the 21 ``pclk`` registers on 6;
+  scan behind 40 ``clk`` chain flops and one ``pclk`` chain flop;
+- route: 1,299 nets, 0 router violations after four sessions (8,676 to 126
+  in the first, then 3,280 to 16, 818 to 7 and 355 to 0), 4 held nets
+  released, 89 cell moves, 2,669 s of router sessions;
+- repair on the extracted parasitics: setup at SS -77.9 ps (TNS -1,058.5 ps)
+  and hold at FF -14.0 ps before; 513 threshold swaps in two rounds took
+  setup at SS to +3.6 ps; 57 hold buffers in three rounds, five endpoints
+  of ``u_grad_stage.input_data`` left for their setup slack, routed to 0
+  violations in three sessions (817 s); hold at FF +2.8 ps without the new
+  nets' parasitics;
+- final stage: setup +6.6 ps at SS and +151.1 ps at FF, hold +8.8 ps at SS
+  and -0.9 ps at FF (``scan_in[10]`` to ``u_config_cdc.send_word[7]``).
+
+Sign-off of that layout (``signoff_eco_1``, ``signoff run`` without
+``--release`` at five jobs; that work tree was laid from ebeccb2, so its
+goals were the earlier 3,269 and 5,666) passed placement, size, grid, structure,
+design, frozen, crossings, parasitics, equiv, corners, macros, power, bench,
+ir, constrained, exceptions, sdc, coverage, gatesim (24 of 24 on the ECO's
+netlist) and rtl, and failed:
+
+- routing: 236 M2 shorts and 94 other M2 spacing violations, all between
+  x = 76 and 97 um along the spine's west half, where the router's sessions
+  had reported none. 172 of them are between a new cell and a held net's M2
+  wire (the scan flops have M2 shapes), 63 between a new net and a held
+  net, and 95 between two nets of release 1.0, at least one of them a start
+  net that the patch rerouted. The likely cause, found by reading and not
+  yet checked by a run: the router's scratch session holds the other nets
+  as fixed wires and the new cells are placed and fixed before it, and a
+  conflict between two fixed objects is neither reported nor repaired
+  there;
+- lvs: 81 shorts, the same conflicts traced from the GDS;
+- electrical: 41 pins over the slew limit at SS, the worst 0.602 ns on the
+  scan enable of the new ``ERROR_INFO`` registers (limit 0.32 ns). The 21
+  ``pclk`` registers sit together along the spine, pulled there by the
+  snapshot registers, since every start net of the APB block has more than
+  300 ps of setup slack and does not pull, and all of them follow one chain
+  flop, whose scan enable net then reaches them unbuffered: scan stitching
+  comes after the stage's repair;
+- clocks: clock slew of 243 ps at TT on the same registers' clock pins
+  (limit 60 ps), 21 of 9,889 pins, for the leaves that reach them;
+- slack: setup at SS -0.1 ps, ``out_ready`` to
+  ``u_drain_unit.u_output_stage.skid_data[106]``, a path of release 1.0,
+  against the repair's margin of 7.0 ps;
+- rebuilt: not run, as the hand-off folder of release 1.1 was not written.
+
+The untouched-wires check on that layout failed as well, on a list of
+touched nets that named only the nets of each stage's last router session
+(17 of 1,299); the route loop now writes every net that a session routed
+(47352dc).
+
+What the next run needs: new cells kept off sites under held M1 and M2 wires
+or those held nets released to the router, the APB block's new registers
+pulled by their own clock's start nets, the scan enable of stitched
+registers buffered and repaired after stitching, and the leaf limit applied
+to ``pclk`` as to ``clk``.
+
 Targets
 -------
 
@@ -399,12 +466,14 @@ is not known before a run of the whole stage:
 Not run
 -------
 
-- a route of the present patch (masked field registers, ``eco_place_2``'s
-  stage) and everything after it: extraction, repair, final stage, sign-off
-  of ``rdu_top-eco``, the own checks on the ECO's top (the scan shift
-  through 11 chains with the new flops among them), the untouched-wires
-  check and the hand-off views; the chain lengths of release 1.1 in the
-  integration notes wait for that layout
+- on ``eco_route_11``'s layout: the own checks on the ECO's top (flat
+  timing, the scan shift through 11 chains with the new flops among them,
+  four-state, hold-buffer and SLVT shares, floorplan, tap spread, skew and
+  insertion), the hand-off views and their check, and sign-off's rebuilt,
+  drc, mutants, levels, goals, faults and record checks where the run had
+  not reached them when it was recorded; the chain lengths of release 1.1
+  in the integration notes wait for a layout that passes
+- a sign-off under ``--release`` of any release 1.1 layout
 - ``make release`` of release 1.1 on a clean clone. One was started on a
   clean clone of 08d040c and stopped in release 1.0's top route, to give the
   ECO's route the machine's cores; two more, on 047decc and 5485224, were

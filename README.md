@@ -89,17 +89,22 @@ with their check passing.
 
 Release 1.1 is not signed off. Its patches, specification, review, bench,
 model and cases, netlist patch and ECO stage are on main, and its bench,
-coverage and mutants and the netlist patch's proof pass (runs/mutants.rst,
-runs/eco_netlist_patch.rst, runs/release_1_1.rst). The ECO stage routed the
-corrected patch to no violation (`eco_route_9_dev`), but setup at SS missed
-by 432.9 ps on the field of ERROR_INFO formed from the link pins (`eco_9`);
-the RTL patch now registers the slots' fields first, and at placement the
-stage still misses setup at SS by about 220 ps on the field registers' load
-enable and on the path to the snapshot (`eco_place_2`), and its route did
-not converge (`eco_route_10`, stopped at 9,885 violations). Release 1.1 so has no
-final layout, sign-off, own checks or hand-off views. Release 1.0's two ECO
-stages, which share the changed route loop, still write their databases
-byte for byte as signed off.
+coverage and mutants and the netlist patch's proof pass on the present RTL
+patch (runs/mutants.rst, runs/eco_netlist_patch.rst, runs/release_1_1.rst).
+The RTL patch now forms the first outside field from the input register's
+field bits (703 patch cells), and the ECO stage places the new logic by the
+start nets that are short of time, isolates near-critical start nets beside
+their drivers, takes clock leaves by arrival and repairs the new cells'
+setup at placement. Its layout (bb26d3d, `eco_route_11`, `eco_11`) routed
+to 0 router violations and met setup at SS after the repair (+3.6 ps; the
+final stage read +6.6 ps at SS and -0.9 ps of hold at FF), but its sign-off
+(`signoff_eco_1`, without `--release`) failed routing and lvs (new cells
+placed under held M2 wires, 236 M2 shorts that the router's sessions did
+not report), electrical and clocks (slews on the scan enable and clock of
+the 21 new `pclk` registers) and slack (-0.1 ps at SS on a path of release
+1.0). Release 1.1 so has no signed-off layout, own checks or hand-off
+views. Release 1.0's two ECO stages, which share the changed route loop,
+still write their databases byte for byte as signed off (47352dc).
 
 Closed:
 - specification, interface and integration notes (doc/), reference model
@@ -177,25 +182,20 @@ Open:
 - cell counts above the requirements' estimates: 29,765 logic cells a slice
   against about 25,000, and 35,671 in the top against about 17,000, within
   sign-off's size limits
-- release 1.1's ECO route and timing: the first form of the RTL patch
-  routed to 0 violations (`eco_route_5`) but missed setup at SS by 443 ps
-  on the pending fields' load enable, which the RTL patch then removed; the
-  corrected patch routed to 0 with new cells kept off the M5 supply straps,
-  signal nets near a violation against a supply net released and a new cell
-  under a violation between routed nets moved (`eco_route_8`,
-  `eco_route_9_dev`), but missed setup at SS by 432.9 ps on the field formed
-  from the link pins (`eco_9`); with the fields registered first the stage
-  misses by 222.6 ps at placement (`eco_place_2`), on the field registers'
-  load enable and on the path to the snapshot, and its route, with 1,230
-  patch cells and about 760 isolation and repair buffers at the link pins,
-  stood at 9,885 violations after four passes and was stopped
-  (`eco_route_10`, runs/release_1_1.rst)
+- release 1.1's ECO layout: the present stage and patch (bb26d3d) route to
+  0 router violations and meet setup after the repair, but sign-off finds
+  236 M2 shorts and 94 spacing violations where new cells and rerouted nets
+  meet held M2 wires along the spine's west half, 81 LVS shorts, slews up to
+  0.602 ns on the new `pclk` registers' scan enable and 243 ps on their
+  clock at TT, and -0.1 ps of setup at SS on `out_ready`
+  (`signoff_eco_1`, runs/release_1_1.rst, which lists what the next run
+  needs). Earlier forms missed setup by 432.9 ps (`eco_9`) and 222.6 ps at
+  placement (`eco_place_2`), and the masked-field form did not route
+  (`eco_route_10`)
 - release 1.1's layout, sign-off (rdu_top-eco), own checks on the ECO's top,
   chain lengths and hand-off views; its SDC views are delivered in the
   hand-off folder and not committed; its goals on cells_added and
   nets_rerouted are wide bounds from the patch's size
-- release 1.1's control mutants: 17 of 20 against release 1.0's 18 of 20,
-  the three survivors shown to change no output (runs/mutants.rst)
 - `make release` of release 1.1 on a clean clone: none has run
 
 CI (`make test` through .ci/run) with an empty HOME and a bare environment:
