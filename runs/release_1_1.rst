@@ -386,11 +386,14 @@ second work tree whose build folder was copied from release 1.0's stages, at
   and -0.9 ps at FF (``scan_in[10]`` to ``u_config_cdc.send_word[7]``).
 
 Sign-off of that layout (``signoff_eco_1``, ``signoff run`` without
-``--release`` at five jobs; that work tree was laid from ebeccb2, so its
-goals were the earlier 3,269 and 5,666) passed placement, size, grid, structure,
-design, frozen, crossings, parasitics, equiv, corners, macros, power, bench,
-ir, constrained, exceptions, sdc, coverage, gatesim (24 of 24 on the ECO's
-netlist) and rtl, and failed:
+``--release`` at five jobs, 2,139 s; that work tree was laid from ebeccb2,
+so its goals were the earlier 3,269 and 5,666) ended SIGNOFF FAIL with 22
+checks passed: placement, size, grid, structure, design, frozen, crossings,
+parasitics, equiv, corners, macros, power (15.80 mW), bench, ir (1.20 %),
+constrained, exceptions, sdc, coverage, gatesim (24 of 24 on the ECO's
+netlist), rtl, mutants and goals (cells_added 1,071, nets_rerouted 1,377,
+cells_moved and cells_removed 0, within the present goals of 1,890 and
+3,385 as well). Hold was +1.2 ps at FF and setup +98.8 ps at TT. It failed:
 
 - routing: 236 M2 shorts and 94 other M2 spacing violations, all between
   x = 76 and 97 um along the spine's west half, where the router's sessions
@@ -415,15 +418,32 @@ netlist) and rtl, and failed:
 - slack: setup at SS -0.1 ps, ``out_ready`` to
   ``u_drain_unit.u_output_stage.skid_data[106]``, a path of release 1.0,
   against the repair's margin of 7.0 ps;
-- rebuilt: not run, as the hand-off folder of release 1.1 was not written.
+- drc: one M2 corner-to-corner marker (M2.S.6) at (82.61, 220.42) um, in
+  the same region, on the 119 windows that the deck ran;
+- rebuilt: not run, as the hand-off folder of release 1.1 was not written;
+- levels: the slice's sign-off in that build folder was a copy, and no run
+  of that folder judged the slice's GDS;
+- record: no row in runs/signoff.csv, since the run was not made with
+  ``--record``.
+
+The scan shift check on that layout's netlist (``scan_shift_eco_11``)
+traced all 26,131 scan flops on the 11 chains: chain 9 grows from 4,798 to
+4,881 flops and chain 10 from 172 to 193, and with an odd number of new
+flops each both chains now invert.
 
 The untouched-wires check on that layout failed as well, on a list of
 touched nets that named only the nets of each stage's last router session
 (17 of 1,299); the route loop now writes every net that a session routed
 (47352dc).
 
+A scratch count on ``eco_route_11``'s routed database, not kept as a
+script (``eco_overlap_11``), found 169 held nets, joined to no new cell,
+whose M1 or M2 wires overlap an M1 or M2 shape of a new cell, and 286 within
+18 nm of one; 179 of the 245 nets named in sign-off's routing violations are
+among the 286.
+
 What the next run needs: new cells kept off sites under held M1 and M2 wires
-or those held nets released to the router, the APB block's new registers
+or those held nets (about 290) released to the router, the APB block's new registers
 pulled by their own clock's start nets, the scan enable of stitched
 registers buffered and repaired after stitching, and the leaf limit applied
 to ``pclk`` as to ``clk``.
