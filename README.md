@@ -202,8 +202,9 @@ CI (`make test` through .ci/run) with an empty HOME and a bare environment:
 10 passed, 0 failed on clean clones of 85c89c6 (22 min 54 s on four cores
 beside the release), c6fcaa5 (20 min 10 s) and 3319e68 (14 min 4 s on 14
 cores), and with release 1.1's step 11 passed, 0 failed on be60545 (17 min
-58 s on eight cores), on 27e18d8 (19 min 17 s) and on bb51d71, which
+58 s on eight cores), on 27e18d8 (19 min 17 s), on bb51d71, which
 changed the RTL patch to register the slots' fields (22 min 20 s on eight
+cores), and on f74b954, with the present RTL patch (17 min 20 s on eight
 cores). Since 85c89c6 the stages of release 1.0 have changed
 only by the shared ECO route (flow/common/eco_reroute.tcl, eco_route.tcl
 and eco.tcl, whose new settings are unset for release 1.0), and both
