@@ -156,7 +156,7 @@ ci: ci-flow early-slice early-top
 
 # the test command: what CI runs, each step a make of its own so that a failing
 # step does not stop the rest
-TEST_STEPS := model-check function-slice function-top function-eco coverage-slice coverage-top mutants-slice mutants-top \
+TEST_STEPS := model-check function-slice function-top coverage-slice coverage-top mutants-slice mutants-top \
 	ci-flow early-slice early-top
 .PHONY: test
 test:
@@ -180,7 +180,6 @@ clean-top:
 
 include flow/rdu_top/rules.mk
 include flow/rdu_slice/rules.mk
-include flow/rdu_top_eco/rules.mk
 include scripts/rules.mk
 include flow/handoff.mk
 
@@ -201,10 +200,7 @@ include flow/handoff.mk
 # one make the views came from the slice's tree (the run at 52beb3f, stopped),
 # and the top's GDS left the slices empty (make_signoff_7cb6e77).
 # Each level's hand-off views are built before its sign-off, which compares
-# the committed ones in views/ with them.
-# Release 1.1, the ECO of the routed top, is built once release 1.0's top
-# exists, its views go to a hand-off folder of its own, and its sign-off and
-# own checks run beside the top's
+# the committed ones in views/ with them
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-slice-verdict signoff-top-verdict levels-built flat-timing-signed
 
@@ -213,11 +209,9 @@ signoff:
 	$(MAKE) abstract-slice
 	$(MAKE) handoff-slice
 	$(MAKE) -j2 signoff-slice-verdict levels-built
-	$(MAKE) src-eco synth-eco eco-function final-eco
 	$(MAKE) handoff-top handoff-manifest
-	$(MAKE) handoff-eco
-	$(MAKE) -k -j5 flat-timing-signed own-checks-eco-signed scan-shift-top own-checks-slice fourstate \
-		hold-buffers-top slvt-share-top clock-slew-top top-floorplan handoff-check handoff-eco-check eco-untouched
+	$(MAKE) -k -j4 flat-timing-signed scan-shift-top own-checks-slice fourstate \
+		hold-buffers-top slvt-share-top clock-slew-top top-floorplan handoff-check
 
 levels-built: final-slice abstract-slice final-top
 
@@ -227,13 +221,13 @@ signoff-slice-verdict: $(SLICE)/6_final.gds $(SLICE_SRAM_LIB)
 signoff-top-verdict:
 	-signoff run signoff/rdu_top.toml -j $(THREADS) --out $(BUILD)/signoff/rdu_top $(SIGNOFF_FLAGS)
 
-# the release: the whole build with all three sign-offs under the release bars,
+# the release: the whole build with both sign-offs under the release bars,
 # where nothing may be open, and the hand-off views with their check; here a
 # verdict other than pass fails make
 .PHONY: release
 release:
 	$(MAKE) -k signoff SIGNOFF_FLAGS=--release
-	@for level in rdu_slice rdu_top rdu_top_eco; do \
+	@for level in rdu_slice rdu_top; do \
 	  verdict=$$($(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print(r["verdict"], "release" if r["release"] else "")' \
 	    $(BUILD)/signoff/$$level/report.json) || exit 1; \
 	  echo "release: $$level $$verdict"; \

@@ -39,7 +39,6 @@ HANDOFF_TOP_FILES := $(HANDOFF_TOP)/rdu_top.gds $(HANDOFF_TOP)/rdu_top.lef \
 handoff:
 	$(MAKE) handoff-slice handoff-top
 	$(MAKE) handoff-manifest
-	$(MAKE) handoff-eco
 
 handoff-slice:
 	rm -rf $(HANDOFF_SLICE) $(HANDOFF_LOGS)/rdu_slice_* $(HANDOFF)/MANIFEST.json
@@ -131,56 +130,3 @@ handoff-check:
 # the top's Liberty against its netlist and SPEF, port slacks under the delivered SDC
 handoff-compare:
 	$(PYTHON) scripts/handoff_model_compare.py $(HANDOFF) --seq $(HANDOFF_SEQ)
-
-# release 1.1: the top's views from the ECO's final database, and the slice's
-# views of release 1.0, which the ECO leaves as they are. The top's LEF is
-# built again and compared with release 1.0's by the ECO's sign-off
-HANDOFF_1_1 := $(BUILD)/handoff_1_1
-HANDOFF_ECO_TOP := $(HANDOFF_1_1)/rdu_top
-HANDOFF_ECO_DB ?= $(TOP_ECO)/6_final.odb
-HANDOFF_ECO_SPEF ?= $(TOP_ECO)/6_final.spef
-HANDOFF_ECO_FILES := $(patsubst $(HANDOFF_TOP)/%,$(HANDOFF_ECO_TOP)/%,$(HANDOFF_TOP_FILES))
-
-.PHONY: handoff-eco handoff-eco-check
-
-handoff-eco:
-	@test -f $(HANDOFF_SLICE)/rdu_slice.gds || { echo "handoff-eco: no slice views in $(HANDOFF_SLICE), run make handoff-slice"; exit 1; }
-	rm -rf $(HANDOFF_1_1)
-	mkdir -p $(HANDOFF_1_1)
-	cp -a $(HANDOFF_SLICE) $(HANDOFF_1_1)/rdu_slice
-	$(MAKE) -j$(HANDOFF_JOBS) $(HANDOFF_ECO_FILES)
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_1_1) --references $(HANDOFF_REFERENCES) --patches $(ECO_PATCHES)
-
-$(HANDOFF_ECO_TOP)/%: HANDOFF_LOGS = $(HANDOFF_1_1)/work/logs
-
-$(HANDOFF_ECO_TOP)/rdu_top.gds:
-	@mkdir -p $(@D)
-	cp $(TOP_ECO)/6_final.gds $@
-
-$(HANDOFF_ECO_TOP)/rdu_top.v:
-	@mkdir -p $(@D)
-	cat $(SLICE)/6_final.v $(TOP_ECO)/6_final.v > $@
-
-$(HANDOFF_ECO_TOP)/rdu_top.spef:
-	@mkdir -p $(@D)
-	cp $(HANDOFF_ECO_SPEF) $@
-
-$(HANDOFF_ECO_TOP)/rdu_top.lef:
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	FLOW_BUILD=$(TOP_ECO) FLOW_SOURCE=$(HANDOFF_ECO_DB) FLOW_VIEW=lef FLOW_OUT=$(@D) FLOW_THREADS=1 \
-		$(HANDOFF_OPENROAD) flow/rdu_top/abstract.tcl > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1 \
-		|| { tail -5 $(HANDOFF_LOGS)/$(notdir $@).log; exit 1; }
-	@tail -1 $(HANDOFF_LOGS)/$(notdir $@).log
-
-$(HANDOFF_ECO_TOP)/rdu_top_%.lib:
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	FLOW_BUILD=$(TOP_ECO) FLOW_SOURCE=$(HANDOFF_ECO_DB) FLOW_SPEF=$(HANDOFF_ECO_SPEF) FLOW_VIEW=$* FLOW_OUT=$(@D) FLOW_THREADS=1 \
-		$(HANDOFF_OPENROAD) flow/rdu_top/abstract.tcl > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1 \
-		|| { tail -5 $(HANDOFF_LOGS)/$(notdir $@).log; exit 1; }
-	@tail -1 $(HANDOFF_LOGS)/$(notdir $@).log
-
-$(HANDOFF_ECO_TOP)/rdu_top_%.sdc: $(HANDOFF_SEQ_LIBS)
-	$(call handoff_sdc,rdu_top,$(TOP_ECO),$(HANDOFF_ECO_DB),$(HANDOFF_ECO_SPEF))
-
-handoff-eco-check:
-	$(call own_check,handoff_1_1,$(PYTHON) scripts/handoff_check.py $(HANDOFF_1_1) --seq $(HANDOFF_SEQ) --jobs $(HANDOFF_JOBS))

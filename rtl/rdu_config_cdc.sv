@@ -37,18 +37,50 @@ module rdu_config_cdc
     end
   end
 
+  // the reset can toggle the request once more, and the core side then takes
+  // the word again, so the word loads only outside the reset
   always_ff @(posedge pclk) begin
-    if (start) begin
+    if (start && !pclk_reset) begin
       send_word <= {ctrl_enable, peer_mask};
     end
   end
 
+  // the acknowledge takes no reset, so that the apb side waits after its
+  // reset until the core side has taken or dropped the last request
   rdu_sync u_sync_config_acknowledge (
     .clk(pclk),
-    .reset(pclk_reset),
+    .reset(1'b0),
     .d(receive_toggle),
     .q(acknowledged)
   );
+
+  // simulation: the word changes only at an edge that toggles the request
+  // outside the reset; synthesis drops the checks and their registers
+  logic           checks_on;
+  logic           previous_toggle;
+  logic           previous_reset;
+  logic [PEERS:0] previous_word;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge pclk) begin
+    if (pclk_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    previous_toggle <= send_toggle;
+    previous_reset <= pclk_reset;
+    previous_word <= send_word;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (checks_on && send_word != previous_word) begin
+      assert (send_toggle != previous_toggle && !previous_reset)
+        else $error("configuration crossing: the word changed without a request toggle or in the reset");
+    end
+  end
 
   // core side
   rdu_sync u_sync_config_request (

@@ -47,16 +47,20 @@ module rdu_status_cdc
     end
   end
 
+  // the reset can toggle the request once more, and the apb side then takes
+  // the snapshot again, so the snapshot loads only outside the reset
   always_ff @(posedge clk) begin
-    if (idle) begin
+    if (idle && !reset) begin
       snapshot <= {phase, peers_done, round_count, entry_count, stall_count};
       snapshot_events <= pending_events | events;
     end
   end
 
+  // the acknowledge takes no reset, so that the core waits after its reset
+  // until the apb side has taken or dropped the last request
   rdu_sync u_sync_status_acknowledge (
     .clk(clk),
-    .reset(reset),
+    .reset(1'b0),
     .d(receive_toggle),
     .q(acknowledged)
   );
@@ -71,6 +75,36 @@ module rdu_status_cdc
 
   assign arrived = request != receive_toggle;
   assign status_events = arrived ? snapshot_events : 5'd0;
+
+  // simulation: the apb side takes the words that the last request toggle
+  // launched; synthesis drops the checks and their registers
+  logic                     checks_on;
+  logic                     launched_toggle;
+  logic [SNAPSHOT_BITS-1:0] launched_snapshot;
+  logic [4:0]               launched_events;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    launched_toggle <= send_toggle;
+    if (send_toggle != launched_toggle) begin
+      launched_snapshot <= snapshot;
+      launched_events <= snapshot_events;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (checks_on && !pclk_reset && arrived) begin
+      assert (snapshot == launched_snapshot && snapshot_events == launched_events)
+        else $error("status crossing: the snapshot changed between its request toggle and the apb side");
+    end
+  end
 
   always_ff @(posedge pclk) begin
     if (pclk_reset) begin

@@ -64,7 +64,7 @@ reason = "request and acknowledge toggles of the configuration handshake, each t
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.send_word"]
-reason = "the configuration word is held from the request toggle until the acknowledge, and loaded when the synchronized request differs from the received toggle"
+reason = "the configuration word loads only with a request toggle outside the APB end's reset, and no new one starts until the acknowledge of the last has returned, so the word is held from each toggle, the one that the reset makes included, until the core end has taken or dropped it; the core end loads it when the synchronized request differs from the received toggle"
 
 # status, clk to pclk and back
 [[crossing]]
@@ -75,7 +75,7 @@ reason = "request and acknowledge toggles of the status handshake, each through 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_cdc.snapshot", "u_status_cdc.snapshot_events"]
-reason = "the status snapshot is held from the request toggle until the acknowledge, and loaded or passed on only when the synchronized request differs from the received toggle"
+reason = "the status snapshot loads only with a request toggle outside the core reset, and no new one starts until the acknowledge of the last has returned, so the snapshot is held from each toggle, the one that the reset makes included, until the APB end has taken or dropped it; the APB end loads or passes it on only when the synchronized request differs from the received toggle"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
