@@ -4,9 +4,10 @@ RDU design review
 The findings below came from an independent reading of the requirements and
 the plan before design work began. Each one is a concrete case that the plan
 got wrong, worked through step by step, and the plan was then corrected.
-R14 to R16 came from a second reading of the corrected plan, and R17 to R22
+R14 to R16 came from a second reading of the corrected plan, R17 to R22
 from an independent reading of the four-bank configuration that the sizing
-rule gave. The *RDU
+rule gave, and R23 from a reading of the crossings under reset after release
+1.0 was signed off. The *RDU
 specification* and the *RDU interface* manual state the design with every fix
 in place.
 
@@ -236,10 +237,13 @@ in place.
        paths included, with +0.4 ps at FF, +4.6 ps at TT and +13.0 ps at SS
    * - R19
      - The beat mapping and the pair arbiter fail for an odd bank count: at
-       five banks beat 2 falls in bank 4 at word 0 and bank 0 at word 1.
+       five banks beat 2 falls in bank 4 at word 0 and bank 0 at word 1. At
+       six banks the bank of a word operation is (j >> 1) mod 8, so drain
+       beat 3 goes to banks 6 and 7 and the round stops in DRAIN.
      - minor
-     - The design accepts the even counts 4, 6 and 8 only.
-     - first synthesis at four and six banks
+     - The design accepts 4 and 8 banks only, because bank and word are bit
+       fields of j >> 1.
+     - the bench at four banks; no bench run at eight banks is recorded
    * - R20
      - ``out_ready`` was said to drive 257 flops. The output register and its
        skid entry hold 258 bits each, 516 flops.
@@ -260,6 +264,25 @@ in place.
      - Claim limited to the east copies and the horizontal layers. No effect,
        since M1 to M5 are obstructed over the slice and its pins are on M4.
      - none needed
+   * - R23
+     - ``rst_n`` falls while a status transfer is in flight. The core reset
+       held ``send_toggle`` and the acknowledge at 0, so the crossing read
+       idle and the snapshot and its event bits reloaded at every ``clk``
+       edge of the reset, while the APB end, reset 2 to 4 ``pclk`` cycles
+       later, could still take the transfer launched before the reset or the
+       one that the reset of ``send_toggle`` makes. ``STATUS`` and the
+       counters then take a mix of old and reset bits, and one event bit
+       reaches its ERROR flop and ``IRQ_STATUS.ERROR`` apart, so the two can
+       disagree after the reset. The APB end's reset reloaded the
+       configuration word in the same way.
+     - serious
+     - Each word loads only outside its sending end's reset, so the toggle
+       that the reset makes carries the word last sent. The acknowledge
+       synchronizers take no reset, so neither end starts a transfer after
+       its reset before the far end has taken or dropped the last one.
+     - assertions in ``rdu_status_cdc`` and ``rdu_config_cdc``, run by
+       ``+test=reset_core``, ``reset_apb`` and ``reset_both``; all three
+       fail on release 1.0's crossings (*Crossings under reset* in runs/)
 
 R12 is settled by the slice's power run, R8 by the ir runs of both
 levels and R7 by the flat clock report of the routed levels

@@ -505,8 +505,8 @@ The engine relies on the following behaviour of the link layer.
    ACCUMULATE. A flit from a peer that has finished the round is taken,
    dropped and flagged in ``ERROR.PEER``, so it is lost, not deferred.
 3. ``link_ready`` falls in the cycle after the edge that takes the last
-   ``link_last`` of the masked peers. The link layer keeps any flit that it is
-   offering at that time and offers it again in the next round.
+   ``link_last`` of the masked peers. The link layer keeps offering any flit
+   that it is offering at that time, and the engine takes it in the next round.
 4. A flit offered with ``link_valid`` stays unchanged until it is taken.
 5. To reach the sparse rate the link layer offers a flit in every cycle that
    it has one. The engine then takes just under 8 entries per cycle
@@ -528,21 +528,19 @@ the element index, as ``grad_ready`` allows. The window holds 4,096 elements,
 because the block is built with four banks per slice (*RDU specification*,
 Size).
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds ``ERROR_INFO`` at 0x028 and reads ``ID`` as 0x5244_0204
-(*RDU interface*, Error information). It is an ECO of release 1.0's routed
-top, so the block's outline, pins, pin order and every placed cell of
-release 1.0 stay where they are, and the LEF of release 1.0 serves both
-releases. The netlist, SPEF, GDS, Liberty and SDC views of the top are
-renewed and written by ``make handoff`` into ``build/handoff_1_1/``, whose
-manifest names the two patches of eco/ with their SHA-256. The slice's views
-are release 1.0's. Release 1.1 is not signed off: its one routed layout met setup after the
-repair but failed the routing, LVS, slew and clock checks of sign-off. None
-of its views has been delivered yet, and its scan chain lengths are not
-given here (README, Open).
+Release 1.0.1 has the function, registers, outline, pins and pin order of
+release 1.0, and its crossings keep every word stable under reset
+(*RDU interface*, Configuration crossing). The top is laid out anew, so its
+netlist, SPEF, GDS, Liberty, SDC and scan chains are its own; the slice's views
+are release 1.0's.
 
-Scan shift leaves arbitrary values in ``ERROR`` and ``ERROR_INFO``, as in
-every other register, and ``rst_n`` alone keeps both, so ``presetn`` must be
-asserted after a scan test before the block is used.
+Release 1.1, which adds ``ERROR_INFO`` at 0x028 and reads ``ID`` as
+0x5244_0204 by an ECO of release 1.0's routed top, is deferred and has no
+delivered views.
+
+Scan shift leaves arbitrary values in ``ERROR``, as in every other register,
+and ``rst_n`` alone keeps it, so ``presetn`` must be asserted after a scan
+test before the block is used.

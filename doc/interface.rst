@@ -155,7 +155,10 @@ A flit from a peer that has already delivered its ``link_last`` in this round,
 or from a peer that is not in the round's peer mask, is taken (``link_ready``
 does not fall for it), dropped whole, and sets ``ERROR.PEER``. A flit with
 ``link_last`` from a peer in the mask marks that peer done. The peers done so
-far are visible in ``STATUS.PEERS_DONE``.
+far are visible in ``STATUS.PEERS_DONE``. A flit dropped whole sets
+``ERROR.PEER`` alone. Its slots are neither checked against the window nor
+counted, so a slot outside the window in such a flit sets no ``ERROR.INDEX``
+and no index part of ``ERROR_INFO``.
 
 Updates to one element are added in link order: flits in the order taken, and
 slots of one flit from slot 0 upward. Updates to different elements have no
@@ -240,9 +243,9 @@ Round phases
 
 After reset the engine is in CLEAR. ``PEER_MASK`` is sampled at the edge that
 enters ACCUMULATE and holds for the whole round; a write during the round
-applies to the next round. With a mask of 0 the round has no peers, ACCUMULATE
-ends as soon as it starts, and the round merges and drains the local gradient
-alone. When DRAIN ends, ``ROUND_COUNT`` increments, ``IRQ_STATUS.ROUND_DONE``
+applies to the next round. With a mask of 0 the round has no peers,
+``link_ready`` stays low, ACCUMULATE ends as soon as it starts, and the round
+merges and drains the local gradient alone. When DRAIN ends, ``ROUND_COUNT`` increments, ``IRQ_STATUS.ROUND_DONE``
 is set, and the engine enters ACCUMULATE if ``CTRL.ENABLE`` is 1, or CLEAR
 otherwise. The window is already zero then, so CLEAR after a round does not
 clear the slices again.
@@ -255,7 +258,8 @@ APB transfers take a setup and an access cycle and complete at the edge where
 cycle except while the APB logic is in reset, so transfers have no wait state.
 ``paddr[1:0]`` is ignored. A read of an address not in the table returns 0 with
 ``pslverr`` high; a write to it is ignored with ``pslverr`` high. A write to a
-read-only register is ignored, with ``pslverr`` low.
+read-only register is ignored, with ``pslverr`` low. Bits outside the fields
+read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +288,9 @@ read-only register is ignored, with ``pslverr`` low.
      - STATUS
      - RO
      - 0
-     - [1:0] PHASE, [15:8] PEERS_DONE, [16] CONFIG_PENDING
+     - [1:0] PHASE, [15:8] PEERS_DONE: the peers done in the current or last
+       round, cleared on entry to ACCUMULATE and by a core reset,
+       [16] CONFIG_PENDING
    * - 0x010
      - ERROR
      - W1C
@@ -299,7 +305,8 @@ read-only register is ignored, with ``pslverr`` low.
      - ENTRY_COUNT
      - RO
      - 0
-     - sparse entries in the window taken since the core reset, wraps
+     - the valid slots inside the window of flits that are not dropped whole,
+       since the core reset, wraps
    * - 0x01C
      - STALL_COUNT
      - RO
@@ -315,7 +322,8 @@ read-only register is ignored, with ``pslverr`` low.
      - IRQ_STATUS
      - W1C
      - 0
-     - [0] ROUND_DONE, [1] ERROR: set when any ERROR bit is set
+     - [0] ROUND_DONE, [1] ERROR: set at the edge where any error event
+       arrives, whether or not its ERROR bit is already set
    * - 0x028
      - ERROR_INFO
      - RO
@@ -325,13 +333,16 @@ read-only register is ignored, with ``pslverr`` low.
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a register.
 ``ERROR.NAN`` is set when a drained element is a NaN. ``ERROR.OVERFLOW`` is set
 by an addition of two finite operands in a slice whose result is an infinity,
-and by drain rounding of a finite sum to a BF16 infinity.
+and by drain rounding of a finite sum to a BF16 infinity. Both drain events are
+raised when the drain unit rounds the element, which can be before the output
+takes the beat that holds it.
 
 ``STATUS``, the counters and the error and round events are sampled in the
 core domain and sent to the APB domain by a toggle handshake, so a read sees
 them between 4 and about 12 ``pclk`` cycles late. ``STATUS.CONFIG_PENDING`` is
-1 from a write of ``CTRL`` or ``PEER_MASK`` until the core domain has the new
-value. A write that sets an ERROR bit to 1 clears it in the same edge as a new
+1 from a write of ``CTRL`` or ``PEER_MASK``, and from the end of either reset,
+until the core domain's acknowledge of the value has returned, so a read of 0
+shows that the core has it. A write that sets an ERROR bit to 1 clears it in the same edge as a new
 event would set it: the event wins.
 
 Error information
@@ -377,13 +388,13 @@ Resets act on ``ERROR_INFO`` as on ``ERROR`` (see Resets). ``rst_n`` alone
 keeps both. An event that the core domain had sampled but not yet sent when
 ``rst_n`` fell is lost together with its fields, and one in a snapshot that
 was in flight may arrive or be lost; when it arrives, its fields arrive with
-it. ``presetn`` clears both.
+it (see Resets for a snapshot that arrives twice). ``presetn`` clears both.
 
 Scan shift leaves arbitrary values in ``ERROR`` and ``ERROR_INFO``, as in
 every other register, so ``presetn`` must be asserted after a scan test
 before functional use.
 
-Release 1.0 (ID version 1) has no ``ERROR_INFO``. A read of 0x028 there
+Releases 1.0 and 1.0.1 (ID version 1) have no ``ERROR_INFO``. A read of 0x028 there
 returns 0 with ``pslverr`` high, and a write is ignored with ``pslverr`` high.
 
 Configuration crossing
@@ -395,6 +406,15 @@ each through a two-flop ``rdu_sync``). A new transfer starts when the previous
 one is acknowledged, with the registers' values at that time. After any reset
 the configuration is sent again, and the core domain counts as having none
 until it arrives; round control stays in CLEAR until then.
+
+Each word that crosses, the configuration word and the status snapshot with
+its events, is loaded only at the edge that toggles its request, and never
+while its sending end is in reset, so the receiving end always takes a word
+that is stable. The reset of a sending end returns its request toggle to 0,
+which the receiving end can take as one more transfer of the word last sent.
+Neither end starts a transfer after its reset until the far end has taken or
+dropped the last one, because the acknowledge synchronizers run through the
+resets.
 
 Resets
 ------
@@ -433,10 +453,28 @@ configuration that software did not write: ``CTRL.ENABLE`` is 0 after
 Whatever round was in progress is lost, and the slices zero the window before
 the next ACCUMULATE.
 
+A core reset ends the round in progress. The drain stops without
+``out_last`` and its beats are to be dropped, and the link layer and the
+gradient source start the next round with its first flit and first beat. A
+flit or beat still offered across the reset is taken as the first of the next
+round.
+
+At the edge where the core reset takes effect, the status snapshot last sent
+can arrive a second time, with the same values and events, before the APB end
+of the crossing enters reset. An event in it then sets its ERROR bit and
+``IRQ_STATUS.ERROR`` again, together, and ``STATUS`` and the counters read the
+same values until that end's reset clears them.
+
+An APB transfer under way when ``presetn`` falls, or started while it is low,
+either completes before the APB logic enters reset, with the values from
+before it, or waits with ``pready`` low and completes after the release, with
+the reset values.
+
 Minimum length: each reset must stay low for at least 40 ns and for at least
-four cycles of each running clock (four ``pclk`` cycles at 100 MHz cover
-both). After ``rst_n`` or ``presetn`` rises, the core domain leaves reset within
-four ``clk`` cycles, and the slices then take 128 cycles to clear the window
+four cycles of each clock (four ``pclk`` cycles at 100 MHz cover both). Both
+clocks must run while a reset is low, since each reset acts on a domain only at
+that domain's clock edges. After ``rst_n`` or ``presetn`` rises, the core
+domain leaves reset within four ``clk`` cycles, and the slices then take 128 cycles to clear the window
 before round control may leave CLEAR. The APB logic leaves reset within four
 ``pclk`` cycles; an APB transfer started in the first cycle after the release
 waits with ``pready`` low until then.
@@ -471,8 +509,10 @@ Requests that meet
    * - ``link_last`` twice from one peer in a round
      - the second flit is dropped and sets ``ERROR.PEER``
    * - a reset during any transfer
-     - the transfer at the edge where reset takes effect is not taken; the
-       port's ready is low from that edge until the phase opens again
+     - the link and gradient ports take no transfer at the edge where the
+       core reset takes effect and keep ready low until the phase opens
+       again. ``out_valid`` falls at that edge, a beat taken at it belongs to
+       the lost round, and ``out_valid`` stays low until the next DRAIN
    * - both resets, in any order and overlap
      - as ``presetn`` alone, once both have risen
 

@@ -45,11 +45,12 @@ and dense beats evenly over the four slices.
      - 0 for every element of the window
 
 The sizing parameter ``BANKS`` in ``rdu_pkg`` is 4, set from the first
-synthesis as described under Size. The design accepts the even counts 4, 6
-and 8, because the arbiter and the drain pairing work on pairs of banks and a
-dense or drain beat fills two adjacent banks. Within a
-slice the element is j = e[12:2], its bank is ``(j >> 1) mod BANKS`` and its
-word ``(j >> 1) div BANKS``, and the window is 1,024 x ``BANKS`` elements.
+synthesis as described under Size. The design accepts 4 and 8 banks, because
+bank and word are bit fields of j >> 1, and the arbiter and the drain pairing
+work on pairs of banks, a dense or drain beat filling two adjacent banks.
+Within a slice the element is j = e[12:2], its bank is the low log2(``BANKS``)
+bits of j >> 1 and its word the bits above them, and the window is 1,024 x
+``BANKS`` elements.
 With four banks this gives j[2:1] and j[9:3], 4,096 elements and
 ``BEATS`` = 256 beats of 16 elements (64 x ``BANKS``). The figures in this
 specification are for four banks. A dense beat of 16 consecutive elements
@@ -961,7 +962,8 @@ and so is asserted and released at clock edges there.
      - ``rst_n`` or ``presetn``
    * - APB registers
      - ``presetn``
-   * - both ends of every crossing, status and counters
+   * - both ends of every crossing, status and counters, but the
+       acknowledge synchronizers
      - ``rst_n`` or ``presetn``
 
 The slices take the core reset from the top's synchronizer and register it
@@ -970,6 +972,16 @@ that is in reset. A ready register (``link_ready``, ``grad_ready``,
 ``pready``) enters reset one cycle before the logic behind it and leaves reset
 no earlier than that logic, so no port takes a transfer at the edge where its
 logic enters reset or while that logic is in reset.
+
+The sending end of each crossing loads its word, the configuration word or
+the status snapshot with its events, only at an edge that toggles its request
+and never while that end is in reset. The reset returns the request toggle to
+0, which the far end can take as one more transfer, and the word is then the
+one last sent. The acknowledge synchronizers take no reset, so after its reset
+an end starts no transfer until the far end has taken or dropped the last
+one. Every word that a far end samples is therefore held from its request
+toggle until that end has taken it or entered reset, which is the reason for
+the crossings' timing exceptions.
 
 ``presetn`` resets the core domain and the slices too. If it reset only the
 APB side, round control would return to CLEAR while nothing cleared the
@@ -1041,11 +1053,10 @@ Size
 The requirements estimate the slice at about 25,000 cells and 8 SRAMs and the
 top at about 17,000 cells of its own. The sizing rule keeps eight banks unless
 the 8-bank slice synthesizes to more than 1.5 x 25,000 = 37,500 cells, and
-otherwise sets ``BANKS`` to the count from 4 to 8 that comes nearest 25,000.
+otherwise sets ``BANKS`` to 4, the other count that the design accepts.
 The first synthesis gave the 8-bank slice 56,250 standard cells, of which
 51,361 are logic cells, 4,887 buffers and 2 ties (run first_synthesis_slice).
-Six banks gave 40,498 logic cells (run synthesis_6_banks_slice) and four banks
-29,519 (run synthesis_4_banks_slice), so ``BANKS`` is 4. The RTL after the bank
+Four banks gave 29,519 (run synthesis_4_banks_slice), so ``BANKS`` is 4. The RTL after the bank
 queue fix gives 29,677 (run placement_4_banks), the figure in the table below. Logic cells exclude buffers and
 ties, as the sign-off size check counts them.
 
@@ -1135,6 +1146,12 @@ of the RTL* in runs/).
 
 Release 1.1
 -----------
+
+Release 1.1 is deferred and make no longer builds it. Its patches and ECO
+stage apply to release 1.0's RTL and routed top and run at commit e654eb0;
+release 1.0.1 changed the crossings of that RTL (Resets), so the patches
+must be brought onto it before release 1.1 resumes. The rest of this section
+describes the ECO as it stands at that commit.
 
 Release 1.1 adds ``ERROR_INFO`` by a functional ECO of release 1.0's routed
 top. The slice, its database and its views are release 1.0's. The RTL in rtl/

@@ -23,17 +23,24 @@ release 1.0, run `release_1_0`, no router violation) with the four slices left b
 the spine's wiring, the bus pins on the south and north edges and the M8
 and M9 mesh.
 
-**Release 1.1** adds the read-only register `ERROR_INFO` at 0x028, which
-names the peer and slot of the first out-of-window index and the peer of the
-first dropped flit, and reads `ID` as version 2 (*RDU interface*, Error
-information). It is a functional ECO of release 1.0's routed top: rtl/ and
-tb/ stay release 1.0's, the RTL and testbench changes are the patches in
-eco/, and flow/rdu_top_eco/ holds the ECO stage. Its state is under Status.
+**Release 1.0.1** is release 1.0 with the clock-domain crossings mended
+under reset: each crossing's word loads only outside its sending end's reset,
+and the acknowledge synchronizers run through the resets, so the far end never
+samples a word that changes (design review R23, *Crossings under reset* in
+runs/). The function and registers are release 1.0's (`ID` version 1). The top
+is laid out anew from the changed RTL; the slice's RTL and layout are release
+1.0's. Release 1.0 itself is built from 85c89c6. Its state is under Status.
+
+**Release 1.1**, the register `ERROR_INFO` by a functional ECO of release
+1.0's routed top, is deferred. Its patches (eco/) and ECO stage
+(flow/rdu_top_eco/, signoff/rdu_top_eco.toml) stay in the tree outside the
+build and CI; they apply to release 1.0's RTL and run at e654eb0.
 
 **RTL freeze**: the RTL of commit 6819afb is frozen (doc/spec.rst). Since then
 an RTL change carries the report, review or failing test that calls for it in
 its commit message: 5ac5e28 and 2c50b29, assertions that wait for the first
-reset cycle, from the gate-level runs of the slice and the top. Coverage of
+reset cycle, from the gate-level runs of the slice and the top; e3b212a, the
+crossings under reset (design review R23). Coverage of
 both levels runs in CI.
 
 ## Targets and results
@@ -220,8 +227,7 @@ with numpy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 The test command is `make test` (`THREADS=8` in CI, whose .ci/run installs
 numpy and calls it). It checks the model and the generated
 cases, runs the adder's vectors, runs `signoff run --only lock,design,bench`,
-`--only coverage` and `--only mutants` on both levels, runs
-`--only lock,design,bench` on release 1.1's patched sources, takes the slice through
+`--only coverage` and `--only mutants` on both levels, takes the slice through
 global placement with the floorplan check, and runs `signoff run --early` on
 the placed slice and on the top's synthesized netlist.
 
@@ -244,22 +250,10 @@ another `BUILD` keeps its stamps.
 the own checks, and it fails unless both levels read SIGNOFF PASS. At 10
 threads on 14 cores it took 136 min 38 s (`release_1_0`).
 
-Release 1.1 is built from release 1.0's routed top by the rules in
-flow/rdu_top_eco/rules.mk, all in `build/rdu_top_eco/`. `make src-eco`
-copies rtl/ and tb/ to `src/` and applies every eco/*.patch in name order,
-and it fails on a hunk that does not apply exactly. `make synth-eco`
-synthesizes that copy with the unchanged synthesis script. `make
-eco-function` then writes the netlist patch (flow/rdu_top_eco/netlist_patch.py,
-proven equal to the patched synthesis before it is used), places, clocks,
-stitches and routes it on release 1.0's `6_final.odb`
-(flow/rdu_top_eco/patch.tcl), extracts the patched top and repairs it with
-release 1.0's ECO stage, the parasitics read first. `make final-eco` fills
-and streams the result with the top's final stage, and `make eco-untouched`
-shows every other net and cell as release 1.0 left them. `make signoff` and `make
-release` build release 1.1 after release 1.0's two levels, sign it off with
-signoff/rdu_top_eco.toml beside the top, and run the top's own checks on it
-into `build/checks_eco/`, with flat timing on the ECO's extracted top and
-release 1.0's slices. `make release` fails unless all three sign-offs pass.
+Release 1.1's ECO (flow/rdu_top_eco/rules.mk, which the Makefile does not
+include) is run from a checkout of e654eb0, where `make src-eco synth-eco
+eco-function final-eco` build it on release 1.0's routed top and `make
+signoff` signs it off with signoff/rdu_top_eco.toml.
 
 The ECO stage routes only the nets that it cuts. When it adds hold buffers,
 a scratch session routes the cut nets from the ECO's DEF while every other
@@ -299,12 +293,3 @@ built, so `make signoff` builds each level's views before its sign-off and
 runs the check with the own checks. The *RDU integration* manual, Hand-off views, describes the views and
 how the delivered budgets count from the clock pins.
 
-`make handoff` also writes release 1.1's views into `build/handoff_1_1/`: the
-top's views from the ECO's final database, the slice's views of release 1.0,
-and a manifest that also names each eco/*.patch with its size and SHA-256.
-`make handoff-eco-check` reads that folder back. The ECO's sign-off compares
-the top's LEF built from the ECO with release 1.0's in `views/rdu_top/`,
-since no pin or outline may move. The SDC views carry the mean clock arrival
-at the top's registers, which the new registers move, so release 1.1's differ
-from release 1.0's; they are delivered in the hand-off folder and not
-committed, so no sign-off compares them with a committed copy.
