@@ -67,3 +67,9 @@ over every port.
 On the fixed RTL, coverage reads 98.97 % of the top's lines and 98.80 % of
 its branches (``crossing_coverage``, against 98.95 % and 98.77 % in release
 1.0), every new line and branch covered.
+Mutants of the fixed RTL are caught as in release 1.0
+(``crossing_mutants``): 30 of 30 over all modules and 18 of 20 in control
+logic, with the same two survivors (91 in ``rdu_entry_mux``, 109 in
+``rdu_bank_pipe``, *Mutants and coverage of the RTL*). The four-state
+simulation after reset passes on the fixed RTL (``crossing_fourstate``), the
+acknowledge synchronizers, which no reset clears, included.
