@@ -272,8 +272,9 @@ read as 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x5244_0204
-     - [31:16] 0x5244, [15:8] version 2, [7:0] ``BANKS``
+     - 0x5244_0104
+     - [31:16] 0x5244, [15:8] version 1, [7:0] ``BANKS`` (0x5244_0108 at
+       eight banks)
    * - 0x004
      - CTRL
      - RW
@@ -328,7 +329,8 @@ read as 0 and ignore writes.
      - ERROR_INFO
      - RO
      - 0
-     - [14:0] INDEX_SLOT, [18:16] INDEX_PEER, [26:24] DROP_PEER
+     - release 1.1 only, deferred (see Error information): [14:0]
+       INDEX_SLOT, [18:16] INDEX_PEER, [26:24] DROP_PEER
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a register.
 ``ERROR.NAN`` is set when a drained element is a NaN. ``ERROR.OVERFLOW`` is set
@@ -340,15 +342,18 @@ takes the beat that holds it.
 ``STATUS``, the counters and the error and round events are sampled in the
 core domain and sent to the APB domain by a toggle handshake, so a read sees
 them between 4 and about 12 ``pclk`` cycles late. ``STATUS.CONFIG_PENDING`` is
-1 from a write of ``CTRL`` or ``PEER_MASK``, and from the end of either reset,
-until the core domain's acknowledge of the value has returned, so a read of 0
-shows that the core has it. A write that sets an ERROR bit to 1 clears it in the same edge as a new
+1 from a write of ``CTRL`` or ``PEER_MASK``, and from four ``pclk`` cycles after
+either reset falls, until the core domain's acknowledge of the value has
+returned. A write that sets an ERROR bit to 1 clears it in the same edge as a new
 event would set it: the event wins.
 
 Error information
 -----------------
 
-``ERROR_INFO`` names the source of the first error of two kinds, so that
+``ERROR_INFO`` belongs to release 1.1 (``ID`` version 2), which is deferred.
+Releases 1.0 and 1.0.1 (``ID`` version 1) have no ``ERROR_INFO``: a read of
+0x028 returns 0 with ``pslverr`` high, and a write is ignored with ``pslverr``
+high. In release 1.1, ``ERROR_INFO`` names the source of the first error of two kinds, so that
 software can find the peer at fault from the registers alone.
 
 .. list-table::
@@ -393,9 +398,6 @@ it (see Resets for a snapshot that arrives twice). ``presetn`` clears both.
 Scan shift leaves arbitrary values in ``ERROR`` and ``ERROR_INFO``, as in
 every other register, so ``presetn`` must be asserted after a scan test
 before functional use.
-
-Releases 1.0 and 1.0.1 (ID version 1) have no ``ERROR_INFO``. A read of 0x028 there
-returns 0 with ``pslverr`` high, and a write is ignored with ``pslverr`` high.
 
 Configuration crossing
 ----------------------

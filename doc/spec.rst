@@ -119,92 +119,6 @@ Two choices go beyond keeping the phases in order.
   round. A mask that changed during a round could otherwise make the round wait
   for a peer that sends nothing, or end before a peer that does.
 
-Error information
------------------
-
-``ERROR_INFO`` (*RDU interface*, Error information) is release 1.1's only
-functional change. Its fields come from the head flit of the link stage, where
-the decoder raises the index and peer events, and travel to the APB domain in
-the status snapshot beside the event bits.
-
-The link stage keeps the peer of each flit and the field of its first slot
-outside the window beside the flit, as it keeps the room check's summary. The
-peer is taken from the link pins into three flops beside the input register.
-The field {bits 30:29, index} of the first slot outside the window is formed
-from the input register's own field bits, bits 16 to 31 of each slot: a slot
-is outside where bit 31 is set and its field is ``WINDOW`` (4,096) or more,
-which is bit 31 and any of bits 28 to 30, and a one-hot select of the eight
-fields, zero where no slot is outside, gives the lowest such slot's field.
-Those input register outputs start the room check, with 2.6 ps of setup slack
-in release 1.0. The ECO stage therefore drives the new loads of every start
-net whose driver has under 50 ps of setup slack at SS through a new buffer
-beside that driver, so that the net gains one buffer's pin and a short stub;
-on the estimate at placement the room check's worst path lost 6.0 ps to them
-(``eco_place_10`` in *Release 1.1* in runs/), which the ECO stage's repair
-recovers on the routed database. Two earlier forms of the patch were laid
-out and left: with the field formed from the link pins into a register of its
-own, the paths from ``link_data`` have 164 ps at SS for the comparisons and
-the select, and the first layout read -319.2 ps at placement
-(``eco_place_1``); with each slot's masked field registered beside the input
-register, 123 more registers on the enable of ``accept`` read -222.6 ps
-(``eco_place_2``), and their route did not converge (``eco_route_10``).
-The peer and the field are copied into the skid entry with the flit, and the
-head's peer and field are selected by two select registers of their own,
-copies of the summary's, so that neither the head data select nor the room
-check gains a load. An index event carries the head's peer and field, and a
-peer event the head's peer.
-
-In the core domain the status crossing keeps the fields of the first event of
-each kind since the last snapshot. A pending register of each kind follows
-the head's fields in every cycle while the existing pending event bit of that
-kind is 0, so that from the edge that takes the first event it holds that
-event's fields, and the snapshot takes the pending fields, or the current
-cycle's when no event of that kind is pending. The event itself is not a load
-enable: it comes from the decoder's room check at the centre of the spine,
-and as the enable of the pending registers at the south end it missed setup
-at SS by 443 ps. The snapshot is 21 bits wider and crosses as before: it is loaded
-only while no transfer is in flight and read in the APB domain only at the
-edge where the request toggle arrives, so the new bits belong to the existing
-qualified crossing and need no synchronizer of their own. A core reset forces
-the crossing idle while the APB side may still take the transfer in flight,
-so the new snapshot bits do not load during a core reset.
-
-In the APB domain each part of ``ERROR_INFO`` holds while its ERROR bit is set
-and not being cleared, and otherwise loads the snapshot's fields at every
-arrival. A part reads as 0 while its ERROR bit is 0. The part's load select is
-thus of the APB domain alone, and the fields are those of the snapshot whose
-event set the bit, even when an event bit changes under a core reset at the
-arrival edge and only the ERROR flop takes it. This gives the taking, holding
-and clearing of the manual, with the event winning over a clear at the same
-edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - registers
-     - domain
-     - flops
-   * - peer beside the input register
-     - ``clk``
-     - 3
-   * - peer and first outside field of both skid entries
-     - ``clk``
-     - 36
-   * - copies of the summary's two select registers
-     - ``clk``
-     - 2
-   * - pending index fields and peer, pending drop peer
-     - ``clk``
-     - 21
-   * - snapshot of the same
-     - ``clk``
-     - 21
-   * - ``ERROR_INFO``
-     - ``pclk``
-     - 21
-
-``ID`` reads version 2.
-
 Top-level pipeline
 ------------------
 
@@ -1221,3 +1135,89 @@ parasitics read first the release 1.0 database left the stage's swaps at
 +2.6 ps at SS, while sign-off read -2.0 ps on ``out_ready`` into the output
 skid register (release_1_1 on c6fcaa5), a difference of 4.6 ps, and 2.4 ps is
 kept beyond it. The method and its figures are in *Release 1.1* in runs/.
+
+Error information
+~~~~~~~~~~~~~~~~~
+
+``ERROR_INFO`` (*RDU interface*, Error information) is release 1.1's only
+functional change. Its fields come from the head flit of the link stage, where
+the decoder raises the index and peer events, and travel to the APB domain in
+the status snapshot beside the event bits.
+
+The link stage keeps the peer of each flit and the field of its first slot
+outside the window beside the flit, as it keeps the room check's summary. The
+peer is taken from the link pins into three flops beside the input register.
+The field {bits 30:29, index} of the first slot outside the window is formed
+from the input register's own field bits, bits 16 to 31 of each slot: a slot
+is outside where bit 31 is set and its field is ``WINDOW`` (4,096) or more,
+which is bit 31 and any of bits 28 to 30, and a one-hot select of the eight
+fields, zero where no slot is outside, gives the lowest such slot's field.
+Those input register outputs start the room check, with 2.6 ps of setup slack
+in release 1.0. The ECO stage therefore drives the new loads of every start
+net whose driver has under 50 ps of setup slack at SS through a new buffer
+beside that driver, so that the net gains one buffer's pin and a short stub;
+on the estimate at placement the room check's worst path lost 6.0 ps to them
+(``eco_place_10`` in *Release 1.1* in runs/), which the ECO stage's repair
+recovers on the routed database. Two earlier forms of the patch were laid
+out and left: with the field formed from the link pins into a register of its
+own, the paths from ``link_data`` have 164 ps at SS for the comparisons and
+the select, and the first layout read -319.2 ps at placement
+(``eco_place_1``); with each slot's masked field registered beside the input
+register, 123 more registers on the enable of ``accept`` read -222.6 ps
+(``eco_place_2``), and their route did not converge (``eco_route_10``).
+The peer and the field are copied into the skid entry with the flit, and the
+head's peer and field are selected by two select registers of their own,
+copies of the summary's, so that neither the head data select nor the room
+check gains a load. An index event carries the head's peer and field, and a
+peer event the head's peer.
+
+In the core domain the status crossing keeps the fields of the first event of
+each kind since the last snapshot. A pending register of each kind follows
+the head's fields in every cycle while the existing pending event bit of that
+kind is 0, so that from the edge that takes the first event it holds that
+event's fields, and the snapshot takes the pending fields, or the current
+cycle's when no event of that kind is pending. The event itself is not a load
+enable: it comes from the decoder's room check at the centre of the spine,
+and as the enable of the pending registers at the south end it missed setup
+at SS by 443 ps. The snapshot is 21 bits wider and crosses as before: it is loaded
+only while no transfer is in flight and read in the APB domain only at the
+edge where the request toggle arrives, so the new bits belong to the existing
+qualified crossing and need no synchronizer of their own. A core reset forces
+the crossing idle while the APB side may still take the transfer in flight,
+so the new snapshot bits do not load during a core reset.
+
+In the APB domain each part of ``ERROR_INFO`` holds while its ERROR bit is set
+and not being cleared, and otherwise loads the snapshot's fields at every
+arrival. A part reads as 0 while its ERROR bit is 0. The part's load select is
+thus of the APB domain alone, and the fields are those of the snapshot whose
+event set the bit, even when an event bit changes under a core reset at the
+arrival edge and only the ERROR flop takes it. This gives the taking, holding
+and clearing of the manual, with the event winning over a clear at the same
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - domain
+     - flops
+   * - peer beside the input register
+     - ``clk``
+     - 3
+   * - peer and first outside field of both skid entries
+     - ``clk``
+     - 36
+   * - copies of the summary's two select registers
+     - ``clk``
+     - 2
+   * - pending index fields and peer, pending drop peer
+     - ``clk``
+     - 21
+   * - snapshot of the same
+     - ``clk``
+     - 21
+   * - ``ERROR_INFO``
+     - ``pclk``
+     - 21
+
+``ID`` reads version 2.

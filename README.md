@@ -27,9 +27,10 @@ and M9 mesh.
 under reset: each crossing's word loads only outside its sending end's reset,
 and the acknowledge synchronizers run through the resets, so the far end never
 samples a word that changes (design review R23, *Crossings under reset* in
-runs/). The function and registers are release 1.0's (`ID` version 1). The top
-is laid out anew from the changed RTL; the slice's RTL and layout are release
-1.0's. Release 1.0 itself is built from 85c89c6. Its state is under Status.
+runs/). The function and registers are release 1.0's (`ID` version 1). Make
+builds release 1.0.1: the slice's RTL is release 1.0's, and the top is laid
+out from the changed RTL. Release 1.0 itself is built from 85c89c6. Its state
+is under Status.
 
 **Release 1.1**, the register `ERROR_INFO` by a functional ECO of release
 1.0's routed top, is deferred. Its patches (eco/) and ECO stage
@@ -45,7 +46,8 @@ both levels runs in CI.
 
 ## Targets and results
 
-Every figure here but the starting utilization (`placement_4_banks`) comes
+The figures in this table are release 1.0's, not release 1.0.1's (see
+Status). Every figure here but the starting utilization (`placement_4_banks`) comes
 from release 1.0: `make release THREADS=10` on a clean clone of 85c89c6 (run
 `release_1_0`, runs/release_1_0.rst), which rebuilt both levels from the RTL
 to GDS, signed both off under `--release`, ran flat timing and every own
@@ -87,6 +89,10 @@ Every SRAM figure rests on the kit's abstract, typical-only SRAM view and
 the 3 mW estimate of the specification (*RDU integration*, Estimates).
 
 ## Status
+
+Release 1.0.1 is not signed off: its bench, coverage, mutants and four-state
+runs pass on the changed RTL (*Crossings under reset* in runs/), but no
+layout of its top has been signed off.
 
 Release 1.0 (85c89c6) is signed off: `make release` ended with status 0,
 both levels **SIGNOFF PASS** under `--release` (slice 29 checks, top 30
@@ -212,11 +218,8 @@ cores), and with release 1.1's step 11 passed, 0 failed on be60545 (17 min
 58 s on eight cores), on 27e18d8 (19 min 17 s), on bb51d71, which
 changed the RTL patch to register the slots' fields (22 min 20 s on eight
 cores), and on f74b954, with the present RTL patch (17 min 20 s on eight
-cores). Since 85c89c6 the stages of release 1.0 have changed
-only by the shared ECO route (flow/common/eco_reroute.tcl, eco_route.tcl
-and eco.tcl, whose new settings are unset for release 1.0), and both
-levels' ECO stages rerun at 10 threads wrote the signed-off databases byte
-for byte, so main builds release 1.0.
+cores). Main builds release 1.0.1, whose top RTL differs from release
+1.0's; release 1.0 is built from 85c89c6.
 
 ## Building and testing
 
