@@ -95,7 +95,7 @@ reason = "request and acknowledge toggles of the configuration handshake, each t
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.send_word"]
-reason = "the configuration word is held from the request toggle until the acknowledge, and loaded when the synchronized request differs from the received toggle"
+reason = "the configuration word is held from the request toggle until the acknowledge while neither end is in reset, and loaded when the synchronized request differs from the received toggle; in this RTL (release 1.1 at e654eb0) a reset of the APB end can reload it while the core end may still take it, which release 1.0.1 mends (design review R23) and release 1.1 must take over before it resumes"
 
 # status, clk to pclk and back
 [[crossing]]
@@ -106,7 +106,7 @@ reason = "request and acknowledge toggles of the status handshake, each through 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_cdc.snapshot", "u_status_cdc.snapshot_events", "status_index_info", "status_drop_peer"]
-reason = "the status snapshot, with the error information (its registers named status_index_info and status_drop_peer after the outputs that they drive), is held from the request toggle until the acknowledge, and loaded or passed on only when the synchronized request differs from the received toggle"
+reason = "the status snapshot, with the error information (its registers named status_index_info and status_drop_peer after the outputs that they drive), is held from the request toggle until the acknowledge while neither end is in reset, and loaded or passed on only when the synchronized request differs from the received toggle; in this RTL (release 1.1 at e654eb0) a core reset reloads the release 1.0 part of the snapshot while the APB end may still take it, which release 1.0.1 mends (design review R23) and release 1.1 must take over before it resumes"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -61,7 +61,9 @@ if {$parasitics_first} {
 
 # setup margin of the threshold swaps; release 1.1 raises it to cover the
 # difference between this stage's view and sign-off's on the output paths
-set eco_setup_margin 2.0
+# release 1.0.1 gives the top 5 ps, so that the hold buffers' loads on routed
+# nets, which this stage reads without parasitics, leave setup met
+set eco_setup_margin [expr {$block_name eq "rdu_top" ? 5.0 : 2.0}]
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 }
@@ -121,6 +123,22 @@ proc hold_broken {} {
   }
   return 0
 }
+# endpoints below their corner's hold floor, each by its worst path
+proc hold_paths_below_floor {} {
+  global hold_floor
+  set ends {}
+  foreach scene {SS FF} {
+    set floor [dict get $hold_floor $scene]
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 500 \
+        -endpoint_path_count 1 -slack_max $floor] {
+      if {[sta::time_sta_ui [$path_end slack]] < $floor} {
+        lappend ends $path_end
+      }
+    }
+  }
+  return $ends
+}
+set kept_back [dict create]
 set hold_floor [dict create]
 foreach scene {SS FF} {
   dict set hold_floor $scene [expr {min([sta::worst_slack -min -scene $scene], $eco_hold_margin)}]
@@ -136,7 +154,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "" || $iterm eq "NULL"} continue
       set inst [$iterm getInst]
-      if {![data_cell $inst]} continue
+      if {![data_cell $inst] || [dict exists $kept_back [$inst getName]]} continue
       set next [faster [[$inst getMaster] getName]]
       if {$next ne "" && [$db findMaster $next] ne "NULL"} {
         dict set candidates [$inst getName] [list $inst [[$inst getMaster] getName] $next]
@@ -151,9 +169,35 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     $inst swapMaster [$db findMaster $new]
     incr swaps
   }
-  # a round that costs hold below its floor is taken back cell by cell
+  # a round that costs hold below its floor first takes back its swaps on the
+  # paths that now miss hold, and those cells are not swapped again. On
+  # release 1.0.1's top the first round took FF hold below 0 ps at beat_data,
+  # whose mux cells lie on the select's setup path and on the storage's hold
+  # path alike; taken back in path order, the worst path's own swaps went
+  # first and the stage stopped at -51.0 ps.
+  for {set pass 1} {$pass <= 20 && [hold_broken]} {incr pass} {
+    set found 0
+    foreach path_end [hold_paths_below_floor] {
+      foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL"} continue
+        set name [[$iterm getInst] getName]
+        if {[dict exists $candidates $name] && ![dict exists $kept_back $name]} {
+          lassign [dict get $candidates $name] inst old new
+          $inst swapMaster [$db findMaster $old]
+          dict set kept_back $name 1
+          incr swaps -1
+          incr taken_back
+          incr found
+        }
+      }
+    }
+    if {$found == 0} break
+  }
+  # then, if hold is still below its floor, cell by cell in path order
   if {[hold_broken]} {
     dict for {name entry} $candidates {
+      if {[dict exists $kept_back $name]} continue
       lassign $entry inst old new
       $inst swapMaster [$db findMaster $old]
       incr swaps -1
