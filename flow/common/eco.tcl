@@ -246,12 +246,46 @@ set eco_hold_setup_room 30.0
 set eco_hold_rounds 3
 set eco_hold_limit 2000
 
+# hold target of the endpoints whose worst hold path a slice launches. The
+# slices' timing views read those paths above flat timing of both levels: on
+# release 1.0.1's top the stations' return_data[49], slice_idle and overflow
+# read +6.5, +8.0 and +8.4 ps at FF here and -1.8, -0.7 and -0.2 ps flat,
+# 8.3 to 8.7 ps apart, so the top gives them 12 ps
+set eco_block_hold_target [expr {$block_name eq "rdu_top" ? 12.0 : $eco_hold_target}]
+if {[info exists ::env(ECO_BLOCK_HOLD_TARGET)] && $::env(ECO_BLOCK_HOLD_TARGET) ne ""} {
+  set eco_block_hold_target $::env(ECO_BLOCK_HOLD_TARGET)
+}
+set eco_block_hold_target [expr {max($eco_block_hold_target, $eco_hold_target)}]
+set block_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set block_insts [$inst getName] 1
+  }
+}
+
+# a path that leaves a hardened block: a pin of a block instance ahead of its
+# endpoint
+proc from_block {path_end} {
+  set pins [[$path_end path] pins]
+  foreach pin [lrange $pins 0 end-1] {
+    set name [get_full_name $pin]
+    set slash [string first / $name]
+    if {$slash > 0 && [dict exists $::block_insts [string range $name 0 [expr {$slash - 1}]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc hold_misses {} {
   set ends [dict create]
   foreach scene {SS FF} {
     foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count $::eco_hold_limit \
-        -endpoint_path_count 1 -slack_max $::eco_hold_target] {
-      dict set ends [get_full_name [$path_end pin]] 1
+        -endpoint_path_count 1 -slack_max $::eco_block_hold_target] {
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {$slack < $::eco_hold_target || ($slack < $::eco_block_hold_target && [from_block $path_end])} {
+        dict set ends [get_full_name [$path_end pin]] 1
+      }
     }
   }
   return [dict keys $ends]
