@@ -19,7 +19,7 @@ The pictures show the routed slice (70.416 x 146.88 um, run `route_slice_4`):
 pins on the west edge facing the spine, the SRAM column flush with the east
 edge, M5 straps and wires (green), the M6 straps (red) and the M6 bands
 (yellow) that are left to the top; and the routed top (179.712 x 328.32 um,
-release 1.0, run `release_1_0`, no router violation) with the four slices left blank,
+release 1.0.1, run `top_1_0_1`, no router violation) with the four slices left blank,
 the spine's wiring, the bus pins on the south and north edges and the M8
 and M9 mesh.
 
@@ -46,43 +46,46 @@ both levels runs in CI.
 
 ## Targets and results
 
-The figures in this table are release 1.0's, not release 1.0.1's (see
-Status). Every figure here but the starting utilization (`placement_4_banks`) comes
-from release 1.0: `make release THREADS=10` on a clean clone of 85c89c6 (run
-`release_1_0`, runs/release_1_0.rst), which rebuilt both levels from the RTL
-to GDS, signed both off under `--release`, ran flat timing and every own
-check, and built and checked the hand-off views. Coverage and mutants are
-the sign-off runs of that release. Timing is in the functional mode, and
+The top's figures are release 1.0.1's, from its layout in the working build
+of 1fdfbff (`top_1_0_1`, at 10 threads): its sign-off without `--release`
+(`signoff_top_1_0_1c`), flat timing (`flat_timing_1_0_1c`) and the own
+checks (`checks_1_0_1c`, runs/release_1_0_1.rst). No `make release` of
+release 1.0.1 has run on a clean clone (Status). The slice's figures and the
+starting utilization (`placement_4_banks`) are release 1.0's: `make release
+THREADS=10` on a clean clone of 85c89c6 (run `release_1_0`,
+runs/release_1_0.rst); release 1.0.1 keeps that slice, whose rebuild gave
+the same views and whose sign-off on it passed with the same figures
+(`signoff_slice_1_0_1`). Timing is in the functional mode, and
 power at TT on the workload.
 
 | target | specification | measured | check |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, slice | 1.0 GHz, setup met | +3.1 ps setup | sign-off |
 | hold, slice | met | +0.4 ps at FF, +4.2 ps TT, +11.4 ps SS | sign-off |
-| core clock, top | 1.0 GHz | +2.6 ps setup at SS (slices through their views); flat, both levels extracted: +2.6 ps at SS | sign-off, flat timing |
-| hold, top | met | +0.4 ps at FF, +11.8 ps TT, +15.5 ps SS; flat +0.4 ps at FF, +4.6 ps TT, +13.0 ps SS | sign-off, flat timing |
+| core clock, top | 1.0 GHz | +6.1 ps setup at SS (slices through their views); flat, both levels extracted: +3.1 ps at SS (inside a slice) | sign-off, flat timing |
+| hold, top | met | +4.4 ps at FF, +8.2 ps TT, +7.7 ps SS; flat +0.4 ps at FF (inside a slice), +4.6 ps TT, +7.7 ps SS | sign-off, flat timing |
 | sparse entries per cycle | at least 7 | 7.977 | sign-off bench `+test=workload` |
 | merge and drain elements per cycle | 16 each | 16.000 and 16.000 | sign-off bench `+test=workload` |
-| RTL coverage | 90 % lines and branches | top 98.95 % / 98.77 %, slice 98.30 % / 97.92 % | sign-off coverage |
+| RTL coverage | 90 % lines and branches | top 98.97 % / 98.80 %, slice 98.30 % / 97.92 % | sign-off coverage |
 | mutants caught | 85 % and 70 % | top 100 % / 90 %, slice 93.3 % / 85 % | sign-off mutants |
 | slice size | about 25,000 cells | 32,526 synthesized cells (29,765 logic), 4 SRAMs, over the estimate | sign-off size (at most 75,000) |
-| top size, own cells | about 17,000 cells | 38,589 synthesized cells (35,671 logic), about twice the estimate | sign-off size (at most 51,000) |
+| top size, own cells | about 17,000 cells | 38,972 synthesized cells (36,005 logic), about twice the estimate | sign-off size (at most 51,000) |
 | outlines | at most 10,343 and 59,004 um2 | slice 10,343 um2 (70.416 x 146.88 um), top 59,003 um2 (179.712 x 328.32 um) | sign-off goals |
 | slice starting utilization | 52 % | 51.96 % | `placement_4_banks` |
-| SLVT share | at most 28 % | slice 9.95 %, top 9.65 %, all levels 9.88 % | own check |
-| hold buffers | under 8 % of cell area | slice 1.13 %, top 5.40 %, all levels 2.34 % | own check |
+| SLVT share | at most 28 % | slice 9.95 %, top 9.63 %, all levels 9.87 % | own check |
+| hold buffers | under 8 % of cell area | slice 1.13 %, top 5.75 %, all levels 2.45 % | own check |
 | slice routing | no violation | 0 router violations, 175,186 um; DRC and LVS pass | sign-off |
-| top routing | no violation | 0 router violations after 6 passes (387,206 um), 387,213 um after the ECO; DRC and LVS pass | route stage, sign-off |
+| top routing | no violation | 0 router violations after 8 passes (387,761 um), 387,775 um after the ECO; DRC and LVS pass | route stage, sign-off |
 | top global route | no overflow | 0 after the global route and after the repair rounds | route stage |
 | slice power | with 3 mW per SRAM | 25.69 mW on the workload | sign-off |
-| top power | reported | 118.08 mW, each slice at its own run's 25.69 mW | sign-off |
+| top power | reported | 118.16 mW, each slice at its own run's 25.69 mW | sign-off |
 | static IR drop, slice | 0.5 % | 0.24 % VDD, 0.47 % VSS | sign-off |
-| static IR drop, top | 2.5 % | 1.63 % VDD, 1.66 % VSS (each bump fed over its pad); with the slice's, 1.87 % and 2.13 % of the 3 % (sum of the two levels' figures) | sign-off |
-| tap spread, SS | 15 ps | 4.0 ps | flat timing |
-| skew through the hierarchy | 100 ps | 81.9 ps at SS, 76.3 ps TT, 73.1 ps FF | flat timing |
-| insertion delay through the hierarchy | 595 ps | 489.7 ps at SS | flat timing |
-| port skew, clk, top | 50 ps | 44.8 ps at SS, 43.6 ps TT, 43.3 ps FF | sign-off |
-| clock-pin slew at TT | 60 ps | top 34.6 ps (9,785 pins), slice 20.7 ps | sign-off |
+| static IR drop, top | 2.5 % | 1.55 % VDD, 1.65 % VSS (each bump fed over its pad); with the slice's, 1.79 % and 2.12 % of the 3 % (sum of the two levels' figures) | sign-off |
+| tap spread, SS | 15 ps | 2.5 ps | flat timing |
+| skew through the hierarchy | 100 ps | 88.3 ps at SS, 90.3 ps TT, 93.2 ps FF | flat timing |
+| insertion delay through the hierarchy | 595 ps | 496.0 ps at SS | flat timing |
+| port skew, clk, top | 50 ps | 37.2 ps at SS, 38.1 ps TT, 39.3 ps FF | sign-off |
+| clock-pin slew at TT | 60 ps | top 42.1 ps (9,785 pins), slice 20.7 ps | sign-off |
 | signal slew | 0.32 ns | 0 pins over at either level | sign-off |
 
 Every SRAM figure rests on the kit's abstract, typical-only SRAM view and
@@ -90,9 +93,15 @@ the 3 mW estimate of the specification (*RDU integration*, Estimates).
 
 ## Status
 
-Release 1.0.1 is not signed off: its bench, coverage, mutants and four-state
-runs pass on the changed RTL (*Crossings under reset* in runs/), but no
-layout of its top has been signed off.
+Release 1.0.1 is signed off in the working build but not released: its
+bench, coverage, mutants and four-state runs pass on the changed RTL
+(*Crossings under reset* in runs/); the top's layout at 1fdfbff reads
+**SIGNOFF PASS** without `--release` (30 checks, `signoff_top_1_0_1c`), the
+slice's **SIGNOFF PASS** (`signoff_slice_1_0_1`), and flat timing, the scan
+shift, the four-state simulation, the shares, the top's floorplan and the
+hand-off check pass (runs/release_1_0_1.rst). No `make release` of it has
+run on a clean clone, so it has no sign-off under `--release` and no
+release record.
 
 Release 1.0 (85c89c6) is signed off: `make release` ended with status 0,
 both levels **SIGNOFF PASS** under `--release` (slice 29 checks, top 30
@@ -117,7 +126,8 @@ not report), electrical and clocks (slews on the scan enable and clock of
 the 21 new `pclk` registers) and slack (-0.1 ps at SS on a path of release
 1.0). Release 1.1 so has no signed-off layout, own checks or hand-off
 views. Release 1.0's two ECO stages, which share the changed route loop,
-still write their databases byte for byte as signed off (47352dc).
+wrote their databases byte for byte as signed off at 47352dc; the ECO
+stage has changed since (e81d74c, 1fdfbff).
 
 Closed:
 - specification, interface and integration notes (doc/), reference model
@@ -158,24 +168,35 @@ Closed:
 - the design review's findings R7, R8, R12 and R18 (doc/design_review.rst)
 
 Open:
+- `make release` of release 1.0.1 on a clean clone, with its sign-offs
+  under `--release` and its record: not run
 - the estimate is optimistic for setup on long M5 and M7 buses, whose
   extracted capacitance per um lies above the fitted mean: the kept repair
   round read +13.6 ps at SS and the routed top -39.8 ps before the ECO
   (214 endpoints below zero in `parasitics_top_2`, on the same routed top);
   the ECO's threshold swaps left its own report at -12.2 ps and sign-off
-  at +2.6 ps
+  at +2.6 ps. In release 1.0.1 the kept round read +3.2 ps and the routed
+  top -50.7 ps, on the link stage's select into the head data muxes; the
+  swaps took it to +6.1 ps (`top_1_0_1`)
+- the slices' timing views read hold on paths from the slices into the
+  stations 8.3 to 8.7 ps above flat timing at FF (`flat_timing_1_0_1b`);
+  the ECO stage covers it with a 12 ps hold target on those paths, an
+  allowance from one layout
 - the project's layer values were fitted on one routed top and checked on
   one other
 - each ECO router session sweeps the whole die (two sessions of 307 s in
   all for 28 nets in `eco_hold_trial_4`, 50 s for 6 nets in the release), and
   whether new wires keep the clock nets' double spacing from a held clock
   net was not checked
-- the top's Liberty model reads port slacks better than its netlist (by up
-  to 40.5 ps at SS and 28.4 ps at FF, `handoff_compare_2`), because its
+- the top's Liberty model reads port slacks better than its netlist on
+  most ports (by up to 47.0 ps at SS and 30.1 ps at FF, and up to 7.1 ps
+  worse on some outputs' setup, `handoff_compare_4`), because its
   constraints carry no derates and each output has one clock-to-output
   arc, so port timing must be signed off on the netlist; the top's LEF has
   not been placed in a chip
-- hold margin at FF is +0.4 ps at both levels in release 1.0. The top's ECO
+- hold margin at FF is +0.4 ps at both levels in release 1.0, and in
+  release 1.0.1 +4.4 ps at the top through the slices' views and +0.4 ps
+  flat, inside a slice. The top's ECO
   aims its hold buffers at 5 ps, but in the release it read the constraints
   before the routed parasitics, picked the port budgets' reference register
   on arrivals without wire load, and read every input's hold at FF 15.8 ps
@@ -186,8 +207,8 @@ Open:
   margin must first cover the difference between its view and sign-off's
 - the 64-load limit on repair nets stands on one case (the 96-load net of
   `signoff_top_8`)
-- port skew is 44.8 ps at SS against 50 ps, with the late leaves already at
-  SLVT
+- port skew is 39.3 ps at FF against 50 ps (44.8 ps in release 1.0), with
+  the late leaves already at SLVT
 - clock nets have double spacing at the default width, not the plan's double
   width and spacing (doc/spec.rst, Clocking)
 - the requirements' 32 SRAMs: the sizing rule gives 16 (*First synthesis*
@@ -212,7 +233,8 @@ Open:
 - `make release` of release 1.1 on a clean clone: none has run
 
 CI (`make test` through .ci/run) with an empty HOME and a bare environment:
-10 passed, 0 failed on clean clones of 85c89c6 (22 min 54 s on four cores
+10 passed, 0 failed on clean clones of 1fdfbff (33 min 45 s on four cores
+beside the layout runs), e81d74c (32 min 29 s on four cores), 85c89c6 (22 min 54 s on four cores
 beside the release), c6fcaa5 (20 min 10 s) and 3319e68 (14 min 4 s on 14
 cores), and with release 1.1's step 11 passed, 0 failed on be60545 (17 min
 58 s on eight cores), on 27e18d8 (19 min 17 s), on bb51d71, which
