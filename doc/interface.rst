@@ -342,7 +342,7 @@ takes the beat that holds it.
 ``STATUS``, the counters and the error and round events are sampled in the
 core domain and sent to the APB domain by a toggle handshake, so a read sees
 them between 4 and about 12 ``pclk`` cycles late. ``STATUS.CONFIG_PENDING`` is
-1 from a write of ``CTRL`` or ``PEER_MASK``, and from four ``pclk`` cycles after
+1 from a write of ``CTRL`` or ``PEER_MASK``, and from five ``pclk`` cycles after
 either reset falls, until the core domain's acknowledge of the value has
 returned. A write that sets an ERROR bit to 1 clears it in the same edge as a new
 event would set it: the event wins.
