@@ -540,9 +540,9 @@ Release 1.0.1 has the function, registers, outline, pins and pin order of
 release 1.0, and its crossings keep every word stable under reset
 (*RDU interface*, Configuration crossing). The top is laid out anew, so its
 netlist, SPEF, GDS, Liberty, SDC and scan chains are its own; the slice's views
-are release 1.0's. The top's figures here come from its layout in the
-working build (``top_1_0_1``); release 1.0.1 has not yet been built by
-``make release`` on a clean clone.
+are release 1.0's. The top's figures here are those of the
+release run (``release_1_0_1``), whose layout equals byte for byte that of
+``top_1_0_1``, the run that the figures' names give.
 
 Release 1.1, which adds ``ERROR_INFO`` at 0x028 and reads ``ID`` as
 0x5244_0204 by an ECO of release 1.0's routed top, is deferred and has no

@@ -196,11 +196,33 @@ The slice's GDS was not streamed again this time, so the slice's
      - 100 % and 90 %
      - 100 % and 90 %
 
+Release run (``release_1_0_1``)
+------------------------------
+
+``make release THREADS=10`` on a clean clone of fc43ddb, with an empty HOME
+and a bare environment (PATH, FLOW_HOME, PYTHON_EXE), on cores 0 to 9, beside
+the CI for its first 33 minutes: 319 min 44 s, make status 0.
+
+- Slice: **SIGNOFF PASS** under ``--release``, 29 checks (lock, frozen,
+  antenna, levels and faults not applicable).
+- Top: **SIGNOFF PASS** under ``--release``, 30 checks (lock, frozen,
+  antenna and faults not applicable); the record check compared the run
+  with runs/signoff.csv and passed (18 items). Setup +6.1 ps at SS, hold
+  +4.4 ps at FF, 118.16 mW, 38,972 synthesized cells.
+- Every database of both levels came out byte for byte as in the working
+  build of 1fdfbff (``top_1_0_1``): the ECO made the same 827 swaps (4
+  taken back) and 21 hold buffers, 0 router violations.
+- Flat timing PASS: setup +3.1 ps at SS, hold +0.4 ps at FF, +4.6 ps TT,
+  +7.7 ps SS; insertion 496.0 ps, skew 88.3, 90.3 and 93.2 ps at SS, TT and
+  FF, tap spread 2.5 ps.
+- Scan shift (slice 2 chains, top 11 chains), four-state, SLVT shares (top
+  9.63 %, slice 9.95 %, all levels 9.87 %), hold-buffer shares, clock slew,
+  the top's floorplan and the hand-off check PASS; the hand-off folder is
+  333 MB, and its LEF and SDC views equal those committed in views/.
+
 Not done here
 -------------
 
-- ``make release`` of release 1.0.1 on a clean clone. One was started on
-  f8ec3d4 and stopped after 100 minutes, in the top's global route, once
-  flat timing had failed on that commit's layout; none has run on 1fdfbff.
-- The sign-offs here ran without ``--release``; the record in
-  runs/signoff.csv is this layout's, and a release run will compare with it.
+- The sign-offs' record in runs/signoff.csv was written by the working
+  build's run (``signoff_top_1_0_1c``), since ``--record`` does not run
+  with ``--release``; the release run compared with it.

@@ -46,11 +46,12 @@ both levels runs in CI.
 
 ## Targets and results
 
-The top's figures are release 1.0.1's, from its layout in the working build
-of 1fdfbff (`top_1_0_1`, at 10 threads): its sign-off without `--release`
-(`signoff_top_1_0_1c`), flat timing (`flat_timing_1_0_1c`) and the own
-checks (`checks_1_0_1c`, runs/release_1_0_1.rst). No `make release` of
-release 1.0.1 has run on a clean clone (Status). The slice's figures and the
+The top's figures are release 1.0.1's: `make release THREADS=10` on a
+clean clone of fc43ddb (run `release_1_0_1`, runs/release_1_0_1.rst), whose
+databases equal byte for byte those of the working build of 1fdfbff
+(`top_1_0_1`), where the sign-off record (`signoff_top_1_0_1c`), flat
+timing (`flat_timing_1_0_1c`) and the own checks (`checks_1_0_1c`) gave the
+same figures. The slice's figures and the
 starting utilization (`placement_4_banks`) are release 1.0's: `make release
 THREADS=10` on a clean clone of 85c89c6 (run `release_1_0`,
 runs/release_1_0.rst); release 1.0.1 keeps that slice, whose rebuild gave
@@ -93,15 +94,14 @@ the 3 mW estimate of the specification (*RDU integration*, Estimates).
 
 ## Status
 
-Release 1.0.1 is signed off in the working build but not released: its
-bench, coverage, mutants and four-state runs pass on the changed RTL
-(*Crossings under reset* in runs/); the top's layout at 1fdfbff reads
-**SIGNOFF PASS** without `--release` (30 checks, `signoff_top_1_0_1c`), the
-slice's **SIGNOFF PASS** (`signoff_slice_1_0_1`), and flat timing, the scan
-shift, the four-state simulation, the shares, the top's floorplan and the
-hand-off check pass (runs/release_1_0_1.rst). No `make release` of it has
-run on a clean clone, so it has no sign-off under `--release` and no
-release record.
+Release 1.0.1 (fc43ddb) is signed off: `make release THREADS=10` on a
+clean clone ended with status 0 (run `release_1_0_1`, runs/release_1_0_1.rst),
+both levels **SIGNOFF PASS** under `--release` (slice 29 checks, top 30
+checks, nothing pending, the top's record check against runs/signoff.csv
+passing), flat timing, the scan shift, the four-state simulation and every
+other own check PASS, and the hand-off views complete with their check
+passing. Its bench, coverage, mutants and four-state runs pass on the
+changed RTL (*Crossings under reset* in runs/).
 
 Release 1.0 (85c89c6) is signed off: `make release` ended with status 0,
 both levels **SIGNOFF PASS** under `--release` (slice 29 checks, top 30
@@ -168,8 +168,6 @@ Closed:
 - the design review's findings R7, R8, R12 and R18 (doc/design_review.rst)
 
 Open:
-- `make release` of release 1.0.1 on a clean clone, with its sign-offs
-  under `--release` and its record: not run
 - the estimate is optimistic for setup on long M5 and M7 buses, whose
   extracted capacitance per um lies above the fitted mean: the kept repair
   round read +13.6 ps at SS and the routed top -39.8 ps before the ECO
