@@ -231,7 +231,7 @@ Open:
 - `make release` of release 1.1 on a clean clone: none has run
 
 CI (`make test` through .ci/run) with an empty HOME and a bare environment:
-10 passed, 0 failed on clean clones of fc43ddb (32 min 38 s on five cores
+10 passed, 0 failed on clean clones of 7d15f7d (24 min 13 s on 15 cores), fc43ddb (32 min 38 s on five cores
 beside the release run), 903a7e2 (27 min 19 s on 15 cores), 1fdfbff (33 min 45 s on four cores
 beside the layout runs), e81d74c (32 min 29 s on four cores), 85c89c6 (22 min 54 s on four cores
 beside the release), c6fcaa5 (20 min 10 s) and 3319e68 (14 min 4 s on 14
